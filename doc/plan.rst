@@ -1,0 +1,914 @@
+============================
+Frauenfeld-RTU specification
+============================
+
+Design
+======
+
+The ray traversal unit takes rays from its shader core, walks each of them
+through a bounding volume hierarchy (BVH) and hands back one retirement per
+ray. Rays that will visit the same node next are gathered in a bin. When a bin
+is full, or is evicted before that, its rays leave as a bundle, one ray per
+cycle, and the intersection unit tests all rays of the bundle against the same
+node. The unit is built in ASAP7 for an 850 MHz core clock.
+
+The top level ``rtu`` contains four copies of the hardened partition
+``rtu_slice`` (instances ``u_slice0`` to ``u_slice3``), a node cache shared by
+the slices, the ray dealer, the retirement merge, the register ring node and
+the BIST controller. Each slice holds 256 rays and sends one ray-node test per
+cycle to its lane of the intersection unit. With full bins the unit thus issues
+four tests per cycle.
+
+A ray takes the following path. The dealer gives it to a slice that offers a
+free slot, and the slice writes its record into the ray store, puts the root on
+its stack and bins it under the root. When the bin is issued, the slice asks
+the top for the bin's node, the top sends the node record to the intersection
+unit, and the slice streams the bundle behind it. Each result returns to the
+ray's slice, which pushes the hit children or pops the stack, and then rebins
+the ray under its new stack top or retires it. The four slices' retirements are
+merged into one port.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - Port registers
+     - Each wide port is registered in the south band next to its pins.
+       Inputs are captured before use and outputs leave from a register.
+       ``ret_ready`` feeds a two-entry skid buffer.
+   * - Ray dealer
+     - Registers ``ray_ready`` and ``ray_id``, which name the slice and slot
+       that the next accepted ray takes. Slices that offer a slot are served
+       round-robin. A slice whose offer was taken in either of the last two
+       cycles is skipped, because its offer may be stale.
+   * - Node cache
+     - 512 nodes, two ways of 256 sets. The data of each way is in one 256x256
+       SRAM, both tags of a set are in one row of the 256x64 SRAM, and the
+       valid and LRU bits are registers, which lets a flush take one cycle. One
+       lookup per cycle is granted round-robin among the slices. Misses go out
+       as single-beat AXI4 reads with the slice number as ARID.
+   * - Node broadcast
+     - Sends the 256-bit record of a requested node to the intersection unit,
+       into the buffer and lane that the request names, and returns the 32-bit
+       header to the slice.
+   * - Retirement merge
+     - Round-robin over the slices' retirement queues into the ``ret_`` port,
+       never popping one slice in two consecutive cycles. An accepted
+       retirement releases its slot.
+   * - Drain counters
+     - One count of outstanding fills per ARID and one count of results in
+       flight per lane. Only a reset of both domains clears them.
+   * - Ring node and registers
+     - The ring node runs on ``ring_clk``. Accesses to core registers cross
+       to ``clk`` by a request and acknowledge handshake through two-flop
+       synchronizers, with address and data held while the request is open.
+   * - BIST controller
+     - Starts the four slice engines and the top's engine for the three node
+       cache macros, and collects the done and fail bits of all 39 macros. It
+       is controlled through the ring.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - Ray store
+     - Two 256x128 SRAMs hold the 256-bit record of each ray, addressed by its
+       8-bit slot. A record is written once on arrival and read once for each
+       beat.
+   * - Ray state
+     - Eight register bits per slot: in use, stack depth (0 to 4), stack top
+       position, parked and overflow.
+   * - Stack
+     - Four 256x32 SRAMs. Entry position p of a ray is kept in SRAM p mod 4,
+       so up to four pushes of one result go to four different SRAMs in one
+       cycle.
+   * - Bin directory
+     - One 64x64 two-port SRAM, 64 sets of two ways. A way holds a 24-bit node
+       index and a 7-bit bin number, and the set is a hash of the node index.
+       The 128 valid bits are registers.
+   * - Bins
+     - Two 128x64 two-port SRAMs with bit masks. Row b holds the 16 slots of
+       bin b, slots 0 to 7 in one SRAM and 8 to 15 in the other. Count, open
+       flag, age and node index of each bin are registers.
+   * - Allocator
+     - Free-bin map, ready queue, age sweeper and pressure eviction. The ready
+       queue takes two pushes per cycle.
+   * - Issue
+     - Pops the ready queue, reads the bin's row, requests its node from the
+       top and streams one beat per cycle. The next bundle's row read and node
+       request overlap the current bundle.
+   * - Tag table
+     - 32 bundle tags, each holding the child base of its node until every
+       beat of the bundle has returned a result.
+   * - Rebin pipeline
+     - One operation per cycle, taken from results first, then unparking,
+       then arrivals.
+   * - Retirement queue
+     - 32 entries, reserved by the beats whose result can retire the ray.
+   * - BIST engine
+     - March C- test of the nine slice macros, both ports of the two-port
+       ones.
+
+Traversal rules
+===============
+
+A BVH node is 32 bytes and is named by a 24-bit node index. The low 32 bits of
+its record are the header: bits 23:0 hold the child base index, bits 27:24 the
+child valid mask and bit 28 the leaf flag, and bits 31:29 are zero. The four
+children of an inner node have consecutive indices from the child base. The
+rest of the record is read only by the intersection unit.
+
+A ray's stack starts with the root, and its top is always the node that the ray
+waits for. A result for node N first pops N. Then:
+
+* For an inner node with k hit children, all k are pushed, farthest first, and
+  the nearest hit child becomes the new top.
+* A leaf hit retires the ray with that hit, because the first hit in near to
+  far order ends the ray.
+* A leaf miss, or an inner node with no hit child, pushes nothing, and if the
+  stack is now empty the ray retires as a miss.
+
+The stack has four entries. A push onto a full stack overwrites the oldest
+entry and sets the ray's overflow flag, which the retirement reports. A ray's
+traversal therefore depends only on the ray's results, whatever the order in
+which bundles are scheduled, and the reference model can compute each
+retirement from the ray record and the BVH alone.
+
+A ray that finds neither an open bin for its node nor a free bin is parked: its
+parked flag is set and its entry stays on the stack. Unparking reads the stack
+top and rebins the ray. Parking needs no storage beyond the stack, and results
+are not stalled by it.
+
+Result pipeline
+===============
+
+Cycle 0 is the cycle in which a result is valid at the unit's ``res_`` port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 0
+     - The top's port register captures the result.
+   * - 1
+     - The slice's input register captures it.
+   * - 2
+     - The tag table gives the child base. Pushes are written to the stack
+       SRAMs, or a pop reads the stack.
+   * - 3
+     - The next node is known. Its hash selects a directory set, which is
+       read.
+   * - 4
+     - Both ways are compared with the ray's node and with the two directory
+       writes before, and a candidate bin or a miss is passed on.
+   * - 5
+     - The candidate is confirmed (open and holding the same node), or a bin is
+       taken from the free map for a miss or a closed candidate. The append
+       then reads the bin's count, writes the slot under its bit mask,
+       increments the count, detects a full bin and pushes it to the ready
+       queue, all in this cycle, and a new bin is written to the directory.
+
+The ray is in its bin at the end of cycle 5, six cycles after the port and one
+inside the seven allowed. Only cycle 5 takes bins from the free map, which
+keeps two rays from taking one bin. A ray in cycle 4 whose node equals that of
+the ray in cycle 5 takes the bin that the ray in cycle 5 ends with. An append
+reads the count that the cycle before wrote, and a bin that closed in the cycle
+before is seen as closed. An eviction skips the bins that cycles 4 and 5 hold,
+and each bin is therefore closed and queued exactly once.
+
+Flow control and deadlock freedom
+=================================
+
+Bundles and results have no backpressure. The intersection unit takes one beat
+per lane per cycle, reads the node buffer that a beat names in the cycle the
+beat arrives, and returns each result 8 to 24 cycles later, in any order.
+
+A beat whose result can retire its ray reserves a retirement queue entry
+before it is issued. These are the beats of a leaf node and the beats of a ray
+whose stack holds only the node under test. A retiring result therefore always
+finds a free entry, and beats of inner nodes with more stack entries need none.
+From issue to the end of the result pipeline a beat takes at most about 31
+cycles (one top register, 24 cycles of intersection latency and the six
+pipeline cycles). With 32 tags and 32 entries per slice, neither limits four
+tests per cycle.
+
+A bundle frees its bin when its row is read. Open bins are evicted by age, as
+the sweeper visits one bin per cycle and evicts a bin that has been open for
+``AGE`` rounds, and by pressure, oldest first, while the free bins are fewer
+than ``WATERMARK``. A ray that finds no bin is parked and later takes a free
+bin. The unit cannot deadlock because of the following:
+
+* Results do not stall, since parking needs no storage and retiring results
+  have reserved entries.
+* Issue needs only a tag, which returns within the intersection latency, a
+  reserved entry, which returns when the merge pops it, and a node answer,
+  which each cache fill gives at least to the slice that issued the read.
+* While any bin holds a ray, bins keep being queued and freed, and parked
+  rays take the freed bins.
+* With no new rays, all partial bins age out and the unit drains.
+
+Note that the last point needs ``AGE`` above 0. With age eviction off, a
+partial bin leaves only under pressure, and a unit that receives no more rays
+can keep rays indefinitely. It also needs the shader core to accept
+retirements, because a full retirement queue holds back all beats that can
+retire their ray.
+
+Synthetic BVH and intersection function
+=======================================
+
+The reference model, the testbench's scoreboard and its model of the
+intersection unit share one synthetic BVH and intersection function. All
+arithmetic is on 32-bit unsigned integers and wraps.
+
+``mix(x)`` applies, in order: ``x ^= x >> 16``, ``x *= 0x7feb352d``,
+``x ^= x >> 15``, ``x *= 0x846ca68b``, ``x ^= x >> 16``.
+
+The tree is a full four-way tree of depth 6 with nodes 0 to 5460 and root 0.
+Node n has the children 4n+1 to 4n+4. Nodes 1365 to 5460 (``LEAF_START`` =
+1365) are the 4,096 leaves, with mask 0 and child base 0. For an inner node,
+``m = mix(n ^ 0x9e3779b9)``, and its valid mask is ``V = m[3:0] | (1 <<
+m[5:4])``, which gives each inner node at least one child.
+
+.. list-table:: Node record of node n (256 bits)
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Content
+   * - 31:0
+     - header: ``{3'b0, leaf, V, child base}``
+   * - 55:32
+     - n
+   * - 63:56
+     - 0
+   * - 32i+31:32i, i = 2 to 7
+     - ``mix(n * 8 + i)``
+
+The L1 model returns the record of node n for the address ``NODE_BASE +
+32n``.
+
+A ray's key is ``k = mix(w0 ^ mix(w3))``, where w0 is ``ray_data[31:0]`` and
+w3 is ``ray_data[127:96]``.
+
+For an inner node n, ``h = mix(k ^ mix(n))``. The hit mask is ``V & h[3:0]``.
+With ``r = h[5:4]``, the children from nearest to farthest are r, r+1, r+2,
+r+3 (mod 4) if h[6] is 0, and r, r-1, r-2, r-3 (mod 4) otherwise.
+``res_order`` carries them as ``{c3, c2, c1, c0}`` with c0 the nearest.
+``res_hit``, ``res_t`` and ``res_prim`` are 0.
+
+For a leaf n, ``h = mix(k ^ mix(n) ^ 0x5bd1e995)``. ``res_mask`` and
+``res_order`` are 0, and ``res_hit`` is 1 when ``h[2:0]`` is 0. On a hit,
+``res_t = h & 0x3fffffff`` and ``res_prim = n * 16 + h[15:12]``, and on a miss
+both are 0.
+
+You can check a model against these values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Input
+     - Value
+   * - ``mix(1)``, ``mix(0x12345678)``
+     - 0x688990c0, 0xf5e71c96
+   * - headers of nodes 0, 5, 1364, 1365
+     - 0x02000001, 0x0e000015, 0x0b001551, 0x10000000
+   * - ray w0 = 0x0000000b, w3 = 0, root 0
+     - k = 0x0428f9fb, hit after 18 tests, t = 0x37807a38, primitive
+       0x0000b107, status 1
+   * - ray w0 = 0x3f800000, w3 = 0x40000000, root 0
+     - k = 0x7460f681, miss after 21 tests with overflow, status 2
+
+Over random rays from root 0, about 18% of rays hit, 23% overflow their stack
+and a ray takes about 7 tests. Since the root has one valid child, about half
+of all rays miss at the root.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 24 18 14
+
+   * - Use
+     - Count
+     - ASAP7 macro
+     - Size (um)
+     - Area (um2)
+   * - ray records
+     - 2 per slice
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1,404.5
+   * - stack
+     - 4 per slice
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 351.1
+   * - bin directory
+     - 1 per slice
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 234.1
+   * - bin contents
+     - 2 per slice
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 280.9
+   * - node data
+     - 2 in the top
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - 2,793.0
+   * - node tags
+     - 1 in the top
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702.2
+
+The slices contain 36 macros (5,009 um2 in each slice) and the top 3
+(6,288 um2). Each macro sits behind a wrapper with a BIST multiplexer
+(``rtu_sram_256x128``, ``rtu_sram_256x32``,
+``rtu_rf_64x64``, ``rtu_rf_128x64``, ``rtu_sram_256x256``,
+``rtu_sram_256x64``).
+
+The single-port macros deliver read data after the clock edge that samples the
+access and have no write mask. The two-port macros write the bits whose mask
+bit is set, and a read and a write of one row in one cycle return the old data.
+The slice therefore compares each directory read with the two writes before it,
+and does not read a bin row in the cycle in which it writes it. All macros
+are clocked from their level's core tree, after the clock multiplexer.
+
+The kit ships the two-port models with wrong ports, and the project writes the
+simulation models itself. The macros have one typical Liberty view and no
+layout. Timing through them carries the 10% derate of a typical-only view, and
+all figures that depend on them, their power and area included, are estimates.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.176 ns
+     - core clock of the top and the slices, 850 MHz
+   * - ``ring_clk``
+     - 10 ns
+     - register ring, asynchronous to ``clk``
+   * - ``scan_clk0`` to ``scan_clk3``
+     - 5 ns
+     - shift clocks, rising at 0, 1.25, 2.5 and 3.75 ns
+
+Slice k is clocked by ``scan_clk``\ k in shift, and the top's core and ring
+registers by ``scan_clk0``. The quarter-period offsets spread the shift current
+of the four slices over four instants.
+
+Only the ring node and ``RING_STATUS`` run on ``ring_clk``. The ring and core
+domains meet in three places, each through a two-flop synchronizer: the
+request and acknowledge of a register access (address and data are held
+stable while the request is open), the core-in-reset flag into the ring
+domain, and the resets (see Resets).
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low and asserted asynchronously. Each passes through a reset
+synchronizer of two flops with asynchronous clear, released on the clock, and
+then through two plain flops. All synchronous resets, and the forcing low of
+the ready outputs, come from the last plain flop. Assertion as well as release
+thus reaches the logic on a clock edge. The synchronized reset rises on the
+second clock edge after assertion and falls on the fourth edge after release.
+You should hold a reset low for at least eight cycles of its clock, with the
+clock running.
+
+A third core-domain reset, ``both_rst``, is the asynchronous AND of the two
+raw resets and passes through a separate synchronizer and two plain flops on
+``clk``. It is
+active only while both resets are asserted, as at power-up.
+
+The registers use synchronous reset, because the kit's scan flip-flops have
+none, and only the synchronizers are asynchronous. The slices get ``rst_n``
+from the top already synchronized. SRAM contents are not reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - core alone
+     - Clears the slices, the dealer, the merge and skid buffer, the node
+       cache and directory valid bits, and the core registers. Rays in the
+       unit are lost. The ring keeps forwarding, and ``RING_STATUS.CORE_RESET``
+       is set. The drain counters and a pending AR handshake are kept. Once
+       the reset ends, fills and results are taken and dropped until their
+       counts reach zero, and no read or beat is sent before that
+       (``STATUS`` bit 1 is set meanwhile).
+   * - ring alone
+     - Clears the ring node and returns the access handshake to idle.
+       Traversal goes on, and the core registers keep their values. An access
+       that was open gets no response.
+   * - both
+     - Clears everything, the drain counters and the AR handshake included.
+       This is the power-up reset, and the neighbors must be reset with it.
+
+*Frauenfeld-RTU interface*, section Resets at the ports, gives the rules that
+the neighbors must follow during each reset.
+
+Modes and test
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` and ``ring_clk``
+   * - ``mbist``
+     - 0
+     - 0
+     - as ``func``, with ``BIST_CTRL.MODE`` set, so the wrappers select the
+       BIST engines. Timing holds the select by case analysis and times the
+       BIST paths on ``clk``.
+   * - ``shift``
+     - 1
+     - 1
+     - every register on its shift clock
+   * - ``capture``
+     - 1
+     - 0
+     - every register on ``clk``, the ring registers included
+
+In ``capture`` the paths between ring and core registers are ordinary paths on
+``clk``. ``test_mode`` = 0 with ``scan_en`` = 1 is not a mode.
+
+Clock multiplexers and gates
+----------------------------
+
+Each slice has one clock multiplexer (wrapper ``rtu_clock_mux``), which
+selects ``scan_clk`` when ``test_mode`` and ``scan_en`` are both 1 and ``clk``
+otherwise. The top has two. The core tree's selects ``scan_clk0`` in shift and
+``clk`` otherwise. The ring tree's selects ``scan_clk0`` in shift, ``clk`` in
+capture, and ``ring_clk`` otherwise. A capture thus uses the core clock
+everywhere. Register banks of eight or more bits with a shared enable are
+gated through the wrapper ``rtu_clock_gate`` of the kit's
+``ICGx1_ASAP7_75t_R``, whose test enable is ``scan_en``. All gates are
+therefore open in shift.
+
+Memory BIST
+-----------
+
+Each level has one BIST engine (``rtu_bist_engine``) that drives a shared bus
+to all wrappers of its level. A wrapper with ``bist_sel`` set takes the
+engine's accesses, checks the read data and keeps a sticky fail bit, and the
+two-port wrappers write and read the same row through their two ports, so both
+ports are tested. A March C- run takes fewer than 4,000 cycles of ``clk`` per
+level, and all five engines run together. You start BIST through the ring
+(*Frauenfeld-RTU interface*, section Registers). BIST runs only while the unit
+holds no ray, destroys the contents of all macros, and clears the node cache
+and directory valid bits when it ends.
+
+Scan chains
+-----------
+
+Scan flip-flops replace the plain ones after the floorplan, and the chains are
+stitched by location after a first global placement. The RTL declares the scan
+ports, leaves ``scan_in`` unread and ties ``scan_out`` to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 40
+
+   * - Chains
+     - Count
+     - Shift clock
+     - Top ports
+   * - slice k
+     - 32 each
+     - ``scan_clk``\ k
+     - ``scan_in``/``scan_out`` [32k+31:32k]
+   * - top core
+     - 12
+     - ``scan_clk0``
+     - [139:128]
+   * - top ring
+     - 1
+     - ``scan_clk0``
+     - [140]
+
+A chain starts and ends at ports of its partition, stays in one clock tree and
+holds at most 450 flops, against the specification's 500. A slice holds about
+12,500 to 13,000 flops (the inventory under Budgets plus port, pipeline and
+BIST registers, estimated), about 400 a chain. One pattern then shifts in at
+most 450 cycles, 2.25 us at 200 MHz.
+
+No chain of the unit joins two clock trees or two phases, so the unit contains
+no lockup latch. Should a chain ever join two trees, it must do so through a
+lockup latch. A flop of phase k+1 samples 1.25 ns after its predecessor of
+phase k has changed, so a latch that is transparent while the phase-k clock is
+low must hold the old bit across that edge. Such a latch covers one phase step
+only, so the chip joins chains only within a phase or to the next phase
+(*Integration notes*, section Scan).
+
+Shift phases and hold
+---------------------
+
+Within a phase, shift data passes from a flop's output to the next flop's scan
+input, often over a short wire. The specification allows 100 ps of shift-clock
+skew within a phase, measured flat through the hierarchy, and hold is checked
+with 10 ps of uncertainty at the fast corner. A scan connection whose two flops
+sit on distant branches of the tree therefore needs hold buffers, and the
+stitching order follows location to keep such connections few. Phase 0
+contains slice 0's tree and the top's core and ring trees, and the two top
+trees are balanced against slice 0's insertion delay.
+
+The scan port budgets, like the functional ones, are taken against the mean
+clock arrival at the registers of the phase, so ``scan_in`` may change at that
+arrival (0 ns minimum input delay). The head of a chain then needs hold delay
+only for its first flop's offset from the mean and the 10 ps.
+
+Floorplan
+=========
+
+::
+
+      north
+   +-------------+----------------+-------------+
+   |  slice 1    |  node data x2  |  slice 3    |
+   |             |  node tags     |  (MY)       |
+   +---- 12 -----+----------------+---- 12 -----+
+   |  slice 0    |  node cache    |  slice 2    |
+   |             |  control, ring |  (MY)       |
+   |             |  registers,    |             |
+   |             |  BIST          |             |
+   +-------------+----------------+-------------+
+   |  south band: port registers, dealer, merge |
+   +--------------------------------------------+
+    south pins: lane 0, lane 1, ray, ret, bcast, nf, lane 2, lane 3
+    west: clocks, resets, ring, test
+
+Slice outline
+-------------
+
+The slice outline follows from 54% utilization, counted as standard cells and
+macros over the core area. The plan estimates 6,000 um2 of standard cells, most
+of it the 3,900 um2 of the register inventory as scan flops. With 5,009 um2 of
+macros the core needs (6,000 + 5,009) / 0.54 = 20,390 um2, which gives about
+155 x 132 um (20,460 um2). At RTL freeze the outline is recomputed in the same
+way from the synthesized cell area and frozen.
+
+The slice's lane and result pins are on its south edge. All other pins are on
+the edge that faces the center column, in the half nearest the middle of the
+die, so that slices 1 and 3 reach the logic below the node SRAMs. That edge
+carries about 540 pins (arrivals 265, retirements 75, scan 64, node request and
+header 59, configuration, slot offer and release, BIST and clocks), about one
+pin per 0.12 um of the 66 um window, on the horizontal layers M4 and M6.
+
+All macros have their pins on the left edge on M4, and a macro can therefore
+face inward only from the west or east. The macros therefore stand in pairs
+that face each other across a shared pin channel, one unmirrored and one
+mirrored:
+
+* The two ray record SRAMs stand together in the south-west corner, close to
+  the lane pins but above a band of about 17 um along the south edge.
+* The four stack SRAMs form a block of two facing pairs at the north edge,
+  east of the ray pair.
+* The two bin SRAMs form a facing pair at the north edge, east of the stacks,
+  with the directory below the western one.
+
+The western macro of each pair is mirrored, because the pins are on each
+macro's west edge. The south band and the port edge stay free of macros, with
+at least 20 um between the last macro and the port edge, and the pin channels
+are kept at a low cell density so that their width is left for the pin wires.
+Slices 2 and 3 are mirrored about the y axis so that their port edge faces the
+center too.
+
+Top outline
+-----------
+
+The top is built around the slices. Two slices and one 12 um channel stack to 2
+x 132 + 12 = 276 um. The south band for the port registers, dealer and merge
+adds about 30 um and margins bring the height to about 320 um. The center
+column takes the two node data SRAMs, which face each other across a pin
+channel at its north end (2 x 33.25 um plus the channel), with the tag SRAM
+beside them, about 100 um in all. With its margins the column is about 110 um
+wide, which makes the width 2 x 155 + 110 = 420 um. The outline of about 420 x
+320 um gives the aspect ratio of 1.3:1 that the top must have. The top's cells
+(14,000 cells, a plan estimate, with about 2,500 port flops) fill only a small
+part of the remaining area, which leaves routing room where the south-edge
+buses converge.
+
+Channels between slices 0 and 1 and between slices 2 and 3 are plain and 12 um
+wide at most. Slices abut the center column.
+
+South pins and the pin order file
+---------------------------------
+
+All wide ports are on the south edge, 2,353 pins in all, in the intersection
+unit's order from west to east: lane 0, lane 1, ray in, retirement, node
+broadcast, node fill, lane 2, lane 3. Lane l carries the ``bnd_`` and ``res_``
+bits of lane l (362 pins). Within a group the ports follow the order of the
+port table in *Frauenfeld-RTU interface*, each with its least significant bit
+to the west. The project writes this order once in the pin order file, and pin
+placement reads it. Over 420 um the edge has one pin per 0.18 um, which is one
+in four M5 tracks, so the pins are spread over the vertical layers M5 and M7.
+Clocks, resets, ring, strap and test pins are on the west edge.
+
+Layers
+------
+
+Slices route signals on M1 to M6 and carry their power grid up to M6, with
+their supply pins there. The top routes signals on M1 to M7. The lanes of
+slices 1 and 3 cross slices 0 and 2 on M7, and reach the south band. M8 and M9
+carry power only.
+
+Power
+=====
+
+Static IR drop must stay within 3% per rail at 1.25 times peak power. The slice
+and top drops add, because the current of a slice cell flows through the top
+grid first and then through the slice grid. The limit is shared as 0.5% in the
+slice and 2.5% in the top. The top takes the larger share because it carries
+the current of the whole unit from the bumps down to the slices' M6 pins, while
+a slice grid only spreads the current of one slice over 155 x 132 um. Static
+drop scales with current, so at the measured power the limits become 0.5 / 1.25
+= 0.4% in the slice and 2.5 / 1.25 = 2.0% in the top. Sign-off checks these at
+the typical corner.
+
+The supply enters through one bump array of 50 um pitch over the whole unit,
+shared by VDD and VSS in alternation (a checkerboard). Over 420 x 320 um that
+is about 8 x 6 = 48 bumps, 24 on each rail, and every point inside the array
+lies within 50 um of a bump of each rail. The top's IR analysis feeds each
+rail at the bump positions of that rail on M9.
+
+IR drop is analyzed in two cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Case
+     - Power
+   * - ``func``
+     - The coherent workload, over the window in which the bins are full,
+       with each SRAM at the specification's power added per macro (per
+       slice 2 x 2.0 + 4 x 0.6 + 0.7 + 2 x 1.0 = 9.1 mW, in the top
+       2 x 3.2 + 1.1 = 7.5 mW, 43.9 mW for the unit). The full-bins window
+       is the peak. The workload's average includes filling and draining and
+       is lower.
+   * - ``shift``
+     - 50% flop toggle with all clock gates open and the SRAMs idle, on the
+       four shift phases.
+
+Sign-off measures the ``func`` case at both levels. The project's IR script
+covers ``shift``, and adds the slice and top drops of each case. Both IR maps
+are delivered.
+
+Budgets
+=======
+
+Register inventory
+------------------
+
+.. list-table:: Flip-flops of one slice at ``BINS`` = 128
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Registers
+     - Derivation
+     - Flops
+   * - ray state
+     - 256 slots x 8 bits
+     - 2,048
+   * - per-bin registers
+     - 128 bins x 34 bits
+     - 4,352
+   * - retirement queue
+     - 32 entries x 76 bits
+     - 2,432
+   * - ready queue
+     - 128 entries x 7 bits
+     - 896
+   * - tag table
+     - 32 tags x 24 bits
+     - 768
+   * - free-bin map
+     - 128 x 1 bit
+     - 128
+   * - total
+     -
+     - 10,624
+
+Port, pipeline, directory valid and BIST registers come on top. As
+``SDFHx1_ASAP7_75t_R`` scan flops of 0.36 um2 the inventory takes about
+3,900 um2.
+
+Cells and area
+--------------
+
+The slice's 874 SRAM inputs need about five hold buffers each at the fast
+corner, about 4,400 cells. With the 10,600 flops that is 15,000 cells before
+any logic, and the tree and repair add 10 to 20%, so the slice is likely to
+synthesize above the plan's 25,000-cell estimate. The sign-off configuration
+plans 50,000 cells for the slice and 28,000 for the top and accepts up to 1.5
+times that. ``BINS`` (64 to 128) is set at the first synthesis to come nearest
+the estimate. If the count is still off, the planned size is corrected and
+nothing is padded or cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Plan estimate
+     - Source of the final figure
+   * - slice cells
+     - 25,000
+     - first synthesis
+   * - top cells
+     - 14,000
+     - first synthesis
+   * - unit cells
+     - 114,000
+     - first synthesis
+   * - slice standard-cell area
+     - 6,000 um2
+     - first synthesis
+   * - slice outline
+     - 155 x 132 um
+     - RTL freeze
+   * - top outline
+     - 420 x 320 um
+     - RTL freeze
+
+Timing
+------
+
+Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, with 5% OCV and
+uncertainties of 35 ps for setup and 10 ps for hold in all modes. At 1.176 ns
+a register-to-register path has 1,141 ps after the setup uncertainty. After
+global placement the worst slow-corner slack must be no worse than -59 ps (5%
+of the period), since the tree and repair still have to recover it.
+
+Port budgets
+------------
+
+A port budget is the part of the period that the neighbor uses, given as
+input or output delay against the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Budget
+     - Left inside
+     - Neighbor
+   * - ``bnd_``, ``bnd_node_``, ``res_``
+     - 470 ps
+     - 671 ps
+     - abutting intersection unit
+   * - ``nf_``
+     - 590 ps
+     - 551 ps
+     - L1, across the RT core
+   * - ``ray_``, ``ret_``
+     - 650 ps
+     - 491 ps
+     - shader core, across the RT core
+   * - ``ring_in_``, ``ring_out_``
+     - 5 ns on ``ring_clk``
+     - 4,965 ps
+     - ring neighbors
+
+"Left inside" is the period less the budget and the setup uncertainty. Each
+port is registered next to its pin, and only a short wire and one register's
+setup or clock-to-output time use that share. The budgets apply in ``func``,
+``capture`` and ``mbist``, and the ring's in ``func`` and ``mbist``, because in
+``capture`` the ring registers run on ``clk``.
+
+Each data port of the slice has 0.45 ns of input and output delay on ``clk``.
+That is the top's share: a top register and the wire between it and the slice
+edge, up to about 250 um for the lanes of slices 1 and 3 on M7. The slice keeps
+the other 0.69 ns, of which its port registers use little. Sign-off does
+not compare the budgets of the two levels, and the project's flat timing run
+checks the paths across the boundary.
+
+Drivers and loads
+-----------------
+
+All input ports, the clocks included, are driven by ``BUFx4_ASAP7_75t_R``, a
+mid-size buffer (drive 4, within the limit of 8), as the repeaters of the
+neighbors would be. Output loads follow the distance to the neighbor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Outputs
+     - Load
+     - Reason
+   * - ``bnd_``, ``bnd_node_``
+     - 4 fF
+     - one input pin of about 1 fF and about 15 um of wire at 0.2 fF/um
+   * - ``ray_``, ``ret_``, ``nf_``
+     - 20 fF
+     - about 100 um of wire up to the first repeater, and its pin
+   * - ring and test outputs
+     - 10 fF
+     - a neighbor at moderate distance
+
+Shift budgets
+-------------
+
+In ``shift`` (5 ns) each chain's ``scan_in`` and ``scan_out`` have 2.0 ns
+maximum and 0 ns minimum input and output delay on the chain's phase clock, and
+``scan_en`` has 2.0 ns input delay on ``scan_clk0``. ``scan_en`` and
+``test_mode`` are held constant in each mode by case analysis, so that input
+delay only keeps the port constrained, and the tester changes them while the
+clocks are quiet. The slice's scan ports have 2.0 ns on ``scan_clk``.
+``scan_en`` reaches all flops and clock gates of the unit and gets a buffer
+tree of its own.
+
+Threshold voltage
+-----------------
+
+LVT is the base. SLVT is allowed on at most 35% of the cells at each level and
+in the unit as a whole.
+
+Verification
+============
+
+The self-checking testbench ``rtu_tb`` is written from this specification and
+*Frauenfeld-RTU interface*. Its scoreboard matches every retirement to the ray
+accepted under that ID, and its models of the intersection unit and the L1 use
+the synthetic BVH above. The slice is tested where it stands, through
+``dut.u_slice0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it covers
+   * - ``rtu_tb +test=workload``
+     - sustained coherent workload at 24 cycles of intersection latency,
+       reporting ``tests_per_cycle`` (at least 3.4), the full-bins window for
+       IR and the activity for power
+   * - ``rtu_tb +test=bins``
+     - bin pressure and reuse, back-to-back appends across a bin fill,
+       the minimum age limit
+   * - ``rtu_tb +test=cache``
+     - two, three and four slices missing on one set and on one node, fills
+       in any order and timed around the merge
+   * - ``rtu_tb +test=backpressure``
+     - retirement backpressure with all slots in use and slot reuse,
+       leaf bursts with ``ret_ready`` toggling
+   * - ``rtu_tb +test=core_reset``
+     - core reset alone in mid-traffic with fills and results outstanding,
+       an access in the first cycle after it
+   * - ``rtu_tb +test=ring``
+     - ring accesses before, during and just after a core reset, ring reset
+       alone in traffic
+   * - ``rtu_tb +test=bist``
+     - memory BIST of all 39 macros through the ring, traffic before and
+       after it
+   * - ``rtu_tb +test=overflow``
+     - stack overflow, parking, drain by age
+   * - four-state reset simulation
+     - no control output is unknown after reset
+   * - scan shift simulation
+     - each chain of both levels shifts a pattern through
+   * - flat timing and shift skew
+     - paths across the slice boundary, skew within each phase
+   * - IR run in shift
+     - the ``shift`` case, and the sum of the two levels' drops
+   * - floorplan check in CI
+     - utilization, keep-outs, pin sides, macro orientation, chains,
+       routing layers
+   * - sign-off at each level
+     - all checks of the sign-off command, the ``func`` IR case included
