@@ -522,7 +522,7 @@ core registers take their reset values at a core reset.
    * - 0x04
      - ``AGE``
      - RW
-     - 16
+     - 64
      - [7:0] age limit in sweeper rounds, 0 turns age eviction off
    * - 0x05
      - ``WATERMARK``
@@ -746,7 +746,7 @@ The neighbors must do the following:
 Ports of rtu_slice
 ==================
 
-The slice has one parameter, ``BINS`` (64 to 128, default 128). All outputs
+The slice has one parameter, ``BINS`` (64 to 128, default 64). All outputs
 come from registers. Inputs are registered before use, except the quasi-static
 ``cfg_`` and ``bist_mode`` inputs and the clock and test pins. ``rst_n``
 arrives from the top already synchronized.

@@ -149,7 +149,7 @@ module top_registers (
 
   always_ff @(posedge age_clk) begin
     if (rst) begin
-      age <= 8'd16;
+      age <= 8'd64;
     end else begin
       age <= request_data[7:0];
     end

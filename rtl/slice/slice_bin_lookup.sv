@@ -1,0 +1,184 @@
+// Bin directory lookup
+
+module slice_bin_lookup #(
+  parameter int BINS = 128,
+  localparam int BIN_W = $clog2(BINS)
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+
+  // ray from the traversal step
+  input  logic             next_valid,
+  input  logic [7:0]       next_slot,
+  input  logic [23:0]      next_node,
+  input  logic             next_from_stack,
+  input  logic [1:0]       next_position,
+  input  logic [3:0][31:0] stack_rdata,
+
+  // directory read port
+  output logic             dir_ren,
+  output logic [5:0]       dir_raddr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]      dir_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // allocator state
+  input  logic [127:0]     dir_valid,
+  input  logic [BINS-1:0]  bin_open,
+  input  logic             last_write,
+  input  logic [5:0]       last_set,
+  input  logic             last_way,
+  input  logic [23:0]      last_node,
+  input  logic [BIN_W-1:0] last_bin,
+  input  logic             append_now,
+  input  logic [BIN_W-1:0] append_bin,
+
+  // ray to the append stage
+  output logic             join_valid,
+  output logic [7:0]       join_slot,
+  output logic [23:0]      join_node,
+  output logic [5:0]       join_set,
+  output logic             join_way,
+  output logic             join_known,
+  output logic [BIN_W-1:0] join_bin
+);
+
+  logic [23:0] node;
+  logic [5:0]  set;
+
+  logic        lookup_valid;
+  logic [7:0]  lookup_slot;
+  logic [23:0] lookup_node;
+  logic [5:0]  lookup_set;
+  logic [1:0]  lookup_ways;
+  logic        lookup_clk;
+
+  logic [23:0] way_node [2];
+  logic [BIN_W-1:0] way_bin [2];
+  logic [1:0]  way_hit;
+  logic [1:0]  way_busy;
+  logic        last_here;
+  logic        last_hit;
+  logic        same_node;
+  logic        follow;
+  logic        known;
+  logic [BIN_W-1:0] candidate;
+  logic        victim;
+  logic        spare_way;
+  logic        join_clk;
+
+  // take the node from the stack when the step popped
+  assign node = next_from_stack ? stack_rdata[next_position][23:0] : next_node;
+
+  // Fold the node into six bits. Siblings differ in their low bits, so they spread over sets.
+  assign set = node[5:0] ^ node[11:6] ^ node[17:12] ^ node[23:18];
+
+  assign dir_ren = next_valid;
+  assign dir_raddr = set;
+
+  // register the read
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= next_valid;
+    end
+  end
+
+  rtu_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_slot <= next_slot;
+    lookup_node <= node;
+    lookup_set <= set;
+    lookup_ways <= dir_valid[2*set +: 2];
+  end
+
+  // compare both ways
+  for (genvar w = 0; w < 2; w++) begin : way
+    assign way_node[w] = dir_rdata[32*w +: 24];
+    assign way_bin[w] = dir_rdata[32*w+24 +: BIN_W];
+    assign way_hit[w] = lookup_ways[w] & (way_node[w] == lookup_node);
+    assign way_busy[w] = lookup_ways[w] & bin_open[way_bin[w]];
+  end
+
+  // The read missed the write made in the same cycle, so that write is compared here.
+  assign last_here = last_write & (last_set == lookup_set);
+  assign last_hit = last_here & (last_node == lookup_node);
+
+  // A ray right behind one of the same node joins the bin that ray ends in.
+  assign same_node = join_valid & (join_node == lookup_node);
+  assign follow = same_node & append_now;
+
+  assign known = last_hit | (|way_hit);
+
+  always_comb begin
+    if (last_hit) begin
+      candidate = last_bin;
+    end else if (way_hit[0]) begin
+      candidate = way_bin[0];
+    end else begin
+      candidate = way_bin[1];
+    end
+  end
+
+  // Reuse the way of a failed hit, else keep the fresh write, else take an idle way.
+  always_comb begin
+    if (last_hit) begin
+      victim = last_way;
+    end else if (way_hit[0]) begin
+      victim = 1'b0;
+    end else if (way_hit[1]) begin
+      victim = 1'b1;
+    end else if (last_here) begin
+      victim = ~last_way;
+    end else if (~way_busy[0]) begin
+      victim = 1'b0;
+    end else if (~way_busy[1]) begin
+      victim = 1'b1;
+    end else begin
+      victim = spare_way;
+    end
+  end
+
+  // alternate the way taken when both are busy
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spare_way <= 1'b0;
+    end else if (lookup_valid & ~known & (&way_busy)) begin
+      spare_way <= ~spare_way;
+    end
+  end
+
+  // register the candidate for the append stage
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      join_valid <= 1'b0;
+    end else begin
+      join_valid <= lookup_valid;
+    end
+  end
+
+  rtu_clock_gate u_join_gate (
+    .clk         (clk),
+    .enable      (lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (join_clk)
+  );
+
+  always_ff @(posedge join_clk) begin
+    join_slot <= lookup_slot;
+    join_node <= lookup_node;
+    join_set <= lookup_set;
+    join_way <= victim;
+    join_known <= follow | known;
+    join_bin <= follow ? append_bin : candidate;
+  end
+
+endmodule
