@@ -48,16 +48,18 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
        written. The register is freed with the fill, nothing replays the
        merged slice, and it waits forever.
      - critical
-     - All merged requesters replay, that one included, and a miss
-       register is freed only after its last replay.
+     - No lookup reads the SRAMs while a fill holds them, so every merge is
+       recorded before the fill's write cycle, and the write sends all merged
+       slices back to lookup.
      - ``+test=cache``
    * - DR-5
      - A bin with 15 rays reaches its age limit in the cycle in which the 16th
        ray closes it. It is queued twice, and each of its rays gets two
        results, or, with one push port, one of two closes in a cycle is lost.
      - high
-     - The ready queue takes two pushes per cycle, and an eviction never
-       takes a bin that cycle 4 or 5 holds.
+     - Closed bins enter a ready set of one bit per bin, which takes a close
+       and an eviction in one cycle, and an eviction never takes the bin that
+       cycle 5 holds.
      - ``+test=bins`` (minimum age)
    * - DR-6
      - A slot freed when its ray retires inside the slice is dealt to a new
@@ -82,7 +84,8 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
        cleared, or repeated. An access during the reset is never acknowledged
        and the ring node hangs.
      - high
-     - A sticky core-in-reset flag in the ring domain ends every access to a
+     - A sticky core-in-reset flag in the ring domain, set through a reset
+       synchronizer of its own from the raw ``rst_n``, ends every access to a
        core register at once with an error. The core side acts on a request
        only after seeing it low since its reset.
      - ``+test=ring``, ``+test=core_reset``
@@ -91,9 +94,9 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
        as scan flops), while 140 x 120 um at 54% with 5,009 um2 of macros
        leaves 4,063 um2 for all standard cells.
      - high
-     - The specification carries the register inventory, a slice of about
-       155 x 132 um and a top of about 420 x 320 um. ``BINS`` and the planned
-       size are set at the first synthesis.
+     - The specification carries the register inventory and derives the
+       slice outline from 54% utilization and the top outline around the
+       slices. ``BINS`` and the outlines are set from the first synthesis.
      - sign-off of both levels (size, placement)
    * - DR-10
      - IR drop was to be judged at the workload's average power, which
@@ -118,9 +121,10 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
        and the ring tree, so the ring registers would shift on ``ring_clk`` or
        stay off the chains, and would capture on ``ring_clk``.
      - medium
-     - A second multiplexer on the ring tree selects ``scan_clk0`` in shift
-       and ``clk`` in capture. The ring registers have their own chain, and
-       both top trees are balanced against slice 0.
+     - A second multiplexer on the ring tree takes the core tree's output in
+       test mode, which gives ``scan_clk0`` in shift and ``clk`` in capture.
+       The ring registers have their own chain, and both top trees are
+       balanced against slice 0.
      - scan shift simulation, capture timing in sign-off, flat shift-skew
        check
    * - DR-13
@@ -146,8 +150,8 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
        node cache hangs.
      - critical
      - Each fill answers its own slice directly from the fill data. Merged
-       requesters replay, and a replay that misses is a new miss that does not
-       merge with the register being freed.
+       slices go back to lookup, and a replay that misses becomes a fresh
+       miss.
      - ``+test=cache`` (three and four misses on one set)
    * - DR-16
      - An asynchronous reset assertion reaches the inputs of the counts that

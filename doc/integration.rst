@@ -2,8 +2,8 @@
 Integration notes
 =================
 
-The ray traversal unit is delivered as one hard block, ``rtu``, of about 420 x
-320 um, which contains four copies of the hard partition ``rtu_slice`` and 39
+The ray traversal unit is delivered as one hard block, ``rtu``, of about 410 x
+315 um, which contains four copies of the hard partition ``rtu_slice`` and 39
 SRAM macros. Each shader core of the GPU gets one. The block abuts the
 intersection unit on its south edge and reaches the L1 and the shader core
 through the channel along that edge. *Frauenfeld-RTU interface* gives the
@@ -174,6 +174,11 @@ The block takes a request whose address bits 11:8 equal it, and forwards
 all other packets after one register stage, so each block adds one
 ``ring_clk`` cycle to the ring's loop. The strap must not change while the
 ring runs.
+
+After power-up, and after every core reset, ``RING_STATUS.CORE_RESET`` reads
+1 and the block answers accesses to its core registers with an error. Write 1
+to ``RING_STATUS`` and read it back until it reads 0 before you access them. A
+ring reset alone leaves the flag as it was.
 
 Clocks
 ======

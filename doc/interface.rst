@@ -446,16 +446,18 @@ A node cache miss is read from the L1 with one AXI4 read of one 32-byte beat.
 ``nf_arid`` is the number of the slice whose request missed. The burst fields
 are not ports and are tied at integration (ARLEN 0, ARSIZE 32 bytes, ARBURST
 INCR). Each slice has at most one node request open, so at most one read per
-ARID and four in all are outstanding. Reads of different IDs may return in any
-order.
+ARID and four in all are outstanding. When several misses wait for their
+reads, the reads go out lowest slice first. Reads of different IDs may return
+in any order.
 
 The unit follows the AXI4 handshake rules. Once ``nf_arvalid`` is 1, it stays 1
 with ``nf_araddr`` and ``nf_arid`` unchanged until ``nf_arready`` is 1, also
-through a core reset alone. ``nf_rready`` may be 0 in any cycle and is 0
-throughout a core reset. Each R beat is taken as the whole read, so
-``nf_rlast`` must be 1 on each, and ``nf_rid`` must return the read's ARID. An
-``nf_rresp`` other than OKAY sets the sticky bit 0 of ``STATUS``, and the data
-is used as it is.
+through a core reset alone. ``nf_rready`` may be 0 in any cycle. It is 0 in
+the cycle after each accepted beat, so the unit takes at most one R beat every
+second cycle, and it is 0 throughout a core reset. Each R beat is taken as the
+whole read, so ``nf_rlast`` must be 1 on each, and ``nf_rid`` must return the
+read's ARID. An ``nf_rresp`` other than OKAY sets the sticky bit 0 of
+``STATUS``, and the data is used as it is.
 
 Register ring
 =============
@@ -470,7 +472,8 @@ the ring. All other packets, responses included, are forwarded to
 * A write request is answered with op 3, the same address and the written
   data.
 * ``err`` = 1 in a response means that the access failed and left no lasting
-  effect.
+  effect. An error read response carries data 0, and an error write response
+  carries the written data.
   The node answers with ``err`` = 1 at once, in the slot that the request
   freed, for an unmapped address, for a request that arrives while the node is
   busy, and for an access to a core register while ``RING_STATUS.CORE_RESET``
@@ -481,6 +484,10 @@ the ring. All other packets, responses included, are forwarded to
 An access to a core register crosses to ``clk`` by a request and acknowledge
 handshake, and its response takes a few ring cycles. The ring node has no
 time-out, and the ring master should resend an access that failed.
+
+``RING_STATUS.CORE_RESET`` reads 1 after power-on, and core registers can be
+accessed only after you have cleared it by writing 1 to it. A ring reset alone
+leaves it unchanged.
 
 Registers
 =========
@@ -523,13 +530,16 @@ core registers take their reset values at a core reset.
      - ``AGE``
      - RW
      - 64
-     - [7:0] age limit in sweeper rounds, 0 turns age eviction off
+     - [7:0] age limit in sweeper rounds: an open bin is evicted when its
+       age, which counts rounds modulo 256, is at least ``AGE``. 0 turns age
+       eviction off, so partial bins then drain only under pressure
    * - 0x05
      - ``WATERMARK``
      - RW
      - 8
-     - [6:0] a slice evicts its oldest open bin while it has fewer free
-       bins than this
+     - [6:0] while a slice has fewer free bins than this, it also evicts the
+       open bins whose age is at least the highest age of the previous round,
+       oldest first
    * - 0x06
      - ``BIST_CTRL``
      - RW
@@ -572,13 +582,15 @@ core registers take their reset values at a core reset.
      - RO
      - 0
      - bit 0 an R beat had a response other than OKAY (sticky until a core
-       reset). Bit 1: draining after a core reset.
+       reset). Bit 1: fill drain or any lane holding issue, as after a core
+       reset.
    * - 0x80
      - ``RING_STATUS``
      - W1C, ring
-     - 0
+     - 1
      - bit 0 ``CORE_RESET``: set in each ring cycle in which the core is
-       in reset, kept until a 1 is written to it
+       in reset, kept until a 1 is written to it. Reads 1 after power-on and
+       is not changed by a ring reset alone
 
 .. list-table:: BIST fail bits
    :header-rows: 1
@@ -598,9 +610,10 @@ To run memory BIST, make sure the unit holds no ray (``RAYS_IN`` equals
 ``RAYS_OUT``) and that the shader core offers none. Write 0x3 to
 ``BIST_CTRL`` (``MODE`` and ``START`` together), poll ``BIST_STATUS`` until
 ``DONE`` is 1, read the fail bits, and write 0 to leave ``MODE``. A run takes
-fewer than 4,000 core cycles. It destroys the contents of all macros, and at
-its end the node cache and the slices' directories are invalidated. Starting a
-run clears the fail bits.
+2,561 core cycles. It destroys the contents of all macros, and at its end the
+node cache and the slices' directories are invalidated. Each engine sends a
+clear pulse to its wrappers when a run starts, and holds it during reset,
+which clears the fail bits.
 
 Write ``ROOT``, ``NODE_BASE`` and ``FLUSH`` only while the unit holds no ray. A
 ray reads ``ROOT`` when its arrival enters the rebin pipeline, which can be
@@ -618,21 +631,23 @@ Where requests meet
    * - Case
      - Outcome
    * - Two or more slices request the node cache in one cycle
-     - One lookup is granted per cycle, round-robin, and each slice waits at
-       most three cycles. The order among the slices is free.
+     - One lookup is granted per cycle, round-robin, in cycles in which no
+       fill holds the SRAMs. A slice waits for at most three other lookups,
+       and for two cycles for each fill that arrives meanwhile. The order
+       among the slices is free.
    * - Two slices miss one node
      - The first lookup misses, takes its slice's miss register and issues
        one read. The second finds that register open for the same node and
-       merges. The fill answers the first slice directly from the fill data,
-       and the merged slice replays its lookup. One read is made. A replay
-       that misses, because the node was evicted in between, becomes a new
-       miss with its own read and does not merge with the register being freed.
+       merges. The fill answers the first slice from the fill data and, in
+       its write cycle, sends the merged slice back to lookup. One read is
+       made. A replay that misses, because the node was evicted in between
+       or the fill installed nothing, becomes a fresh miss with its own read.
    * - Two slices miss different nodes of one set
      - Each issues its own read. The fills may return in any order. Each
        fill reads the set's tag row and writes it back with only its own way
-       changed, and lookups to that set wait from the read to the write. The
-       first fill takes the LRU way and the second the other way, so both
-       nodes are valid afterwards and both slices are answered.
+       changed, and no lookup reads the SRAMs from the fill's read to its
+       write. The first fill takes the LRU way and the second the other way,
+       so both nodes are valid afterwards and both slices are answered.
    * - Three or four slices miss different nodes of one set
      - Each issues its own read, and each fill takes the LRU way of the set at
        the time it arrives, so a later fill can evict an earlier one. Each fill
@@ -641,29 +656,32 @@ Where requests meet
        ends with the two nodes filled last. Every request is answered exactly
        once and no slice waits for a node that is no longer coming.
    * - A fill and a lookup on one set
-     - The lookup waits until the fill has written the tag row and then
-       compares with the new row. It can hit the filled node or miss a node
-       that the fill evicted.
-   * - A lookup that merges in the cycle in which its fill is written
-     - It is replayed like the other merged requests. The miss register is
-       freed only after its last replay.
+     - No lookup reads the SRAMs while the fill holds them, for its tag read
+       and its write. A lookup read before compares with the old row, and
+       one read after with the new row, which can hit the filled node or miss
+       a node that the fill evicted.
+   * - A lookup that merges with a miss whose fill is being written
+     - This does not occur. No lookup compares in a fill's write cycle, so
+       every merge is recorded before it, and the write sends all merged
+       slices back to lookup.
    * - Two node broadcasts due in one cycle (a hit and a fill)
-     - They leave one after the other, in a free order. Each still arrives
-       before the first beat of its bundle, because a slice starts a bundle
-       only after its header has returned.
-   * - A fill and a write of ``FLUSH`` in one cycle
-     - The order is free, and the node may end valid or invalid. Its requester
-       is answered in both cases. Flushing is allowed only while the unit holds
-       no ray, and then no fill is outstanding.
+     - This does not occur, because no lookup reads while a fill holds the
+       SRAMs, so a hit and a fill never answer in one cycle.
+   * - A fill and a write of ``FLUSH``
+     - A fill whose miss saw a ``FLUSH`` answers its slice from the fill data
+       but installs nothing, and the node ends invalid. The end of BIST acts
+       as a flush. Flushing is allowed only while the unit holds no ray, and
+       then no fill is outstanding.
    * - An append and an eviction of one bin in one cycle
-     - The append takes place. An eviction does not take a bin that pipeline
-       cycle 4 or 5 holds, so the sweeper passes over it and pressure eviction
-       takes the next oldest bin. If the append fills the bin, the append
-       closes and queues it.
+     - The append takes place. An eviction does not take the bin that
+       pipeline cycle 5 holds, so the sweeper passes over it. If the append
+       fills the bin, the append closes and queues it. A ray in cycle 4 whose
+       candidate is evicted takes a new bin in its cycle 5.
    * - An append that closes one bin and an eviction of another bin in one
        cycle
-     - Both are queued, because the ready queue takes two pushes per cycle.
-       Each bin is closed and queued exactly once.
+     - Both bins enter the ready set, which takes both in one cycle, and
+       issue picks among the ready bins round-robin. Each bin is closed and
+       queued exactly once.
    * - Two rays with one node in pipeline cycles 4 and 5
      - The ray in cycle 4 takes the bin that the ray in cycle 5 ends with,
        including a bin newly taken from the free map. If that bin closed, the
@@ -671,7 +689,9 @@ Where requests meet
    * - A result, an unpark and an arrival in one slice cycle
      - The result enters the rebin pipeline. The parked ray stays parked and
        is tried again in a later cycle, and the arrival waits in the slice's
-       arrival queue. The order in which parked rays are unparked is free.
+       arrival queue. Unparking takes at most one ray every second cycle, and
+       only while free bins exist. The order in which parked rays are
+       unparked is free.
    * - An arrival and a beat on the ray store
      - The arrival writes the record, and the beat's read waits one cycle, so
        the lane has a one-cycle gap.
@@ -679,8 +699,9 @@ Where requests meet
      - The slot is released in the cycle after the retirement is taken at
        ``ret_``. Its ID can be offered on ``ray_id`` only after that.
    * - Retirements of several slices in one cycle
-     - The merge takes them round-robin and never pops one slice in two
-       consecutive cycles. The order among slices is free.
+     - The merge takes them round-robin. A slice shows its next head two
+       cycles after a pop, so the merge pops one slice at most every third
+       cycle. The order among slices is free.
    * - A packet to forward and a response to send on the ring
      - The packet is forwarded, and the response waits for a cycle with
        nothing to forward.
@@ -729,6 +750,8 @@ have taken effect. Traversal and the core registers are not affected.
 
 When both resets are asserted, as at power-up, the unit clears everything,
 the drain counts and the AR handshake included, and ``nf_arvalid`` is 0.
+Afterwards ``RING_STATUS.CORE_RESET`` reads 1, and you must clear it before
+you can access the core registers.
 
 The neighbors must do the following:
 
@@ -746,10 +769,12 @@ The neighbors must do the following:
 Ports of rtu_slice
 ==================
 
-The slice has one parameter, ``BINS`` (64 to 128, default 64). All outputs
-come from registers. Inputs are registered before use, except the quasi-static
-``cfg_`` and ``bist_mode`` inputs and the clock and test pins. ``rst_n``
-arrives from the top already synchronized.
+The slice has one parameter, ``BINS`` (64 to 128, default 64), and the unit
+uses 64. All outputs come from registers. Inputs are registered before use,
+except the quasi-static ``cfg_`` and ``bist_mode`` inputs and the clock and
+test pins. ``rst_n`` arrives from the top already synchronized, and the slice
+registers it once more, so its reset takes effect and ends one cycle after the
+pin changes.
 
 .. list-table::
    :header-rows: 1
@@ -768,7 +793,8 @@ arrives from the top already synchronized.
    * - ``rst_n``
      - in
      - 1
-     - synchronous core reset from the top, active low
+     - synchronous core reset from the top, active low, registered once in
+       the slice
      -
    * - ``scan_en``, ``test_mode``
      - in
@@ -864,12 +890,12 @@ arrives from the top already synchronized.
    * - ``rq_pop``
      - in
      - 1
-     - pops the head
+     - pops the head, registered in the slice
      -
    * - ``hold_issue``
      - in
      - 1
-     - while 1, no beat is started
+     - while 1, no beat is started, registered in the slice
      -
    * - ``cfg_root``
      - in
@@ -910,9 +936,10 @@ arrives from the top already synchronized.
 Rules at the slice boundary
 ---------------------------
 
-* ``slot_valid`` and ``slot_id`` come from a register. They change only in the
-  cycle after an arrival to the offered slot, or from invalid to valid. After
-  an arrival the slice may hold ``slot_valid`` at 0 for up to two cycles. A
+* ``slot_valid`` and ``slot_id`` come from a register. After ``arr_valid`` in
+  cycle t, ``slot_valid`` is 0 in cycle t+2, and the next offer appears in
+  t+3 at the earliest. Otherwise they change only from invalid to valid. The
+  dealer therefore skips a slice for three picks after taking its offer. A
   slot is offered only while the slice's arrival queue has room.
 * The top sends an arrival (``arr_valid``) in the cycle after the ray was
   accepted at its port, always for the offered slot. The slice writes the
@@ -920,12 +947,16 @@ Rules at the slice boundary
   queues the ray for the rebin pipeline, where it pushes ``cfg_root`` and is
   binned under that node.
 * The slice has at most one node request open. The top answers it with
-  exactly one ``nhdr_valid``, about four cycles later on a hit and after an L1
-  round trip on a miss. The first beat of the bundle may leave the slice in
-  the cycle after ``nhdr_valid``. The top sends the node record so that it
-  leaves the unit's port no later than the cycle before that beat can.
-* The slice requests a node into buffer b only after the last beat that names
-  buffer b for the node before has left it.
+  exactly one ``nhdr_valid``, three cycles after ``nreq_valid`` on a hit
+  that waits for no other lookup or fill, and after an L1 round trip on a
+  miss. The broadcast of the node record leaves the unit's port in the same
+  cycle as ``nhdr_valid`` reaches the slice. The bundle's first beat leaves
+  the slice 4 cycles after ``nhdr_valid`` at the earliest.
+* The slice sends ``nreq_valid`` for buffer b only when no beat of the
+  previous bundle that used buffer b waits inside the slice, so
+  ``nreq_valid`` reaches the port at least one cycle after that bundle's last
+  ``bnd_valid``. The top broadcasts into the intersection unit only after it
+  has seen ``nreq_valid``.
 * The header is laid out as in *Frauenfeld-RTU specification*, section
   Traversal rules: [23:0] child base, [27:24] child valid mask, [28] leaf,
   [31:29] zero.
@@ -934,9 +965,12 @@ Rules at the slice boundary
 * The slice gets at most one result per cycle, 8 to 24 cycles after its beat
   left the unit's port, and does not stall it.
 * A beat whose result can retire its ray (a leaf node, or a ray whose stack
-  holds only this node) reserves one of the 32 retirement queue entries
-  before it is issued.
-* The top never raises ``rq_pop`` in two consecutive cycles. A miss has
-  ``rq_t`` and ``rq_prim`` 0.
+  holds only this node) reserves one of 33 retirement credits before it is
+  issued. The retirement queue holds 32 entries plus the head register.
+* The slice registers ``rq_pop``, so the head changes two cycles after a pop.
+  The top pops one slice at most every third cycle. A miss has ``rq_t`` and
+  ``rq_prim`` 0.
 * ``rel_valid`` frees the slot. A slot is in use from its arrival until then.
-* While ``hold_issue`` is 1 the slice starts no beat. Results still drain.
+* While ``hold_issue`` is 1 the slice starts no beat. The slice registers it,
+  so beats already started can still appear on ``bnd_`` up to two cycles
+  after it rises. Results still drain.

@@ -44,22 +44,27 @@ Top
    * - Ray dealer
      - Registers ``ray_ready`` and ``ray_id``, which name the slice and slot
        that the next accepted ray takes. Slices that offer a slot are served
-       round-robin. A slice whose offer was taken in either of the last two
-       cycles is skipped, because its offer may be stale.
+       round-robin. After taking a slice's offer, the dealer skips that slice
+       for three picks, because the slice withdraws the taken offer only two
+       cycles after the arrival.
    * - Node cache
      - 512 nodes, two ways of 256 sets. The data of each way is in one 256x256
        SRAM, both tags of a set are in one row of the 256x64 SRAM, and the
        valid and LRU bits are registers, which lets a flush take one cycle. One
-       lookup per cycle is granted round-robin among the slices. Misses go out
-       as single-beat AXI4 reads with the slice number as ARID.
+       lookup per cycle is granted round-robin among the slices, in cycles in
+       which no fill holds the SRAMs. Misses go out as single-beat AXI4 reads
+       with the slice number as ARID, lowest slice first. ``nf_rready`` is 0 in
+       the cycle after each accepted beat.
    * - Node broadcast
      - Sends the 256-bit record of a requested node to the intersection unit,
        into the buffer and lane that the request names, and returns the 32-bit
-       header to the slice.
+       header to the slice. A hit is answered three cycles after
+       ``nreq_valid``.
    * - Retirement merge
-     - Round-robin over the slices' retirement queues into the ``ret_`` port,
-       never popping one slice in two consecutive cycles. An accepted
-       retirement releases its slot.
+     - Round-robin over the slices' retirement queues into the ``ret_`` port.
+       A slice shows its next head two cycles after a pop, so the merge pops
+       one slice at most every third cycle. An accepted retirement releases
+       its slot.
    * - Drain counters
      - One count of outstanding fills per ARID and one count of results in
        flight per lane. Only a reset of both domains clears them.
@@ -98,15 +103,17 @@ Slice
        The 128 valid bits are registers.
    * - Bins
      - Two 128x64 two-port SRAMs with bit masks. Row b holds the 16 slots of
-       bin b, slots 0 to 7 in one SRAM and 8 to 15 in the other. Count, open
-       flag, age and node index of each bin are registers.
+       bin b, slots 0 to 7 in one SRAM and 8 to 15 in the other. With
+       ``BINS`` = 64, rows 0 to 63 are used. Count, open flag, age and node
+       index of each bin are registers.
    * - Allocator
-     - Free-bin map, ready queue, age sweeper and pressure eviction. The ready
-       queue takes two pushes per cycle.
+     - Free-bin map, ready set, age sweeper and pressure eviction. The ready
+       set has one bit per bin, so a close and an eviction can both mark
+       their bins in one cycle. Issue picks among the ready bins round-robin.
    * - Issue
-     - Pops the ready queue, reads the bin's row, requests its node from the
-       top and streams one beat per cycle. The next bundle's row read and node
-       request overlap the current bundle.
+     - Takes a bin from the ready set, reads the bin's row, requests its node
+       from the top and streams one beat per cycle. The next bundle's row read
+       and node request overlap the current bundle.
    * - Tag table
      - 32 bundle tags, each holding the child base of its node until every
        beat of the bundle has returned a result.
@@ -114,7 +121,8 @@ Slice
      - One operation per cycle, taken from results first, then unparking,
        then arrivals.
    * - Retirement queue
-     - 32 entries, reserved by the beats whose result can retire the ray.
+     - 32 entries and the head register, 33 credits in all, reserved by the
+       beats whose result can retire the ray.
    * - BIST engine
      - March C- test of the nine slice macros, both ports of the two-port
        ones.
@@ -146,7 +154,8 @@ retirement from the ray record and the BVH alone.
 
 A ray that finds neither an open bin for its node nor a free bin is parked: its
 parked flag is set and its entry stays on the stack. Unparking reads the stack
-top and rebins the ray. Parking needs no storage beyond the stack, and results
+top and rebins the ray. It takes at most one ray every second cycle, and only
+while free bins exist. Parking needs no storage beyond the stack, and results
 are not stalled by it.
 
 Result pipeline
@@ -177,16 +186,17 @@ Cycle 0 is the cycle in which a result is valid at the unit's ``res_`` port.
      - The candidate is confirmed (open and holding the same node), or a bin is
        taken from the free map for a miss or a closed candidate. The append
        then reads the bin's count, writes the slot under its bit mask,
-       increments the count, detects a full bin and pushes it to the ready
-       queue, all in this cycle, and a new bin is written to the directory.
+       increments the count, detects a full bin and marks it in the ready
+       set, all in this cycle, and a new bin is written to the directory.
 
 The ray is in its bin at the end of cycle 5, six cycles after the port and one
 inside the seven allowed. Only cycle 5 takes bins from the free map, which
 keeps two rays from taking one bin. A ray in cycle 4 whose node equals that of
 the ray in cycle 5 takes the bin that the ray in cycle 5 ends with. An append
 reads the count that the cycle before wrote, and a bin that closed in the cycle
-before is seen as closed. An eviction skips the bins that cycles 4 and 5 hold,
-and each bin is therefore closed and queued exactly once.
+before is seen as closed. An eviction skips the bin that cycle 5 holds, and a
+ray in cycle 4 whose candidate is evicted takes a new bin in cycle 5. Every bin
+is therefore closed and queued exactly once.
 
 Flow control and deadlock freedom
 =================================
@@ -195,20 +205,30 @@ Bundles and results have no backpressure. The intersection unit takes one beat
 per lane per cycle, reads the node buffer that a beat names in the cycle the
 beat arrives, and returns each result 8 to 24 cycles later, in any order.
 
-A beat whose result can retire its ray reserves a retirement queue entry
-before it is issued. These are the beats of a leaf node and the beats of a ray
-whose stack holds only the node under test. A retiring result therefore always
-finds a free entry, and beats of inner nodes with more stack entries need none.
-From issue to the end of the result pipeline a beat takes at most about 31
-cycles (one top register, 24 cycles of intersection latency and the six
-pipeline cycles). With 32 tags and 32 entries per slice, neither limits four
-tests per cycle.
+A beat whose result can retire its ray reserves a retirement credit before it
+is issued. A slice has 33 credits, one for each of the 32 queue entries and one
+for the head register. These are the beats of a leaf node and the beats of a
+ray whose stack holds only the node under test. A retiring result therefore
+always finds a free entry, and beats of inner nodes with more stack entries
+need none. From issue to the end of the result pipeline a beat takes at most
+about 31 cycles (one top register, 24 cycles of intersection latency and the
+six pipeline cycles). With 32 tags and 33 credits per slice, neither limits
+four tests per cycle.
 
-A bundle frees its bin when its row is read. Open bins are evicted by age, as
-the sweeper visits one bin per cycle and evicts a bin that has been open for
-``AGE`` rounds, and by pressure, oldest first, while the free bins are fewer
-than ``WATERMARK``. A ray that finds no bin is parked and later takes a free
-bin. The unit cannot deadlock because of the following:
+A bundle frees its bin when its row is read. Open bins leave by age and by
+pressure:
+
+* The sweeper visits one open bin per cycle. A round ends when the sweep
+  pointer wraps past the open bins, and a bin's age counts the rounds since it
+  opened, modulo 256.
+* A bin is evicted when its age is at least ``AGE``. ``AGE`` resets to 64
+  rounds. At 16, a coherent slice evicted its root bin half full.
+* While the free bins are fewer than ``WATERMARK``, the sweeper also evicts
+  the bins whose age is at least the highest age of the previous round, so the
+  oldest go first.
+
+A ray that finds no bin is parked and later takes a free bin. The unit cannot
+deadlock because of the following:
 
 * Results do not stall, since parking needs no storage and retiring results
   have reserved entries.
@@ -219,11 +239,11 @@ bin. The unit cannot deadlock because of the following:
   rays take the freed bins.
 * With no new rays, all partial bins age out and the unit drains.
 
-Note that the last point needs ``AGE`` above 0. With age eviction off, a
-partial bin leaves only under pressure, and a unit that receives no more rays
-can keep rays indefinitely. It also needs the shader core to accept
-retirements, because a full retirement queue holds back all beats that can
-retire their ray.
+Note that the last point needs ``AGE`` above 0. ``AGE`` = 0 turns age
+eviction off, so partial bins then drain only under pressure, and a unit that
+receives no more rays can keep rays indefinitely. It also needs the shader
+core to accept retirements, because a full retirement queue holds back all
+beats that can retire their ray.
 
 Synthetic BVH and intersection function
 =======================================
@@ -351,8 +371,10 @@ The slice therefore compares each directory read with the two writes before it,
 and does not read a bin row in the cycle in which it writes it. All macros
 are clocked from their level's core tree, after the clock multiplexer.
 
-The kit ships the two-port models with wrong ports, and the project writes the
-simulation models itself. The macros have one typical Liberty view and no
+The kit's two-port models have wrong ports, and the project's own simulation
+models replace the kit's for all six macro kinds. In these models, read data is
+undefined on cycles that do not read, so the design uses read data only in the
+cycle after the read. The macros have one typical Liberty view and no
 layout. Timing through them carries the 10% derate of a typical-only view, and
 all figures that depend on them, their power and area included, are estimates.
 
@@ -381,32 +403,61 @@ registers by ``scan_clk0``. The quarter-period offsets spread the shift current
 of the four slices over four instants.
 
 Only the ring node and ``RING_STATUS`` run on ``ring_clk``. The ring and core
-domains meet in three places, each through a two-flop synchronizer: the
-request and acknowledge of a register access (address and data are held
-stable while the request is open), the core-in-reset flag into the ring
-domain, and the resets (see Resets).
+domains meet in three places: the request and acknowledge of a register
+access, each through a two-flop synchronizer (address and data are held
+stable while the request is open), the core-in-reset flag, which enters the
+ring domain through a reset synchronizer of its own, and the resets (see
+Resets).
 
 Resets
 ======
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
-active low and asserted asynchronously. Each passes through a reset
-synchronizer of two flops with asynchronous clear, released on the clock, and
-then through two plain flops. All synchronous resets, and the forcing low of
+active low and asserted asynchronously. The top has four reset synchronizers
+(``rtu_reset_sync``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 16 38
+
+   * - Synchronizer
+     - Input
+     - Clock
+     - Drives
+   * - core
+     - ``rst_n``
+     - core tree
+     - the top's core logic and the slices' ``rst_n``
+   * - ring
+     - ``ring_rst_n``
+     - ring tree
+     - the ring node
+   * - power-on
+     - ``rst_n | ring_rst_n``, asserted only while both are
+     - core tree
+     - the drain counters, the AR handshake and the result valid registers
+   * - core-in-reset flag
+     - ``rst_n``
+     - ring tree
+     - sets ``RING_STATUS.CORE_RESET``
+
+Each synchronizer has two flops with asynchronous clear, released on the
+clock, and then two plain flops. All synchronous resets, and the forcing low of
 the ready outputs, come from the last plain flop. Assertion as well as release
 thus reaches the logic on a clock edge. The synchronized reset rises on the
 second clock edge after assertion and falls on the fourth edge after release.
 You should hold a reset low for at least eight cycles of its clock, with the
-clock running.
-
-A third core-domain reset, ``both_rst``, is the asynchronous AND of the two
-raw resets and passes through a separate synchronizer and two plain flops on
-``clk``. It is
-active only while both resets are asserted, as at power-up.
+clock running. The flag has its own synchronizer fed by the raw ``rst_n``,
+because a two-flop synchronizer of the core-domain reset would miss a core
+reset shorter than a ring period.
 
 The registers use synchronous reset, because the kit's scan flip-flops have
-none, and only the synchronizers are asynchronous. The slices get ``rst_n``
-from the top already synchronized. SRAM contents are not reset.
+none. The asynchronous flops of the synchronizers are
+``DFFASRHQNx1_ASAP7_75t_R``, the only asynchronous flops of the unit, and they
+are kept off the scan chains. The slices get ``rst_n`` from the top's core
+synchronizer and register it once more inside, so a slice's reset takes effect
+and ends one cycle after its ``rst_n`` pin changes. SRAM contents are not
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -471,11 +522,14 @@ Clock multiplexers and gates
 
 Each slice has one clock multiplexer (wrapper ``rtu_clock_mux``), which
 selects ``scan_clk`` when ``test_mode`` and ``scan_en`` are both 1 and ``clk``
-otherwise. The top has two. The core tree's selects ``scan_clk0`` in shift and
-``clk`` otherwise. The ring tree's selects ``scan_clk0`` in shift, ``clk`` in
-capture, and ``ring_clk`` otherwise. A capture thus uses the core clock
-everywhere. Register banks of eight or more bits with a shared enable are
-gated through the wrapper ``rtu_clock_gate`` of the kit's
+otherwise. The top has two. The core multiplexer selects ``scan_clk0`` when
+``test_mode`` and ``scan_en`` are both 1 and ``clk`` otherwise. The ring
+multiplexer's select is ``test_mode`` and its test input is the core tree's
+output, so in shift the ring tree gets ``scan_clk0``, in capture ``clk``, and
+otherwise ``ring_clk``. A capture thus uses the core clock everywhere. The kit
+has no multiplexer cell, so the wrapper is an ``AO22x2_ASAP7_75t_R`` with an
+inverter on the select. Register banks of eight or more bits with a shared
+enable are gated through the wrapper ``rtu_clock_gate`` of the kit's
 ``ICGx1_ASAP7_75t_R``, whose test enable is ``scan_en``. All gates are
 therefore open in shift.
 
@@ -484,10 +538,11 @@ Memory BIST
 
 Each level has one BIST engine (``rtu_bist_engine``) that drives a shared bus
 to all wrappers of its level. A wrapper with ``bist_sel`` set takes the
-engine's accesses, checks the read data and keeps a sticky fail bit, and the
-two-port wrappers write and read the same row through their two ports, so both
-ports are tested. A March C- run takes fewer than 4,000 cycles of ``clk`` per
-level, and all five engines run together. You start BIST through the ring
+engine's accesses, checks its own read data and keeps a sticky fail bit, and
+the two-port wrappers write and read the same row through their two ports, so
+both ports are tested. The engine's clear pulse at the start of a run, and its
+clear during reset, clears the fail bits. A March C- run takes 2,561 cycles of
+``clk``, and all five engines run together. You start BIST through the ring
 (*Frauenfeld-RTU interface*, section Registers). BIST runs only while the unit
 holds no ray, destroys the contents of all macros, and clears the node cache
 and directory valid bits when it ends.
@@ -521,10 +576,11 @@ ports, leaves ``scan_in`` unread and ties ``scan_out`` to 0.
      - [140]
 
 A chain starts and ends at ports of its partition, stays in one clock tree and
-holds at most 450 flops, against the specification's 500. A slice holds about
-12,500 to 13,000 flops (the inventory under Budgets plus port, pipeline and
-BIST registers, estimated), about 400 a chain. One pattern then shifts in at
-most 450 cycles, 2.25 us at 200 MHz.
+holds at most 450 flops, against the specification's 500. A slice holds 9,210
+flops at the first synthesis (see Budgets), about 290 a chain, and the top's
+3,831 flops go on its 13 chains. The asynchronous flops of the reset synchronizers stay
+off the chains. One pattern then shifts in at most 450 cycles, 2.25 us at
+200 MHz.
 
 No chain of the unit joins two clock trees or two phases, so the unit contains
 no lockup latch. Should a chain ever join two trees, it must do so through a
@@ -575,18 +631,22 @@ Slice outline
 -------------
 
 The slice outline follows from 54% utilization, counted as standard cells and
-macros over the core area. The plan estimates 6,000 um2 of standard cells, most
-of it the 3,900 um2 of the register inventory as scan flops. With 5,009 um2 of
-macros the core needs (6,000 + 5,009) / 0.54 = 20,390 um2, which gives about
-155 x 132 um (20,460 um2). At RTL freeze the outline is recomputed in the same
-way from the synthesized cell area and frozen.
+macros over the core area, with each flop counted at the area of its scan
+flop. The first synthesis at ``BINS`` = 64 gives about 4,186 um2 of standard
+cells before scan and layout (9,195 um2 with the 5,009 um2 of macros). As scan
+flops the 9,210 flops add about 0.07 um2 each, about 670 um2 in all, which
+brings the cells to about 4,860 um2. The core then needs (4,860 + 5,009) /
+0.54 = 18,280 um2, which gives about 146 x 125 um at an aspect ratio of
+1.18. Hold buffers, the tree and repair come on top
+during layout and raise the utilization. At RTL freeze the outline is
+recomputed in the same way from the synthesized cell area and frozen.
 
 The slice's lane and result pins are on its south edge. All other pins are on
 the edge that faces the center column, in the half nearest the middle of the
 die, so that slices 1 and 3 reach the logic below the node SRAMs. That edge
 carries about 540 pins (arrivals 265, retirements 75, scan 64, node request and
 header 59, configuration, slot offer and release, BIST and clocks), about one
-pin per 0.12 um of the 66 um window, on the horizontal layers M4 and M6.
+pin per 0.12 um of the 63 um window, on the horizontal layers M4 and M6.
 
 All macros have their pins on the left edge on M4, and a macro can therefore
 face inward only from the west or east. The macros therefore stand in pairs
@@ -610,17 +670,19 @@ center too.
 Top outline
 -----------
 
-The top is built around the slices. Two slices and one 12 um channel stack to 2
-x 132 + 12 = 276 um. The south band for the port registers, dealer and merge
-adds about 30 um and margins bring the height to about 320 um. The center
-column takes the two node data SRAMs, which face each other across a pin
-channel at its north end (2 x 33.25 um plus the channel), with the tag SRAM
-beside them, about 100 um in all. With its margins the column is about 110 um
-wide, which makes the width 2 x 155 + 110 = 420 um. The outline of about 420 x
-320 um gives the aspect ratio of 1.3:1 that the top must have. The top's cells
-(14,000 cells, a plan estimate, with about 2,500 port flops) fill only a small
-part of the remaining area, which leaves routing room where the south-edge
-buses converge.
+The top is built around the slices. Two slices and one channel of at most
+12 um stack to about 2 x 125 + 12 = 262 um above the south band of about 30 um
+for the port registers, dealer and merge. The center column takes the two node
+data SRAMs, which face each other across a pin channel at its north end (2 x
+33.25 um plus the channel), with the tag SRAM beside them, about 100 um in all.
+The 84 um tall node data SRAMs stand above the port window of slices 1 and 3,
+the southern half of their port edge, which brings the height to about 30 +
+125 + 12 + 63 + 84 um and a halo, about 315 um. The aspect ratio of 1.3:1 that
+the top must have then gives a width of about 410 um, which leaves the column
+about 118 um (410 - 2 x 146). The top's cells (13,160 cells and 3,831 flops at
+the first synthesis, with the slices as black boxes) fill only a small part of
+the remaining area, which leaves routing room where the south-edge buses
+converge.
 
 Channels between slices 0 and 1 and between slices 2 and 3 are plain and 12 um
 wide at most. Slices abut the center column.
@@ -634,9 +696,9 @@ broadcast, node fill, lane 2, lane 3. Lane l carries the ``bnd_`` and ``res_``
 bits of lane l (362 pins). Within a group the ports follow the order of the
 port table in *Frauenfeld-RTU interface*, each with its least significant bit
 to the west. The project writes this order once in the pin order file, and pin
-placement reads it. Over 420 um the edge has one pin per 0.18 um, which is one
-in four M5 tracks, so the pins are spread over the vertical layers M5 and M7.
-Clocks, resets, ring, strap and test pins are on the west edge.
+placement reads it. Over about 410 um the edge has one pin per 0.17 um, less
+than four M5 tracks, so the pins are spread over the vertical layers M5 and
+M7. Clocks, resets, ring, strap and test pins are on the west edge.
 
 Layers
 ------
@@ -654,16 +716,16 @@ and top drops add, because the current of a slice cell flows through the top
 grid first and then through the slice grid. The limit is shared as 0.5% in the
 slice and 2.5% in the top. The top takes the larger share because it carries
 the current of the whole unit from the bumps down to the slices' M6 pins, while
-a slice grid only spreads the current of one slice over 155 x 132 um. Static
-drop scales with current, so at the measured power the limits become 0.5 / 1.25
-= 0.4% in the slice and 2.5 / 1.25 = 2.0% in the top. Sign-off checks these at
-the typical corner.
+a slice grid only spreads the current of one slice over about 146 x 125 um.
+Static drop scales with current, so at the measured power the limits become
+0.5 / 1.25 = 0.4% in the slice and 2.5 / 1.25 = 2.0% in the top. Sign-off
+checks these at the typical corner.
 
 The supply enters through one bump array of 50 um pitch over the whole unit,
-shared by VDD and VSS in alternation (a checkerboard). Over 420 x 320 um that
-is about 8 x 6 = 48 bumps, 24 on each rail, and every point inside the array
-lies within 50 um of a bump of each rail. The top's IR analysis feeds each
-rail at the bump positions of that rail on M9.
+shared by VDD and VSS in alternation (a checkerboard). Over about 410 x 315 um
+that is about 8 x 6 = 48 bumps, 24 on each rail, and every point inside the
+array lies within 50 um of a bump of each rail. The top's IR analysis feeds
+each rail at the bump positions of that rail on M9.
 
 IR drop is analyzed in two cases.
 
@@ -694,7 +756,7 @@ Budgets
 Register inventory
 ------------------
 
-.. list-table:: Flip-flops of one slice at ``BINS`` = 128
+.. list-table:: Flip-flops of one slice at ``BINS`` = 128, plan estimate
    :header-rows: 1
    :widths: 40 35 25
 
@@ -723,47 +785,74 @@ Register inventory
      -
      - 10,624
 
-Port, pipeline, directory valid and BIST registers come on top. As
-``SDFHx1_ASAP7_75t_R`` scan flops of 0.36 um2 the inventory takes about
-3,900 um2.
+This inventory is the plan's estimate, 10,624 flops at ``BINS`` = 128 before
+port, pipeline, directory valid and BIST registers. Its ready queue became a
+ready set of one bit per bin. The counts of the first synthesis, which include
+all registers, are these:
+
+.. list-table:: First synthesis, slow corner, 1,176 ps
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - ``BINS``
+     - Cells
+     - Flip-flops
+   * - slice
+     - 64
+     - 29,189
+     - 9,210
+   * - slice
+     - 128
+     - 36,791
+     - 11,712
+   * - top, slices as black boxes
+     -
+     - 13,160
+     - 3,831
+
+The slice's cell counts include its nine macros. As ``SDFHx1_ASAP7_75t_R``
+scan flops of 0.36 um2, the 9,210 flops of a slice at ``BINS`` = 64 take about
+3,300 um2.
 
 Cells and area
 --------------
 
-The slice's 874 SRAM inputs need about five hold buffers each at the fast
-corner, about 4,400 cells. With the 10,600 flops that is 15,000 cells before
-any logic, and the tree and repair add 10 to 20%, so the slice is likely to
-synthesize above the plan's 25,000-cell estimate. The sign-off configuration
-plans 50,000 cells for the slice and 28,000 for the top and accepts up to 1.5
-times that. ``BINS`` (64 to 128) is set at the first synthesis to come nearest
-the estimate. If the count is still off, the planned size is corrected and
-nothing is padded or cut.
+``BINS`` is 64. It was set at the first synthesis as the value nearest the
+plan's 25,000-cell estimate: a slice has 29,189 cells with ``BINS`` = 64 and
+36,791 with 128, its nine macros included. Both were synthesized at the slow
+corner for 1,176 ps and met the timing estimate for layout. Layout adds to
+these counts: the slice's 874 SRAM inputs need about five hold buffers each at
+the fast corner, about 4,400 cells, and the tree and repair add 10 to 20%. The
+sign-off configuration plans 50,000 cells for the slice and 28,000 for the top
+and accepts up to 1.5 times that. If the count is off, the planned size is
+corrected and nothing is padded or cut.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 30 25 45
 
    * - Item
      - Plan estimate
-     - Source of the final figure
+     - First synthesis, ``BINS`` = 64
    * - slice cells
      - 25,000
-     - first synthesis
+     - 29,189
    * - top cells
      - 14,000
-     - first synthesis
+     - 13,160
    * - unit cells
      - 114,000
-     - first synthesis
+     - about 130,000
    * - slice standard-cell area
      - 6,000 um2
-     - first synthesis
+     - about 4,186 um2 before scan and layout (9,195 um2 with macros)
    * - slice outline
      - 155 x 132 um
-     - RTL freeze
+     - about 146 x 125 um, derived under Floorplan and frozen at RTL freeze
    * - top outline
      - 420 x 320 um
-     - RTL freeze
+     - about 410 x 315 um, derived under Floorplan and frozen at RTL freeze
 
 Timing
 ------
