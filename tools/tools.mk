@@ -1,0 +1,43 @@
+# Synthesis, layout, simulation and equivalence tools
+
+SYNTH = gatesyn
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+SIM = poppy sim
+EQUIV = eqcheck
+
+# Synthesis
+# The script takes its settings from the environment that the stage exports.
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Layout checks stop at a constraint that matches nothing
+# The slice's scan outputs have no timing arc until its chains are stitched (STA-9716).
+PNR_CHECK = laypnr -threads $(THREADS) -no_splash --no-guess --allow STA-9716 -exit
+CHECK_HOOK = tools/check_hook.tcl
+
+# Extra placement reports of the layout tool
+PLACE_REPORT_HOOK = tools/place_reports.tcl
+
+# Equivalence of the synthesized netlist with the RTL of level $(1)
+# The checker refuses inputs behind a link or in its working folder, so the job runs in the real
+# folder and its inputs lie one folder below.
+EQUIV_LIBERTY = $(foreach flavor,$(VT_FLAVORS),\
+    $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*)) \
+    $(foreach master,$(SRAM_MASTERS),$(ASAP7)/lib/NLDM/$(master).lib)
+
+define EQUIV_RUN
+	@rm -rf $(BUILD)/$(1)/equiv && mkdir -p $(BUILD)/$(1)/equiv/in
+	@$(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) \
+	    $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) $(foreach dir,$(INC_$(1)),-I $(dir)) \
+	    $(foreach parameter,$(PARAMETERS_$(1)),-G $(parameter)) --threads $(THREADS) \
+	    --findings $(BUILD)/$(1)/equiv/in/ref.findings -o $(BUILD)/$(1)/equiv/in/ref.v $(RTL_$(1)) \
+	    > $(BUILD)/$(1)/logs/equiv_ref.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/equiv_ref.log; exit 1; }
+	@cp $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/equiv/in/net.v
+	@cp -r $(BUILD)/$(1)/stages $(BUILD)/$(1)/equiv/in/stages
+	@sed -e 's|@TOP@|$(1)|' -e 's|@THREADS@|$(THREADS)|' \
+	    -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(foreach lib,$(EQUIV_LIBERTY),'$(lib)')))|" \
+	    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(foreach clock,$(CLOCKS_$(1)),'$(clock)')))|" \
+	    tools/equiv.yaml.in > $(BUILD)/$(1)/equiv/job.yaml
+	@cd $$(realpath $(BUILD)/$(1)/equiv) && $(EQUIV) --config job.yaml > equiv.out 2>&1 \
+	    || { tail -n 30 equiv.out; echo "equiv: $(1) is not proved equal to its RTL"; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/equiv/equiv.out
+endef
