@@ -1,0 +1,186 @@
+# Ray traversal unit build
+
+LEVEL ?= rtu_slice
+LEVELS = rtu_slice rtu
+MODES = func shift capture mbist
+CONSTRAINTS = constraints
+BUILD = build
+THREADS ?= 4
+VT_FLAVORS ?= LVT RVT
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+SRAM_MASTERS = fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x256 fakeram_256x64
+PICTURES ?= $(BUILD)/pictures
+MODEL_SCRIPT ?= model/run.sh
+
+SHELL = bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include tools/tools.mk
+
+# Design settings of each level
+# Sources come from the level's design description unless given on the command line.
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' designs/$(1).json $(2) 2>/dev/null)
+
+RTL_rtu_slice ?= $(call design_list,rtu_slice,files)
+RTL_rtu ?= $(call design_list,rtu,files)
+INC_rtu_slice ?= $(call design_list,rtu_slice,inc)
+INC_rtu ?= $(call design_list,rtu,inc)
+SDC_rtu_slice ?= $(CONSTRAINTS)/rtu_slice/func.sdc
+SDC_rtu ?= $(CONSTRAINTS)/rtu/func.sdc
+include $(foreach level,$(LEVELS),flow/$(level)/config.mk)
+
+# Constraint files of a level, since the mode files source the shared ones
+sdc_files = $(wildcard $(CONSTRAINTS)/$(1)/*.sdc) $(SDC_$(1))
+
+# Views of the slice that the top reads
+SLICE_VIEWS = $(BUILD)/rtu_slice/rtu_slice.lef $(BUILD)/rtu_slice/rtu_slice_slow.lib
+
+# Environment of a layout stage of level $(1)
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) VT_FLAVORS="$(VT_FLAVORS)" THREADS=$(THREADS) \
+    FLOW_HOME=$(FLOW_HOME) SDC_FILE=$(SDC_$(1))
+
+# Rewrite a stamp only when the hash of its inputs and settings changes
+# Stages depend on stamps, not on their inputs' dates, so a stage runs again only when content changes.
+# $(1) the input files, $(2) the settings
+define stamp
+	@mkdir -p $(@D)/logs
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) of $(notdir $(@D)) changed"; fi
+endef
+
+# Run one layout script of level $(1) as stage $(2)
+define run_stage
+	@echo "stage: $(1) $(2)"
+	@$(call stage_env,$(1)) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	    || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "stage: $(1) $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
+	@grep -E '^(floorplan|scan|pins|pdn|place|abstract|check|picture): ' $(BUILD)/$(1)/logs/$(2).log || true
+endef
+
+# Stage rules of one level
+define level_rules
+B_$(1) = $(BUILD)/$(1)
+SETUP_$(1) = flow/setup.tcl $(if $(filter rtu,$(1)),$(SLICE_VIEWS))
+
+$$(B_$(1))/1_synth.stamp: FORCE
+	$$(call stamp,$$(RTL_$(1)) $$(call sdc_files,$(1)) tools/synth.tcl tools/tools.mk flow/$(1)/config.mk,\
+	    $$(PARAMETERS_$(1)) $$(BLACKBOXES_$(1)) $$(VT_FLAVORS) $$(INC_$(1)))
+
+$$(B_$(1))/1_synth.v: $$(B_$(1))/1_synth.stamp
+	@echo "stage: $(1) synth"
+	@TOP=$(1) RTL_FILES="$$(RTL_$(1))" RTL_INCLUDES="$$(INC_$(1))" RTL_PARAMETERS="$$(PARAMETERS_$(1))" \
+	    BLACKBOXES="$$(BLACKBOXES_$(1))" SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(B_$(1)) THREADS=$(THREADS) \
+	    VT_FLAVORS="$(VT_FLAVORS)" MACROS="$(SRAM_MASTERS)" FLOW_HOME=$(FLOW_HOME) \
+	    $$(SYNTH_RUN) > $$(B_$(1))/logs/synth.log 2>&1 \
+	    || { tail -n 30 $$(B_$(1))/logs/synth.log; echo "stage: $(1) synth failed"; exit 1; }
+	@grep -E '^synth: |FLOW-040' $$(B_$(1))/logs/synth.log || true
+
+$$(B_$(1))/2_floorplan.stamp: $$(B_$(1))/1_synth.v $$(SETUP_$(1)) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/$(1)/floorplan.tcl)
+
+$$(B_$(1))/2_floorplan.odb: $$(B_$(1))/2_floorplan.stamp
+	$$(call run_stage,$(1),2_floorplan,$(PNR) flow/$(1)/floorplan.tcl)
+
+$$(B_$(1))/3_scan.stamp: $$(B_$(1))/2_floorplan.odb $$(SETUP_$(1)) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/scan_swap.tcl)
+
+$$(B_$(1))/3_scan.odb: $$(B_$(1))/3_scan.stamp
+	$$(call run_stage,$(1),3_scan,$(PNR) flow/scan_swap.tcl)
+
+$$(B_$(1))/4_pins.stamp: $$(B_$(1))/3_scan.odb $$(SETUP_$(1)) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $$(wildcard flow/$(1)/pins.tcl flow/$(1)/south_order.txt))
+
+$$(B_$(1))/4_pins.odb: $$(B_$(1))/4_pins.stamp
+	$$(call run_stage,$(1),4_pins,$(PNR) flow/$(1)/pins.tcl)
+
+$$(B_$(1))/5_pdn.stamp: $$(B_$(1))/4_pins.odb $$(SETUP_$(1)) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/$(1)/pdn.tcl)
+
+$$(B_$(1))/5_pdn.odb: $$(B_$(1))/5_pdn.stamp
+	$$(call run_stage,$(1),5_pdn,$(PNR) flow/$(1)/pdn.tcl)
+
+$$(B_$(1))/6_place.stamp: $$(B_$(1))/5_pdn.odb $$(SETUP_$(1)) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/place.tcl $$(call sdc_files,$(1)) $(PLACE_REPORT_HOOK))
+
+$$(B_$(1))/6_place.odb: $$(B_$(1))/6_place.stamp
+	$$(call run_stage,$(1),6_place,PLACE_REPORT_HOOK=$(PLACE_REPORT_HOOK) $(PNR) flow/place.tcl)
+
+$$(B_$(1))/6_place.def: $$(B_$(1))/6_place.odb
+
+$$(B_$(1))/picture.stamp: $$(B_$(1))/6_place.def $$(SETUP_$(1)) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/picture.tcl)
+
+$(PICTURES)/$(1)_placed.png: $$(B_$(1))/picture.stamp
+	@mkdir -p $(PICTURES)
+	$$(call run_stage,$(1),picture,QT_QPA_PLATFORM=offscreen PICTURE=$$@ openroad -no_splash -exit flow/picture.tcl)
+
+$$(B_$(1))/check.stamp: $$(B_$(1))/6_place.odb $$(SETUP_$(1)) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/check.tcl $(CHECK_HOOK) $$(foreach mode,$(MODES),$(CONSTRAINTS)/$(1)/$$(mode).sdc) $$(call sdc_files,$(1)))
+
+$$(B_$(1))/check.ok: $$(B_$(1))/check.stamp
+	@rm -f $$@
+	@for mode in $(MODES); do \
+	    echo "stage: $(1) check in $$$$mode mode"; \
+	    $(call stage_env,$(1)) CHECK_HOOK=$(CHECK_HOOK) MODE=$$$$mode SDC_FILE=$(CONSTRAINTS)/$(1)/$$$$mode.sdc $(PNR_CHECK) flow/check.tcl \
+	        > $$(B_$(1))/logs/check_$$$$mode.log 2>&1 \
+	        || { tail -n 30 $$(B_$(1))/logs/check_$$$$mode.log; echo "check: $(1) failed in $$$$mode mode"; exit 1; }; \
+	    grep -E '^check: ' $$(B_$(1))/logs/check_$$$$mode.log || true; \
+	done
+	@touch $$@
+
+$$(B_$(1))/equiv.stamp: $$(B_$(1))/1_synth.v FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $$(RTL_$(1)) tools/equiv.yaml.in tools/tools.mk,$$(CLOCKS_$(1)))
+
+$$(B_$(1))/equiv.ok: $$(B_$(1))/equiv.stamp
+	@rm -f $$@
+	@echo "stage: $(1) equivalence"
+	$$(call EQUIV_RUN,$(1))
+	@touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Abstract of the slice for the top
+$(BUILD)/rtu_slice/abstract.stamp: $(BUILD)/rtu_slice/6_place.odb flow/setup.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/abstract.tcl $(call sdc_files,rtu_slice))
+
+$(SLICE_VIEWS) &: $(BUILD)/rtu_slice/abstract.stamp
+	$(call run_stage,rtu_slice,abstract,$(PNR) flow/abstract.tcl)
+
+# Stages of LEVEL
+.PHONY: synth floorplan scan pins pdn place picture abstract check equiv ci-flow model signoff clean FORCE
+synth: $(BUILD)/$(LEVEL)/1_synth.v
+floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
+scan: $(BUILD)/$(LEVEL)/3_scan.odb
+pins: $(BUILD)/$(LEVEL)/4_pins.odb
+pdn: $(BUILD)/$(LEVEL)/5_pdn.odb
+place: $(BUILD)/$(LEVEL)/6_place.odb
+picture: $(PICTURES)/$(LEVEL)_placed.png
+abstract: $(SLICE_VIEWS)
+check: $(BUILD)/$(LEVEL)/check.ok
+equiv: $(BUILD)/$(LEVEL)/equiv.ok
+
+# Continuous integration: the slice through placement, its checks, and the netlist against the RTL
+ci-flow:
+	$(MAKE) place check equiv LEVEL=rtu_slice
+
+# Protocol models
+model:
+	@test -x $(MODEL_SCRIPT) || { echo "model: $(MODEL_SCRIPT) is missing"; exit 1; }
+	$(MODEL_SCRIPT)
+
+# Sign-off of every level, slice first
+# The layout stages after placement are not written yet, so this fails at the sign-off runs.
+signoff:
+	$(MAKE) place abstract LEVEL=rtu_slice
+	$(MAKE) place LEVEL=rtu
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml &&) true
+
+clean:
+	rm -rf $(BUILD)/rtu_slice $(BUILD)/rtu $(PICTURES)

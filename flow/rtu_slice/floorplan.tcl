@@ -1,0 +1,126 @@
+# Slice floorplan
+
+source flow/setup.tcl
+read_physical_views
+read_slow_libraries
+read_verilog $build/1_synth.v
+link_design $level
+
+set block [ord::get_db_block]
+
+# Sum cell and macro area
+# Flops count at their scan twin's area, because the swap comes after this stage.
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [$db findMaster [lindex $twin 0]]
+        incr flops
+    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Size the outline from utilization
+# The outline is snapped to 8 sites by 8 rows, so that it lies on the M3 to M5 tracks of any parent.
+set utilization 0.54
+set aspect 1.18
+set x_step 0.432
+set y_step 2.16
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set height [snap_up [expr {sqrt($core_area / $aspect)}] $y_step]
+set width [snap_up [expr {$core_area / $height}] $x_step]
+puts [format "floorplan: %d flops, cells %.0f um2, macros %.0f um2, outline %.3f x %.3f um" \
+    $flops $cell_area $macro_area $width $height]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+    -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Find the macros by master
+set rays [instances_of fakeram_256x128]
+set stacks [instances_of fakeram7_256x32]
+set bins [instances_of fakeregfile_128x64]
+set directory [instances_of fakeregfile_64x64]
+if {[llength $rays] != 2 || [llength $stacks] != 4 || [llength $bins] != 2 || [llength $directory] != 1} {
+    error "floorplan: expected 2 ray, 4 stack, 2 bin and 1 directory macros"
+}
+
+# Size the pin channels from the pins that face them
+set ray_channel [channel_width [expr {[signal_pins [lindex $rays 0]] + [signal_pins [lindex $rays 1]]}]]
+set stack_channel [channel_width [expr {[signal_pins [lindex $stacks 0]] * 4}]]
+set bin_channel [channel_width [expr {[signal_pins [lindex $bins 0]] + [signal_pins [lindex $bins 1]]}]]
+
+# Place the ray records in the south-west corner
+# Each pair faces across its channel: the west macro is mirrored, since every pin is on the macro's west edge.
+# Pairs stand back to back, which leaves no thin row between them.
+set south_band 17.28
+lassign [master_size [lindex $rays 0]] ray_width ray_height
+set x 0.0
+place_macro -macro_name [[lindex $rays 0] getName] -location [list $x $south_band] -orientation MY
+set x [expr {$x + $ray_width + $ray_channel}]
+place_macro -macro_name [[lindex $rays 1] getName] -location [list $x $south_band] -orientation R0
+set x [expr {$x + $ray_width}]
+set ray_top [expr {$south_band + $ray_height}]
+
+# Place the stacks as a quad beside the ray records, back to back with them
+# Results enter on the south edge and their pushes reach the stacks in the same cycle, so the quad stands low.
+lassign [master_size [lindex $stacks 0]] stack_width stack_height
+set stack_left $x
+set stack_right [expr {$x + $stack_width + $stack_channel}]
+set stack_bottom $south_band
+place_macro -macro_name [[lindex $stacks 0] getName] -location [list $stack_left [expr {$stack_bottom + $stack_height}]] -orientation MY
+place_macro -macro_name [[lindex $stacks 1] getName] -location [list $stack_left $stack_bottom] -orientation MY
+place_macro -macro_name [[lindex $stacks 2] getName] -location [list $stack_right [expr {$stack_bottom + $stack_height}]] -orientation R0
+place_macro -macro_name [[lindex $stacks 3] getName] -location [list $stack_right $stack_bottom] -orientation R0
+set x [expr {$stack_right + $stack_width}]
+set stack_top [expr {$stack_bottom + 2 * $stack_height}]
+
+# Place the bins at the north edge with the directory below the west one
+# Macro origins stay on the M4 tracks (48 nm), so that the pins lie on them.
+lassign [master_size [lindex $bins 0]] bin_width bin_height
+lassign [master_size $directory] directory_width directory_height
+set bin_left $x
+set bin_right [expr {$x + $bin_width + $bin_channel}]
+place_macro -macro_name [[lindex $bins 0] getName] -location [list $bin_left [expr {$height - $bin_height}]] -orientation MY
+set directory_bottom [snap_down [expr {$height - $bin_height - $directory_height}] 0.048]
+place_macro -macro_name [$directory getName] -location [list $bin_left $directory_bottom] -orientation MY
+place_macro -macro_name [[lindex $bins 1] getName] -location [list $bin_right [expr {$height - $bin_height}]] -orientation R0
+set macro_east [expr {$bin_right + $bin_width}]
+
+# Check that the macros leave the port edge free and fit the height
+set port_clearance 20.0
+if {$width - $macro_east < $port_clearance} {
+    error [format "floorplan: macros end %.1f um from the port edge, %.1f needed" [expr {$width - $macro_east}] $port_clearance]
+}
+if {max($ray_top, $stack_top) > $height || $directory_bottom < $south_band} {
+    error "floorplan: the outline is too low for the macro columns"
+}
+foreach inst [sram_instances] {
+    $inst setPlacementStatus FIRM
+}
+
+# Cut rows around the macros and place taps
+set halo 2.0
+set tap TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $flavors 0]]
+tapcell -distance 25 -tapcell_master $tap -endcap_master $tap -halo_width_x $halo -halo_width_y $halo
+
+# Keep global placement out of the pin channels
+# The channels stay free for the pin wires and the hold buffers that the tree stage adds at the macro inputs.
+# Repairs may still put buffers there, which a soft blockage allows. It stops short of the end caps beside the halos.
+set edge [expr {$halo + 2 * [microns [[$db findMaster $tap] getWidth]]}]
+create_blockage -soft -region [list [expr {$ray_width + $edge}] $south_band \
+    [expr {$ray_width + $ray_channel - $edge}] $ray_top]
+create_blockage -soft -region [list [expr {$stack_left + $stack_width + $edge}] $stack_bottom \
+    [expr {$stack_right - $edge}] $stack_top]
+create_blockage -soft -region [list [expr {$bin_left + $bin_width + $edge}] $directory_bottom \
+    [expr {$bin_right - $edge}] $height]
+
+save_stage 2_floorplan

@@ -1,0 +1,175 @@
+# Kit views and stage settings
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flavors $::env(VT_FLAVORS)
+set sram_masters {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x256 fakeram_256x64}
+set_thread_count $::env(THREADS)
+file mkdir $build
+
+# Read the slow corner
+proc read_slow_libraries {} {
+    global platform flavors sram_masters build
+    foreach flavor $flavors {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib.gz] 0]
+        }
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+    }
+    foreach master $sram_masters {
+        read_liberty $platform/lib/NLDM/$master.lib
+    }
+    if {$::level eq "rtu"} {
+        read_liberty $build/../rtu_slice/rtu_slice_slow.lib
+    }
+}
+
+# Read the physical views
+proc read_physical_views {} {
+    global platform flavors sram_masters build
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach flavor $flavors {
+        set tag [string map {VT ""} $flavor]
+        read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach master $sram_masters {
+        read_lef $platform/lef/$master.lef
+    }
+    if {$::level eq "rtu"} {
+        read_lef $build/../rtu_slice/rtu_slice.lef
+    }
+}
+
+# Open the checkpoint of the stage before
+proc open_stage {name} {
+    global build
+    puts "stage: reading $build/$name.odb"
+    read_db $build/$name.odb
+    read_slow_libraries
+}
+
+# Save a checkpoint
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    puts "stage: wrote $build/$name.odb"
+}
+
+# Wire models of the kit, with the tree's clock wires on M5
+proc set_wire_models {} {
+    global platform
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
+
+# Barred cells
+# DFFHQx4 and DFFLQx4 have no scan twin, and the x1p and xp cells are barred as in the kit's own flow.
+proc bar_cells {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+}
+
+# Instances whose master is an SRAM macro
+proc sram_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match {fakeram*} [[$inst getMaster] getName]] ||
+            [string match {fakeregfile*} [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_names $found]
+}
+
+# Instances of one master, sorted by name
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+    }
+    return [lsort -command compare_names $found]
+}
+
+# Order instances by name
+proc compare_names {a b} {
+    string compare [$a getName] [$b getName]
+}
+
+# Lengths and grids in microns
+proc microns {value} {
+    expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
+
+# Width and height of an instance's master
+proc master_size {inst} {
+    set master [$inst getMaster]
+    list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+# Signal pins of an instance's master
+proc signal_pins {inst} {
+    set count 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { incr count }
+    }
+    return $count
+}
+
+# Width of a pin channel from the pins that face it
+# Every pin gets about one vertical track on M3 or M5 along the channel. The width stays on the 8-site grid.
+proc channel_width {pins} {
+    set tracks_per_micron [expr {1 / 0.036 + 1 / 0.048}]
+    expr {max(4.32, [snap_up [expr {$pins / $tracks_per_micron}] 0.432])}
+}
+
+# Scan twin of a flop master, and whether its output must be inverted
+# SDFH and SDFL have only QN, so a flop with Q gets an inverter behind its twin.
+proc scan_twin {master_name} {
+    if {[regexp {^DFF([HL])QN(x[0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> edge size suffix]} {
+        return [list SDF$edge$size$suffix 0]
+    }
+    if {[regexp {^DFF([HL])Q(x[0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> edge size suffix]} {
+        return [list SDF$edge$size$suffix 1]
+    }
+    return {}
+}
+
+# Place a row of pins evenly along one edge, first name at "from"
+# Layers take turns, so that neighbours on one layer stand two slots apart.
+proc place_pin_row {names edge layers from to} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set width [expr {[$die xMax] / double($dbu)}]
+    set height [expr {[$die yMax] / double($dbu)}]
+    set count [llength $names]
+    if {$count == 0} return
+    set step [expr {($to - $from) / double($count)}]
+    set index 0
+    foreach name $names {
+        set along [expr {$from + ($index + 0.5) * $step}]
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        switch $edge {
+            south { set location [list $along 0] }
+            north { set location [list $along $height] }
+            west  { set location [list 0 $along] }
+            east  { set location [list $width $along] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+# Port bits of the buses whose names fit a pattern, lowest bit first
+proc port_bits {prefix} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[regexp {^([^\[]+)(\[([0-9]+)\])?$} $name -> base - bit] && [string match $prefix $base]} {
+            lappend found [list $base [expr {$bit eq "" ? 0 : $bit}] $name]
+        }
+    }
+    lmap entry [lsort -index 0 [lsort -index 1 -integer $found]] { lindex $entry 2 }
+}
