@@ -41,3 +41,12 @@ define EQUIV_RUN
 	    || { tail -n 30 equiv.out; echo "equiv: $(1) is not proved equal to its RTL"; exit 1; }
 	@tail -n 1 $(BUILD)/$(1)/equiv/equiv.out
 endef
+
+# Tools that CI needs on the machine
+TOOL_COMMANDS = gatesyn laypnr eqcheck poppy openroad verilator signoff
+
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed on this machine"; exit 1; }; \
+	done
+	@echo "tools: all present"
