@@ -1,0 +1,130 @@
+{
+  "top": "rtu",
+  "files": [
+    "rtl/common/rtu_pkg.sv",
+    "rtl/common/rtu_clock_mux.sv",
+    "rtl/common/rtu_clock_gate.sv",
+    "rtl/common/rtu_reset_sync.sv",
+    "rtl/common/rtu_sync.sv",
+    "rtl/common/rtu_bist_engine.sv",
+    "rtl/common/rtu_sram_256x128.sv",
+    "rtl/common/rtu_sram_256x32.sv",
+    "rtl/common/rtu_rf_64x64.sv",
+    "rtl/common/rtu_rf_128x64.sv",
+    "rtl/common/rtu_sram_256x256.sv",
+    "rtl/common/rtu_sram_256x64.sv",
+    "rtl/slice/slice_bin_alloc.sv",
+    "rtl/slice/slice_bin_lookup.sv",
+    "rtl/slice/slice_find_first.sv",
+    "rtl/slice/slice_issue.sv",
+    "rtl/slice/slice_ray_store.sv",
+    "rtl/slice/slice_ray_table.sv",
+    "rtl/slice/slice_retire_queue.sv",
+    "rtl/slice/slice_round_robin.sv",
+    "rtl/slice/slice_tag_table.sv",
+    "rtl/slice/slice_traverse.sv",
+    "rtl/slice/rtu_slice.sv",
+    "rtl/top/top_bist.sv",
+    "rtl/top/top_dealer.sv",
+    "rtl/top/top_lane.sv",
+    "rtl/top/top_node_cache.sv",
+    "rtl/top/top_registers.sv",
+    "rtl/top/top_retire.sv",
+    "rtl/top/top_ring_node.sv",
+    "rtl/top/rtu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk0",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk1",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk2",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk3",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rtu_tb",
+    "files": [
+      "tb/rtu_tb_pkg.sv",
+      "tb/rtu_tb_l1.sv",
+      "tb/rtu_tb_ring.sv",
+      "tb/rtu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=bins",
+      "+test=age",
+      "+test=cache",
+      "+test=backpressure",
+      "+test=overflow",
+      "+test=core_reset",
+      "+test=ring",
+      "+test=bist",
+      "+test=traffic"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rtu_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram7_256x256",
+    "fakeram_256x64",
+    "rtu_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rtu/config.mk",
+    "sdc": [
+      "constraints/rtu/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tests_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
