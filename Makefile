@@ -154,7 +154,7 @@ $(SLICE_VIEWS) &: $(BUILD)/rtu_slice/abstract.stamp
 	$(call run_stage,rtu_slice,abstract,$(PNR) flow/abstract.tcl)
 
 # Stages of LEVEL
-.PHONY: synth floorplan scan pins pdn place picture abstract check equiv ci-flow model signoff clean FORCE
+.PHONY: ci tools-check synth floorplan scan pins pdn place picture abstract check equiv ci-flow model signoff clean FORCE
 synth: $(BUILD)/$(LEVEL)/1_synth.v
 floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
 scan: $(BUILD)/$(LEVEL)/3_scan.odb
@@ -166,11 +166,15 @@ abstract: $(SLICE_VIEWS)
 check: $(BUILD)/$(LEVEL)/check.ok
 equiv: $(BUILD)/$(LEVEL)/equiv.ok
 
-# Continuous integration: the slice through placement, its checks, and the netlist against the RTL
+# Continuous integration, the README's test command
+ci:
+	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/ci.sh
+
+# The slice through placement, its checks, and the netlist against the RTL
 ci-flow:
 	$(MAKE) place check equiv LEVEL=rtu_slice
 
-# Protocol models
+# Test inputs from the reference model
 model:
 	@test -x $(MODEL_SCRIPT) || { echo "model: $(MODEL_SCRIPT) is missing"; exit 1; }
 	$(MODEL_SCRIPT)
