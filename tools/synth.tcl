@@ -24,6 +24,11 @@ foreach macro $env(MACROS) {
     read_lef $platform/lef/$macro.lef
 }
 
+# Read the timing views of the hardened blocks, so that paths to and from their pins are timed
+foreach view $env(BLOCK_VIEWS) {
+    read_liberty $view
+}
+
 # Bar cells the layout cannot use
 # Scan flops come in after the floorplan, and DFFHQx4 and DFFLQx4 have no scan twin.
 # The x1p and xp cells are barred as in the kit's own flow, for pin access.

@@ -9,9 +9,12 @@ EQUIV = eqcheck
 # The script takes its settings from the environment that the stage exports.
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
+# Scan shift simulation of a placed netlist, to which the script appends its file list
+# The kit's cell models run without their timing blocks, which only hold zero delays and checks.
+SCAN_SIM = $(SIM) -nospecify --top scan_shift_tb -f
+
 # Layout checks stop at a constraint that matches nothing
-# The slice's scan outputs have no timing arc until its chains are stitched (STA-9716).
-PNR_CHECK = laypnr -threads $(THREADS) -no_splash --no-guess --allow STA-9716 -exit
+PNR_CHECK = laypnr -threads $(THREADS) -no_splash --no-guess -exit
 CHECK_HOOK = tools/check_hook.tcl
 
 # Extra placement reports of the layout tool
