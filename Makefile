@@ -39,8 +39,14 @@ include $(foreach level,$(LEVELS),flow/$(level)/config.mk)
 # Constraint files of a level, since the mode files source the shared ones
 sdc_files = $(wildcard $(CONSTRAINTS)/$(1)/*.sdc) $(SDC_$(1))
 
-# Views of the slice that the top reads
+# Views of the slice that the top reads, and those of its other corners
+# Each corner's Liberty is written from the constraints of all modes at once, so that every port has its arcs.
 SLICE_VIEWS = $(BUILD)/rtu_slice/rtu_slice.lef $(BUILD)/rtu_slice/rtu_slice_slow.lib
+SLICE_CORNER_VIEWS = $(BUILD)/rtu_slice/rtu_slice_typical.lib $(BUILD)/rtu_slice/rtu_slice_fast.lib
+ABSTRACT_SDC = $(CONSTRAINTS)/rtu_slice/merged.sdc
+
+# Timing views of the hardened blocks that a level's synthesis reads
+BLOCK_VIEWS_rtu = $(BUILD)/rtu_slice/rtu_slice_slow.lib
 
 # Environment of a layout stage of level $(1)
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) VT_FLAVORS="$(VT_FLAVORS)" THREADS=$(THREADS) \
@@ -68,15 +74,15 @@ define level_rules
 B_$(1) = $(BUILD)/$(1)
 SETUP_$(1) = flow/setup.tcl $(if $(filter rtu,$(1)),$(SLICE_VIEWS))
 
-$$(B_$(1))/1_synth.stamp: FORCE
-	$$(call stamp,$$(RTL_$(1)) $$(call sdc_files,$(1)) tools/synth.tcl tools/tools.mk flow/$(1)/config.mk,\
+$$(B_$(1))/1_synth.stamp: $$(BLOCK_VIEWS_$(1)) FORCE
+	$$(call stamp,$$(RTL_$(1)) $$(call sdc_files,$(1)) tools/synth.tcl tools/tools.mk flow/$(1)/config.mk $$(BLOCK_VIEWS_$(1)),\
 	    $$(PARAMETERS_$(1)) $$(BLACKBOXES_$(1)) $$(VT_FLAVORS) $$(INC_$(1)))
 
 $$(B_$(1))/1_synth.v: $$(B_$(1))/1_synth.stamp
 	@echo "stage: $(1) synth"
 	@TOP=$(1) RTL_FILES="$$(RTL_$(1))" RTL_INCLUDES="$$(INC_$(1))" RTL_PARAMETERS="$$(PARAMETERS_$(1))" \
 	    BLACKBOXES="$$(BLACKBOXES_$(1))" SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(B_$(1)) THREADS=$(THREADS) \
-	    VT_FLAVORS="$(VT_FLAVORS)" MACROS="$(SRAM_MASTERS)" FLOW_HOME=$(FLOW_HOME) \
+	    VT_FLAVORS="$(VT_FLAVORS)" MACROS="$(SRAM_MASTERS)" BLOCK_VIEWS="$$(BLOCK_VIEWS_$(1))" FLOW_HOME=$(FLOW_HOME) \
 	    $$(SYNTH_RUN) > $$(B_$(1))/logs/synth.log 2>&1 \
 	    || { tail -n 30 $$(B_$(1))/logs/synth.log; echo "stage: $(1) synth failed"; exit 1; }
 	@grep -E '^synth: |FLOW-040' $$(B_$(1))/logs/synth.log || true
@@ -106,12 +112,12 @@ $$(B_$(1))/5_pdn.odb: $$(B_$(1))/5_pdn.stamp
 	$$(call run_stage,$(1),5_pdn,$(PNR) flow/$(1)/pdn.tcl)
 
 $$(B_$(1))/6_place.stamp: $$(B_$(1))/5_pdn.odb $$(SETUP_$(1)) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) flow/place.tcl $$(call sdc_files,$(1)) $(PLACE_REPORT_HOOK))
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/place.tcl flow/scan_stitch.tcl $$(call sdc_files,$(1)) $(PLACE_REPORT_HOOK))
 
 $$(B_$(1))/6_place.odb: $$(B_$(1))/6_place.stamp
 	$$(call run_stage,$(1),6_place,PLACE_REPORT_HOOK=$(PLACE_REPORT_HOOK) $(PNR) flow/place.tcl)
 
-$$(B_$(1))/6_place.def: $$(B_$(1))/6_place.odb
+$$(B_$(1))/6_place.def $$(B_$(1))/6_place.v $$(B_$(1))/scan_chains.tsv: $$(B_$(1))/6_place.odb
 
 $$(B_$(1))/picture.stamp: $$(B_$(1))/6_place.def $$(SETUP_$(1)) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) flow/picture.tcl)
@@ -146,15 +152,32 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Abstract of the slice for the top
+# Abstract of the slice for the top, one corner a session
 $(BUILD)/rtu_slice/abstract.stamp: $(BUILD)/rtu_slice/6_place.odb flow/setup.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/abstract.tcl $(call sdc_files,rtu_slice))
 
 $(SLICE_VIEWS) &: $(BUILD)/rtu_slice/abstract.stamp
-	$(call run_stage,rtu_slice,abstract,$(PNR) flow/abstract.tcl)
+	$(call run_stage,rtu_slice,abstract_slow,CORNER=slow SDC_FILE=$(ABSTRACT_SDC) $(PNR) flow/abstract.tcl)
+
+$(SLICE_CORNER_VIEWS): $(BUILD)/rtu_slice/rtu_slice_%.lib: $(BUILD)/rtu_slice/abstract.stamp
+	$(call run_stage,rtu_slice,abstract_$*,CORNER=$* SDC_FILE=$(ABSTRACT_SDC) $(PNR) flow/abstract.tcl)
+
+# Scan shift simulation of the placed netlist of LEVEL
+# The top's run takes the slice's netlist and chains as well.
+SCAN_SIM_INPUTS = $(BUILD)/$(LEVEL)/6_place.v $(BUILD)/$(LEVEL)/scan_chains.tsv \
+    $(if $(filter rtu,$(LEVEL)),$(BUILD)/rtu_slice/6_place.v $(BUILD)/rtu_slice/scan_chains.tsv)
+
+scan-sim: $(SCAN_SIM_INPUTS)
+	@echo "stage: $(LEVEL) scan shift simulation"
+	@python3 scripts/scan_shift.py $(LEVEL) --build $(BUILD) --simulate "$(SCAN_SIM)" --kit $(ASAP7)
+
+# The same with one chain broken, which must fail
+scan-sim-self-test: $(SCAN_SIM_INPUTS)
+	@echo "stage: $(LEVEL) scan shift simulation self-test"
+	@python3 scripts/scan_shift.py $(LEVEL) --build $(BUILD) --simulate "$(SCAN_SIM)" --kit $(ASAP7) --self-test
 
 # Stages of LEVEL
-.PHONY: ci tools-check synth floorplan scan pins pdn place picture abstract check equiv ci-flow model signoff clean FORCE
+.PHONY: ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
 synth: $(BUILD)/$(LEVEL)/1_synth.v
 floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
 scan: $(BUILD)/$(LEVEL)/3_scan.odb
@@ -162,7 +185,7 @@ pins: $(BUILD)/$(LEVEL)/4_pins.odb
 pdn: $(BUILD)/$(LEVEL)/5_pdn.odb
 place: $(BUILD)/$(LEVEL)/6_place.odb
 picture: $(PICTURES)/$(LEVEL)_placed.png
-abstract: $(SLICE_VIEWS)
+abstract: $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS)
 check: $(BUILD)/$(LEVEL)/check.ok
 equiv: $(BUILD)/$(LEVEL)/equiv.ok
 
@@ -170,9 +193,9 @@ equiv: $(BUILD)/$(LEVEL)/equiv.ok
 ci:
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/ci.sh
 
-# The slice through placement, its checks, and the netlist against the RTL
+# The slice through placement, its checks, its views and chains, and the netlist against the RTL
 ci-flow:
-	$(MAKE) place check equiv LEVEL=rtu_slice
+	$(MAKE) place check abstract scan-sim equiv LEVEL=rtu_slice
 
 # Test inputs from the reference model
 model:
@@ -182,8 +205,8 @@ model:
 # Sign-off of every level, slice first
 # The layout stages after placement are not written yet, so this fails at the sign-off runs.
 signoff:
-	$(MAKE) place abstract LEVEL=rtu_slice
-	$(MAKE) place LEVEL=rtu
+	$(MAKE) place abstract scan-sim LEVEL=rtu_slice
+	$(MAKE) place scan-sim LEVEL=rtu
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml &&) true
 
 clean:

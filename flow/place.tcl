@@ -15,17 +15,22 @@ if {$level eq "rtu"} {
     set_routing_layers -signal M2-M6
 }
 
-# Place, repair and legalize
+# Place, stitch the scan chains by location, repair and legalize
 set density 0.60
 global_placement -timing_driven -density $density
+source flow/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
+
+# Size up the cells of paths that the chains' extra loads slowed, back to the slack before stitching
+repair_timing -setup -sequence size -few_cells -setup_margin $slack_before
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
 save_stage 6_place
 write_def $build/6_place.def
+write_verilog -remove_cells {TAPCELL*} $build/6_place.v
 
 # Report the worst paths and the limits
 set reports $build/reports

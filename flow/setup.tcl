@@ -8,21 +8,28 @@ set sram_masters {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeregfile_
 set_thread_count $::env(THREADS)
 file mkdir $build
 
-# Read the slow corner
-proc read_slow_libraries {} {
+# Read the libraries of one corner: slow (SS), typical (TT) or fast (FF)
+# The SRAMs have one view for every corner. The slice's view is that of the same corner.
+proc read_libraries {corner} {
     global platform flavors sram_masters build
+    set process [dict get {slow SS typical TT fast FF} $corner]
     foreach flavor $flavors {
         foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib.gz] 0]
+            read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*.lib.gz]] 0]
         }
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
     }
     foreach master $sram_masters {
         read_liberty $platform/lib/NLDM/$master.lib
     }
     if {$::level eq "rtu"} {
-        read_liberty $build/../rtu_slice/rtu_slice_slow.lib
+        read_liberty $build/../rtu_slice/rtu_slice_${corner}.lib
     }
+}
+
+# Read the slow corner
+proc read_slow_libraries {} {
+    read_libraries slow
 }
 
 # Read the physical views
@@ -41,12 +48,12 @@ proc read_physical_views {} {
     }
 }
 
-# Open the checkpoint of the stage before
-proc open_stage {name} {
+# Open the checkpoint of the stage before, at the slow corner unless another is given
+proc open_stage {name {corner slow}} {
     global build
     puts "stage: reading $build/$name.odb"
     read_db $build/$name.odb
-    read_slow_libraries
+    read_libraries $corner
 }
 
 # Save a checkpoint
