@@ -33,13 +33,13 @@ step "sign-off function, top" signoff run signoff/rtu.toml --only lock,design,be
 
 # Place the slice, check its constraints and prove its netlist
 step "slice flow through placement" make ci-flow THREADS="$threads"
+step "scan shift self-test, slice" make scan-sim-self-test LEVEL=rtu_slice THREADS="$threads"
 step "top synthesis" make synth LEVEL=rtu THREADS="$threads"
 step "slice floorplan check" python3 scripts/check_floorplan.py rtu_slice "$build/rtu_slice/6_place.def" --flow flow
 
 # Hold both levels' constraints to the limits
 step "early sign-off, slice" signoff run signoff/rtu_slice.toml --early "$build/rtu_slice/6_place.def" -j "$threads"
-step "early sign-off, top" signoff run signoff/rtu.toml --early "$build/rtu/1_synth.v" -j "$threads" \
-    -D slice_typical="$build/rtu_slice/rtu_slice_slow.lib" -D slice_fast="$build/rtu_slice/rtu_slice_slow.lib"
+step "early sign-off, top" signoff run signoff/rtu.toml --early "$build/rtu/1_synth.v" -j "$threads"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
