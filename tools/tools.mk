@@ -53,3 +53,6 @@ tools-check:
 	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed on this machine"; exit 1; }; \
 	done
 	@echo "tools: all present"
+
+# Steps of the layout tool after placement, which the stage scripts source
+ROUTE_STEPS = tools/route_steps.tcl

@@ -1,0 +1,27 @@
+# Steps of the layout tool after placement
+
+# Build the clock trees from the given buffers within a skew limit, in ps
+proc build_clock_trees {buffers max_skew} {
+    clock_tree_synthesis -buf_list $buffers -max_skew $max_skew
+}
+
+# Even out the standing trees, after cells were hung on them by hand
+proc even_clock_trees {max_skew} {
+    repair_clock_tree -max_skew $max_skew
+}
+
+# Count the router's violations as they stand, and list them in a report
+proc count_route_violations {report} {
+    detailed_route -check_only -output_drc $report
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# Keep the repairs to the limits that the constraints and libraries set
+# Left on, they also buffer nets that switching neighbours could throw, wires over the slices above all, which no
+# limit asks for: at the top that took 10,000 buffers at global route.
+proc keep_repairs_to_limits {} {
+    set_signoff_parts -noise_cures 0
+}
