@@ -211,3 +211,4 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)/rtu_slice $(BUILD)/rtu $(PICTURES)
+-include flow/route.mk
