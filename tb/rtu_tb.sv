@@ -1,0 +1,1640 @@
+// Ray traversal unit testbench
+module rtu_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rtu_tb_pkg::*;
+
+  localparam int MAX_LINES = 9000;
+  localparam int MAX_PHASES = 64;
+  localparam int GRACE = 3;
+  localparam int RELEASE_EDGES = 5;
+  localparam int RING_GRACE = 8;
+  localparam int SCHEDULE = 64;
+  localparam int STALL_LIMIT = 30000;
+  localparam int SHOWN_ERRORS = 20;
+  localparam int FULL_BUNDLE = 16;
+
+  // A March C- run takes fewer than 4000 cycles; DONE is polled over the ring about every 100
+  localparam int BIST_LIMIT = 4200;
+
+  // Clocks, resets and test pins
+  real          clk_period;
+  real          ring_period;
+  logic         clk;
+  logic         ring_clk;
+  logic         scan_clk0;
+  logic         scan_clk1;
+  logic         scan_clk2;
+  logic         scan_clk3;
+  logic         rst_n;
+  logic         ring_rst_n;
+  logic         scan_en;
+  logic         test_mode;
+  logic [140:0] scan_in;
+  wire  [140:0] scan_out;
+
+  // Shader core
+  logic         ray_valid;
+  wire          ray_ready;
+  logic [255:0] ray_data;
+  wire  [9:0]   ray_id;
+  wire          ret_valid;
+  logic         ret_ready;
+  wire  [1:0]   ret_status;
+  wire  [9:0]   ret_id;
+  wire  [31:0]  ret_t;
+  wire  [31:0]  ret_prim;
+
+  // Intersection unit
+  wire  [3:0]    bnd_valid;
+  wire  [31:0]   bnd_slot;
+  wire  [19:0]   bnd_tag;
+  wire  [3:0]    bnd_buf;
+  wire  [1023:0] bnd_ray;
+  wire           bnd_node_valid;
+  wire  [1:0]    bnd_node_lane;
+  wire           bnd_node_buf;
+  wire  [255:0]  bnd_node_data;
+  logic [3:0]    res_valid;
+  logic [31:0]   res_slot;
+  logic [19:0]   res_tag;
+  logic [15:0]   res_mask;
+  logic [31:0]   res_order;
+  logic [3:0]    res_hit;
+  logic [127:0]  res_t;
+  logic [127:0]  res_prim;
+
+  // L1
+  wire          nf_arvalid;
+  wire          nf_arready;
+  wire  [31:0]  nf_araddr;
+  wire  [1:0]   nf_arid;
+  wire          nf_rvalid;
+  wire          nf_rready;
+  wire  [255:0] nf_rdata;
+  wire  [1:0]   nf_rid;
+  wire  [1:0]   nf_rresp;
+  wire          nf_rlast;
+
+  // Register ring
+  wire          ring_in_valid;
+  wire  [1:0]   ring_in_op;
+  wire          ring_in_err;
+  wire  [11:0]  ring_in_addr;
+  wire  [31:0]  ring_in_data;
+  wire          ring_out_valid;
+  wire  [1:0]   ring_out_op;
+  wire          ring_out_err;
+  wire  [11:0]  ring_out_addr;
+  wire  [31:0]  ring_out_data;
+  logic [3:0]   ring_node_id;
+
+  rtu dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .scan_clk0      (scan_clk0),
+    .scan_clk1      (scan_clk1),
+    .scan_clk2      (scan_clk2),
+    .scan_clk3      (scan_clk3),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .ray_valid      (ray_valid),
+    .ray_ready      (ray_ready),
+    .ray_data       (ray_data),
+    .ray_id         (ray_id),
+    .ret_valid      (ret_valid),
+    .ret_ready      (ret_ready),
+    .ret_status     (ret_status),
+    .ret_id         (ret_id),
+    .ret_t          (ret_t),
+    .ret_prim       (ret_prim),
+    .bnd_valid      (bnd_valid),
+    .bnd_slot       (bnd_slot),
+    .bnd_tag        (bnd_tag),
+    .bnd_buf        (bnd_buf),
+    .bnd_ray        (bnd_ray),
+    .bnd_node_valid (bnd_node_valid),
+    .bnd_node_lane  (bnd_node_lane),
+    .bnd_node_buf   (bnd_node_buf),
+    .bnd_node_data  (bnd_node_data),
+    .res_valid      (res_valid),
+    .res_slot       (res_slot),
+    .res_tag        (res_tag),
+    .res_mask       (res_mask),
+    .res_order      (res_order),
+    .res_hit        (res_hit),
+    .res_t          (res_t),
+    .res_prim       (res_prim),
+    .nf_arvalid     (nf_arvalid),
+    .nf_arready     (nf_arready),
+    .nf_araddr      (nf_araddr),
+    .nf_arid        (nf_arid),
+    .nf_rvalid      (nf_rvalid),
+    .nf_rready      (nf_rready),
+    .nf_rdata       (nf_rdata),
+    .nf_rid         (nf_rid),
+    .nf_rresp       (nf_rresp),
+    .nf_rlast       (nf_rlast),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_op     (ring_in_op),
+    .ring_in_err    (ring_in_err),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_op    (ring_out_op),
+    .ring_out_err   (ring_out_err),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data),
+    .ring_node_id   (ring_node_id)
+  );
+
+  // Run state
+  string  test;
+  longint cycle;
+  bit     checks_on;
+  bit     reset_held;
+  longint release_cycle;
+  logic   in_reset_window;
+  int     errors;
+  string  first_error;
+  longint progress_cycle;
+  longint max_cycles;
+  int     epoch;
+
+  logic   core_reset;
+  logic   power_reset;
+
+  // The core logic is in reset from GRACE edges after rst_n falls until RELEASE_EDGES edges after it rises,
+  // through the synchronizer and the two plain flops
+  assign in_reset_window = reset_held || cycle - release_cycle < RELEASE_EDGES;
+  assign core_reset = !rst_n;
+  assign power_reset = !rst_n && !ring_rst_n;
+
+  rtu_tb_l1 l1 (
+    .clk             (clk),
+    .core_reset      (core_reset),
+    .power_reset     (power_reset),
+    .checks_on       (checks_on),
+    .in_reset_window (in_reset_window),
+    .cycle           (cycle),
+    .nf_arvalid      (nf_arvalid),
+    .nf_arready      (nf_arready),
+    .nf_araddr       (nf_araddr),
+    .nf_arid         (nf_arid),
+    .nf_rvalid       (nf_rvalid),
+    .nf_rready       (nf_rready),
+    .nf_rdata        (nf_rdata),
+    .nf_rid          (nf_rid),
+    .nf_rresp        (nf_rresp),
+    .nf_rlast        (nf_rlast)
+  );
+
+  rtu_tb_ring ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .node_id        (ring_node_id),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_op     (ring_in_op),
+    .ring_in_err    (ring_in_err),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_op    (ring_out_op),
+    .ring_out_err   (ring_out_err),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Case data
+  string       case_name;
+  logic [319:0] lines [MAX_LINES];
+  logic [95:0]  expect_lines [MAX_LINES];
+  int          ray_line [MAX_LINES];
+  int          ray_root [MAX_LINES];
+  int          ray_count;
+  int          phase_count;
+  int          phase_line [MAX_PHASES];
+  int          phase_first [MAX_PHASES];
+  int          phase_rays [MAX_PHASES];
+
+  // Scoreboard, one entry a ray ID
+  bit          id_active [IDS];
+  int          id_ray [IDS];
+  logic [23:0] stack [IDS][STACK_DEPTH];
+  int          depth [IDS];
+  bit          overflowed [IDS];
+  bit          beat_open [IDS];
+  bit          final_known [IDS];
+  logic [1:0]  final_status [IDS];
+  logic [31:0] final_t [IDS];
+  logic [31:0] final_prim [IDS];
+  int          tests_seen [IDS];
+
+  // Totals
+  int     in_flight;
+  int     max_in_flight;
+  int     accepted;
+  int     retired;
+  int     lost;
+  int     beats;
+  int     accepted_since_reset;
+  int     retired_since_reset;
+  int     beats_since_reset;
+  int     bundles;
+  int     one_ray_bundles;
+  int     overflow_retirements;
+  int     hit_retirements;
+
+  // Shader core driver
+  bit     drive_on;
+  bit     pools_mode;
+  int     pool [5][MAX_LINES];
+  int     pool_head [5];
+  int     pool_tail [5];
+  int     next_ray;
+  int     phase_end;
+  int     drive_limit;
+  int     gap_percent;
+  int     offered;
+  int     offered_pool;
+  int     last_slice;
+  longint last_accept_cycle;
+
+  // Retirement sink
+  int          ready_mode;
+  bit          ret_waiting;
+  logic [75:0] ret_held;
+  int          ready_count;
+  int          stall_cycles;
+  int          in_flight_full;
+
+  // Intersection unit model
+  int          lat_min;
+  int          lat_max;
+  bit          all_full_check;
+  bit          buffer_valid [LANES][2];
+  logic [255:0] buffer_record [LANES][2];
+  bit          sched_valid [LANES][SCHEDULE];
+  int          sched_epoch [LANES][SCHEDULE];
+  logic [7:0]  sched_slot [LANES][SCHEDULE];
+  logic [4:0]  sched_tag [LANES][SCHEDULE];
+  logic [31:0] sched_header [LANES][SCHEDULE];
+  result_t     sched_result [LANES][SCHEDULE];
+  int          old_pending [LANES];
+  longint      old_done_cycle [LANES];
+  int          tag_open [LANES][32];
+  logic [23:0] tag_node [LANES][32];
+  logic [4:0]  bundle_tag [LANES];
+  logic [23:0] bundle_node [LANES];
+  int          bundle_size [LANES];
+
+  // Register shadow
+  bit          config_known;
+  logic [23:0] current_root;
+  logic [7:0]  current_age;
+  logic [6:0]  current_watermark;
+
+  // Workload window
+  bit     window_open;
+  longint window_start_cycle;
+  longint window_end_cycle;
+  realtime window_start_time;
+  realtime window_end_time;
+  int     window_beats;
+  int     window_bundles;
+  int     window_reads;
+
+  // Check helpers
+
+  task automatic fail(input string what);
+    errors++;
+    if (first_error == "")
+      first_error = what;
+    if (errors <= SHOWN_ERRORS) begin
+      $display("BENCH FAIL %s: cycle %0d: %s", test, cycle, what);
+      $error("cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  function automatic int total_errors();
+    return errors + l1.errors + ring.errors;
+  endfunction
+
+  task automatic finish_run();
+    string reason;
+    reason = first_error;
+    if (reason == "")
+      reason = l1.first_error;
+    if (reason == "")
+      reason = ring.first_error;
+    $display("run %s: %0d rays accepted, %0d retired, %0d lost to resets, %0d tests, %0d bundles (%0d of one ray)",
+             test, accepted, retired, lost, beats, bundles, one_ray_bundles);
+    $display("FIGURE cycles %0d", cycle);
+    if (total_errors() == 0 && accepted > 0) begin
+      $display("BENCH PASS");
+    end else if (total_errors() == 0) begin
+      $display("BENCH FAIL %s: no ray was accepted", test);
+    end else begin
+      $display("BENCH FAIL %s: %0d errors, first: %s", test, total_errors(), reason);
+    end
+    $finish;
+  endtask
+
+  // Clocks
+
+  initial begin
+    clk = 1'b0;
+    #(0.1ns);
+    forever #(clk_period * 0.5 * 1ns) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(2.7ns);
+    forever #(ring_period * 0.5 * 1ns) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Case files
+
+  task automatic load_case(input string name);
+    string path;
+    logic [3:0] kind;
+    case_name = name;
+    for (int i = 0; i < MAX_LINES; i++) begin
+      lines[i] = '0;
+      expect_lines[i] = '0;
+    end
+    path = {"tests/cases/", name, ".rays.hex"};
+    $readmemh(path, lines);
+    path = {"tests/cases/", name, ".expect.hex"};
+    $readmemh(path, expect_lines);
+    ray_count = 0;
+    phase_count = 0;
+    for (int i = 0; i < MAX_LINES; i++) begin
+      kind = lines[i][319:316];
+      if (kind == KIND_PHASE) begin
+        phase_line[phase_count] = i;
+        phase_first[phase_count] = ray_count;
+        phase_rays[phase_count] = int'(lines[i][63:48]);
+        phase_count++;
+      end else if (kind == KIND_RAY) begin
+        ray_line[ray_count] = i;
+        ray_root[ray_count] = int'(lines[phase_line[phase_count - 1]][23:0]);
+        ray_count++;
+      end else begin
+        break;
+      end
+    end
+    if (phase_count == 0 || ray_count == 0)
+      fail($sformatf("case %s: no rays in tests/cases/%s.rays.hex", name, name));
+    if (expect_lines[ray_count - 1] === '0 && expect_lines[ray_count - 1][95:80] == 16'd0)
+      fail($sformatf("case %s: the expected retirements end before ray %0d", name, ray_count - 1));
+    $display("case %s: %0d phases, %0d rays", name, phase_count, ray_count);
+  endtask
+
+  function automatic logic [255:0] ray_record(input int r);
+    return lines[ray_line[r]][255:0];
+  endfunction
+
+  function automatic int ray_pool(input int r);
+    return int'(lines[ray_line[r]][258:256]);
+  endfunction
+
+  function automatic int ray_gap(input int r);
+    return int'(lines[ray_line[r]][275:264]);
+  endfunction
+
+  // Shader core driver
+
+  always @(negedge clk) begin
+    int candidate;
+    int slice;
+    candidate = -1;
+    if (drive_on) begin
+      if (pools_mode) begin
+        slice = int'(ray_id[9:8]);
+        if (slice == next_pool_slice() && pool_head[slice] < pool_tail[slice])
+          candidate = pool[slice][pool_head[slice]];
+        offered_pool = slice;
+      end else if (offered >= 0) begin
+        candidate = offered;
+      end else if (next_ray < phase_end && next_ray < drive_limit) begin
+        candidate = next_ray;
+      end
+    end
+    if (candidate >= 0 && offered < 0) begin
+      if (cycle - last_accept_cycle < longint'(ray_gap(candidate)))
+        candidate = -1;
+      else if (gap_percent > 0 && $urandom_range(99) < gap_percent)
+        candidate = -1;
+    end
+    offered = candidate;
+    ray_valid = candidate >= 0;
+    ray_data = candidate >= 0 ? ray_record(candidate) : '0;
+  end
+
+  task automatic accept_ray(input int r, input logic [9:0] id);
+    int q;
+    if (id_active[id]) begin
+      fail($sformatf("ray_id %03h given to ray %0d while ray %0d still holds it", id, r, id_ray[id]));
+      in_flight--;
+    end
+    if (pools_mode && ray_pool(r) < 4 && int'(id[9:8]) != ray_pool(r))
+      fail($sformatf("ray %0d meant for slice %0d went to slice %0d", r, ray_pool(r), id[9:8]));
+    id_active[id] = 1'b1;
+    id_ray[id] = r;
+    stack[id][0] = 24'(ray_root[r]);
+    depth[id] = 1;
+    overflowed[id] = 1'b0;
+    beat_open[id] = 1'b0;
+    final_known[id] = 1'b0;
+    tests_seen[id] = 0;
+    in_flight++;
+    if (in_flight > max_in_flight)
+      max_in_flight = in_flight;
+    accepted++;
+    accepted_since_reset++;
+    last_accept_cycle = cycle;
+    progress_cycle = cycle;
+    offered = -1;
+    if (pools_mode) begin
+      q = offered_pool;
+      if (pool_head[q] < pool_tail[q] && pool[q][pool_head[q]] == r)
+        pool_head[q]++;
+      last_slice = int'(id[9:8]);
+    end else begin
+      next_ray++;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (checks_on && ray_valid && ray_ready && offered >= 0) begin
+      if (checks_on && in_reset_window)
+        fail("ray_ready high during the core reset");
+      else
+        accept_ray(offered, ray_id);
+    end
+  end
+
+  // Retirement sink
+
+  task automatic take_retirement(input logic [9:0] id, input logic [1:0] status, input logic [31:0] t,
+                                 input logic [31:0] prim);
+    int r;
+    logic [95:0] expected;
+    if (!id_active[id]) begin
+      fail($sformatf("retirement for ID %03h, which holds no ray", id));
+      return;
+    end
+    r = id_ray[id];
+    expected = expect_lines[r];
+    if (!final_known[id])
+      fail($sformatf("ray %0d (ID %03h) retired before its last result", r, id));
+    if (status !== expected[65:64] || t !== expected[63:32] || prim !== expected[31:0])
+      fail($sformatf("ray %0d (ID %03h): retired status %0d t %08h prim %08h, expected status %0d t %08h prim %08h",
+                     r, id, status, t, prim, expected[65:64], expected[63:32], expected[31:0]));
+    else if (final_known[id] && {final_status[id], final_t[id], final_prim[id]} !== expected[65:0])
+      fail($sformatf("ray %0d: the bench's own traversal disagrees with the case file", r));
+    if (tests_seen[id] != int'(expected[95:80]))
+      fail($sformatf("ray %0d (ID %03h) took %0d tests, expected %0d", r, id, tests_seen[id], expected[95:80]));
+    if (status[1])
+      overflow_retirements++;
+    if (status[0])
+      hit_retirements++;
+    id_active[id] = 1'b0;
+    in_flight--;
+    retired++;
+    retired_since_reset++;
+    progress_cycle = cycle;
+  endtask
+
+  function automatic bit next_ready();
+    ready_count++;
+    case (ready_mode)
+      READY_RANDOM: return $urandom_range(99) < 75;
+      READY_TOGGLE: return ready_count[0];
+      // Hold ret_ready low until every ID has been in use for 100 cycles, or for 6000 cycles, then take
+      // 300 cycles of retirements, so that freed IDs are dealt again at once.
+      READY_STALLS: begin
+        if (stall_cycles > 0) begin
+          stall_cycles--;
+          return 1'b1;
+        end
+        if (in_flight < IDS && ready_count < 6000)
+          return 1'b0;
+        if (ready_count >= 6000 || in_flight_full > 100) begin
+          ready_count = 0;
+          in_flight_full = 0;
+          stall_cycles = 300;
+        end else begin
+          in_flight_full++;
+        end
+        return 1'b0;
+      end
+      READY_SPARSE: return $urandom_range(99) < 20;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (checks_on && !in_reset_window && ret_waiting) begin
+      if (!ret_valid)
+        fail($sformatf("ret_valid dropped before ret_ready for ID %03h", ret_held[75:66]));
+      else if ({ret_id, ret_status, ret_t, ret_prim} !== ret_held)
+        fail($sformatf("retirement for ID %03h changed while waiting for ret_ready", ret_held[75:66]));
+    end
+    if (checks_on && in_reset_window && ret_valid)
+      fail("ret_valid high during the core reset");
+    if (checks_on && ret_valid && ret_ready && !in_reset_window)
+      take_retirement(ret_id, ret_status, ret_t, ret_prim);
+    ret_waiting = ret_valid && !ret_ready && !in_reset_window;
+    ret_held = {ret_id, ret_status, ret_t, ret_prim};
+    ret_ready <= next_ready();
+  end
+
+  // Intersection unit model
+
+  task automatic close_bundle(input int lane, input bit check_full);
+    if (bundle_size[lane] == 0)
+      return;
+    bundles++;
+    if (window_open)
+      window_bundles++;
+    if (bundle_size[lane] == 1)
+      one_ray_bundles++;
+    if (check_full && all_full_check && bundle_size[lane] != FULL_BUNDLE)
+      fail($sformatf("lane %0d: bundle of %0d rays at node %0d, where every bin fills", lane, bundle_size[lane],
+                     bundle_node[lane]));
+    bundle_size[lane] = 0;
+  endtask
+
+  task automatic take_beat(input int lane);
+    logic [7:0] slot;
+    logic [4:0] tag;
+    logic buffer;
+    logic [255:0] ray;
+    logic [255:0] record;
+    logic [23:0] node;
+    logic [9:0] id;
+    result_t result;
+    int delay;
+    int index;
+    int tries;
+
+    slot = bnd_slot[8 * lane +: 8];
+    tag = bnd_tag[5 * lane +: 5];
+    buffer = bnd_buf[lane];
+    ray = bnd_ray[256 * lane +: 256];
+    id = {2'(lane), slot};
+    beats++;
+    beats_since_reset++;
+    if (window_open)
+      window_beats++;
+
+    if (checks_on && in_reset_window)
+      fail($sformatf("lane %0d: beat during the core reset", lane));
+    if (checks_on && (old_pending[lane] > 0 || cycle <= old_done_cycle[lane]))
+      fail($sformatf("lane %0d: beat while %0d results from before the core reset are open", lane, old_pending[lane]));
+    if (!buffer_valid[lane][buffer]) begin
+      fail($sformatf("lane %0d slot %0d: beat reads node buffer %0d, which holds no record", lane, slot, buffer));
+      record = node_record(24'd0);
+    end else begin
+      record = buffer_record[lane][buffer];
+    end
+    node = record[55:32];
+
+    // the ray and the node it waits for
+    if (!id_active[id]) begin
+      fail($sformatf("lane %0d: beat for slot %0d, which holds no ray", lane, slot));
+    end else begin
+      if (ray !== ray_record(id_ray[id]))
+        fail($sformatf("lane %0d slot %0d: beat carries another ray record than ray %0d", lane, slot, id_ray[id]));
+      if (beat_open[id])
+        fail($sformatf("lane %0d slot %0d: second beat while the ray's result is open", lane, slot));
+      else if (final_known[id])
+        fail($sformatf("lane %0d slot %0d: beat after the ray's last result", lane, slot));
+      else if (depth[id] == 0 || node !== stack[id][depth[id] - 1])
+        fail($sformatf("lane %0d slot %0d: ray %0d tested against node %0d, it waits for node %0d", lane, slot,
+                       id_ray[id], node, depth[id] > 0 ? stack[id][depth[id] - 1] : 24'hffffff));
+      beat_open[id] = 1'b1;
+      tests_seen[id]++;
+    end
+
+    // bundle tags
+    if (tag_open[lane][tag] > 0 && tag_node[lane][tag] != node)
+      fail($sformatf("lane %0d: tag %0d reused for node %0d while %0d results of node %0d are open", lane, tag,
+                     node, tag_open[lane][tag], tag_node[lane][tag]));
+    tag_open[lane][tag]++;
+    tag_node[lane][tag] = node;
+    if (bundle_size[lane] > 0 && (tag != bundle_tag[lane] || node != bundle_node[lane] || tag_open[lane][tag] == 1))
+      close_bundle(lane, 1'b1);
+    bundle_tag[lane] = tag;
+    bundle_node[lane] = node;
+    bundle_size[lane]++;
+    if (bundle_size[lane] == FULL_BUNDLE + 1)
+      fail($sformatf("lane %0d: %0d beats in a row under tag %0d at node %0d, more than a bin holds", lane,
+                     bundle_size[lane], tag, node));
+
+    // result in 8 to 24 cycles, in a free return cycle
+    result = node_test(ray_key(ray), record);
+    delay = lat_min + $urandom_range(lat_max - lat_min);
+    index = int'((cycle + longint'(delay)) % SCHEDULE);
+    tries = 0;
+    while (sched_valid[lane][index] && tries <= lat_max - lat_min) begin
+      delay = delay == lat_max ? lat_min : delay + 1;
+      index = int'((cycle + longint'(delay)) % SCHEDULE);
+      tries++;
+    end
+    if (sched_valid[lane][index])
+      fail($sformatf("lane %0d: no free return cycle for a result", lane));
+    sched_valid[lane][index] = 1'b1;
+    sched_epoch[lane][index] = epoch;
+    sched_slot[lane][index] = slot;
+    sched_tag[lane][index] = tag;
+    sched_header[lane][index] = record[31:0];
+    sched_result[lane][index] = result;
+  endtask
+
+  // Apply a result to the bench's own copy of the ray's stack
+  task automatic apply_result(input logic [9:0] id, input logic [31:0] header, input result_t result);
+    logic [1:0] child;
+    if (!id_active[id] || !beat_open[id])
+      return;
+    beat_open[id] = 1'b0;
+    depth[id]--;
+    if (header[28]) begin
+      if (result.hit) begin
+        final_known[id] = 1'b1;
+        final_status[id] = {overflowed[id], 1'b1};
+        final_t[id] = result.t;
+        final_prim[id] = result.prim;
+        return;
+      end
+    end else begin
+      for (int i = 3; i >= 0; i--) begin
+        child = result.order[2 * i +: 2];
+        if (!result.mask[child])
+          continue;
+        if (depth[id] == STACK_DEPTH) begin
+          for (int j = 0; j < STACK_DEPTH - 1; j++)
+            stack[id][j] = stack[id][j + 1];
+          depth[id]--;
+          overflowed[id] = 1'b1;
+        end
+        stack[id][depth[id]] = header[23:0] + 24'(child);
+        depth[id]++;
+      end
+    end
+    if (depth[id] == 0) begin
+      final_known[id] = 1'b1;
+      final_status[id] = {overflowed[id], 1'b0};
+      final_t[id] = '0;
+      final_prim[id] = '0;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    logic [3:0]   next_valid;
+    logic [31:0]  next_slot;
+    logic [19:0]  next_tag;
+    logic [15:0]  next_mask;
+    logic [31:0]  next_order;
+    logic [3:0]   next_hit;
+    logic [127:0] next_t;
+    logic [127:0] next_prim;
+    logic [255:0] loaded;
+    int index;
+
+    if (power_reset) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 0; i < SCHEDULE; i++)
+          sched_valid[lane][i] = 1'b0;
+        buffer_valid[lane][0] = 1'b0;
+        buffer_valid[lane][1] = 1'b0;
+        old_pending[lane] = 0;
+      end
+      res_valid <= '0;
+    end else begin
+      // beats read the buffers as they were before this edge; nothing counts before the reset has acted
+      for (int lane = 0; lane < LANES; lane++)
+        if (checks_on && bnd_valid[lane])
+          take_beat(lane);
+
+      // node broadcast
+      if (checks_on && bnd_node_valid) begin
+        loaded = bnd_node_data;
+        if (checks_on && in_reset_window)
+          fail("node broadcast during the core reset");
+        if (loaded !== node_record(loaded[55:32]))
+          fail($sformatf("broadcast to lane %0d buffer %0d is not a node record (header %08h, node %0d)",
+                         bnd_node_lane, bnd_node_buf, loaded[31:0], loaded[55:32]));
+        buffer_valid[bnd_node_lane][bnd_node_buf] = 1'b1;
+        buffer_record[bnd_node_lane][bnd_node_buf] = loaded;
+      end
+
+      // results that the unit samples at the next edge
+      next_valid = '0;
+      next_slot = '0;
+      next_tag = '0;
+      next_mask = '0;
+      next_order = '0;
+      next_hit = '0;
+      next_t = '0;
+      next_prim = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        index = int'((cycle + 1) % SCHEDULE);
+        if (!sched_valid[lane][index])
+          continue;
+        sched_valid[lane][index] = 1'b0;
+        next_valid[lane] = 1'b1;
+        next_slot[8 * lane +: 8] = sched_slot[lane][index];
+        next_tag[5 * lane +: 5] = sched_tag[lane][index];
+        next_mask[4 * lane +: 4] = sched_result[lane][index].mask;
+        next_order[8 * lane +: 8] = sched_result[lane][index].order;
+        next_hit[lane] = sched_result[lane][index].hit;
+        next_t[32 * lane +: 32] = sched_result[lane][index].t;
+        next_prim[32 * lane +: 32] = sched_result[lane][index].prim;
+        if (sched_epoch[lane][index] == epoch) begin
+          if (tag_open[lane][sched_tag[lane][index]] > 0)
+            tag_open[lane][sched_tag[lane][index]]--;
+          apply_result({2'(lane), sched_slot[lane][index]}, sched_header[lane][index], sched_result[lane][index]);
+        end else if (old_pending[lane] > 0) begin
+          old_pending[lane]--;
+          old_done_cycle[lane] = cycle + 1;
+        end
+      end
+      res_valid <= next_valid;
+      res_slot <= next_slot;
+      res_tag <= next_tag;
+      res_mask <= next_mask;
+      res_order <= next_order;
+      res_hit <= next_hit;
+      res_t <= next_t;
+      res_prim <= next_prim;
+    end
+  end
+
+  // Control outputs stay known and quiet in reset
+
+  always @(posedge clk) begin
+    if (checks_on && $isunknown({ray_ready, ret_valid, bnd_valid, bnd_node_valid, nf_arvalid, nf_rready}))
+      fail($sformatf("control output unknown: ray_ready %b ret_valid %b bnd_valid %b bnd_node_valid %b nf_arvalid %b nf_rready %b",
+                     ray_ready, ret_valid, bnd_valid, bnd_node_valid, nf_arvalid, nf_rready));
+    if (checks_on && in_reset_window && bnd_valid != 4'd0)
+      fail("bnd_valid high during the core reset");
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring.checks_on && $isunknown(ring_out_valid))
+      fail("ring_out_valid unknown");
+  end
+
+  // Watchdog
+
+  always @(posedge clk) begin
+    if (checks_on && cycle - progress_cycle > STALL_LIMIT && (in_flight > 0 || drive_on)) begin
+      fail($sformatf("no ray accepted or retired for %0d cycles: %0d in flight, %0d of the phase not accepted%s%s",
+                     STALL_LIMIT, in_flight, drive_on ? phase_end - next_ray + pool_rays() : 0, driver_state(),
+                     oldest_ray()));
+      finish_run();
+    end
+    if (cycle > max_cycles) begin
+      fail($sformatf("run not finished after %0d cycles (%0d rays in flight, %0d accepted, driver %s)", max_cycles,
+                     in_flight, accepted, drive_on ? "on" : "off"));
+      finish_run();
+    end
+  end
+
+  // Rays still to be sent to their own slices; spare cohorts in pool 4 need not all go
+  function automatic int pool_rays();
+    int count;
+    count = 0;
+    if (pools_mode)
+      for (int i = 0; i < 4; i++)
+        count += pool_tail[i] - pool_head[i];
+    return count;
+  endfunction
+
+  // Rays of a slice pool go only in the dealer's round-robin order. The dealer keeps offering a slice until
+  // it takes a ray, so the pools must run out together: a slice whose offer comes out of turn, because the
+  // one in turn could not take a ray for a while, waits until the one in turn is offered again.
+  function automatic int next_pool_slice();
+    for (int step = 1; step <= 4; step++)
+      if (pool_head[(last_slice + step) % 4] < pool_tail[(last_slice + step) % 4])
+        return (last_slice + step) % 4;
+    return -1;
+  endfunction
+
+  function automatic string driver_state();
+    if (!pools_mode)
+      return $sformatf(" (ray_ready %0b)", ray_ready);
+    return $sformatf(" (ray_ready %0b, ray_id %03h, rays left for slices 0 to 3: %0d %0d %0d %0d)", ray_ready, ray_id,
+                     pool_tail[0] - pool_head[0], pool_tail[1] - pool_head[1], pool_tail[2] - pool_head[2],
+                     pool_tail[3] - pool_head[3]);
+  endfunction
+
+  function automatic string oldest_ray();
+    for (int id = 0; id < IDS; id++)
+      if (id_active[id])
+        return $sformatf(", e.g. ray %0d in ID %03h waiting for node %0d (stack depth %0d, beat open %0b)",
+                         id_ray[id], id, depth[id] > 0 ? stack[id][depth[id] - 1] : 24'hffffff, depth[id],
+                         beat_open[id]);
+    return "";
+  endfunction
+
+  // Resets
+
+  // Forget every ray in the unit and the results the unit now drops
+  task automatic drop_rays();
+    for (int id = 0; id < IDS; id++) begin
+      if (id_active[id])
+        lost++;
+      id_active[id] = 1'b0;
+      beat_open[id] = 1'b0;
+    end
+    in_flight = 0;
+    epoch++;
+    for (int lane = 0; lane < LANES; lane++) begin
+      old_pending[lane] = 0;
+      for (int i = 0; i < SCHEDULE; i++)
+        if (sched_valid[lane][i])
+          old_pending[lane]++;
+      for (int tag = 0; tag < 32; tag++)
+        tag_open[lane][tag] = 0;
+      close_bundle(lane, 1'b0);
+    end
+    accepted_since_reset = 0;
+    retired_since_reset = 0;
+    beats_since_reset = 0;
+    ret_waiting = 1'b0;
+    config_known = 1'b0;
+    l1.base = '0;
+  endtask
+
+  // Core reset alone. An arready_percent other than -1 sets the L1's address acceptance from the
+  // arready_edge-th clock edge of the reset on.
+  task automatic core_reset_pulse(input int hold, input int arready_percent = -1, input int arready_edge = GRACE);
+    int arready_before;
+    @(posedge clk);
+    #(clk_period * (0.1 + 0.8 * $urandom_range(99) / 100.0) * 1ns);
+    rst_n = 1'b0;
+    arready_before = l1.arready_percent;
+    for (int edge_count = 1; edge_count <= GRACE; edge_count++) begin
+      @(posedge clk);
+      if (arready_percent >= 0 && edge_count == arready_edge)
+        l1.arready_percent = arready_percent;
+    end
+    @(negedge clk);
+    drop_rays();
+    reset_held = 1'b1;
+    repeat (hold) @(posedge clk);
+    l1.arready_percent = arready_before;
+    #(clk_period * (0.1 + 0.8 * $urandom_range(99) / 100.0) * 1ns);
+    rst_n = 1'b1;
+    reset_held = 1'b0;
+    release_cycle = cycle;
+    repeat (RELEASE_EDGES) @(posedge clk);
+    progress_cycle = cycle;
+  endtask
+
+  task automatic ring_reset_pulse(input int hold);
+    @(posedge ring_clk);
+    #(ring_period * 0.3 * 1ns);
+    ring_rst_n = 1'b0;
+    ring.checks_on = 1'b0;
+    ring.abandon();
+    repeat (hold) @(posedge ring_clk);
+    #(ring_period * 0.4 * 1ns);
+    ring_rst_n = 1'b1;
+    fork
+      begin
+        repeat (RING_GRACE) @(posedge ring_clk);
+        ring.checks_on = 1'b1;
+      end
+    join_none
+  endtask
+
+  // Both resets together, as at power-up: the neighbors start again too
+  task automatic power_on(input int hold);
+    checks_on = 1'b0;
+    ring.checks_on = 1'b0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring.abandon();
+    repeat (GRACE) @(posedge clk);
+    @(negedge clk);
+    drop_rays();
+    for (int lane = 0; lane < LANES; lane++)
+      old_pending[lane] = 0;
+    reset_held = 1'b1;
+    repeat (hold) @(posedge clk);
+    repeat (3) @(posedge ring_clk);
+    checks_on = 1'b1;
+    #(ring_period * 0.4 * 1ns);
+    ring_rst_n = 1'b1;
+    rst_n = 1'b1;
+    reset_held = 1'b0;
+    release_cycle = cycle;
+    repeat (RELEASE_EDGES) @(posedge clk);
+    progress_cycle = cycle;
+    repeat (RING_GRACE) @(posedge ring_clk);
+    ring.checks_on = 1'b1;
+    clear_core_reset_flag(1'b0);
+  endtask
+
+  // Register access
+
+  task automatic reg_write(input logic [7:0] register, input logic [31:0] value);
+    bit answered;
+    bit err;
+    logic [31:0] data;
+    ring.access(OP_WRITE, register, value, answered, err, data);
+    if (!answered)
+      fail($sformatf("no ring response to the write of register %02h", register));
+    else if (err)
+      fail($sformatf("write of register %02h answered with err", register));
+    else if (data !== value)
+      fail($sformatf("write response of register %02h carries %08h, not %08h", register, data, value));
+  endtask
+
+  task automatic reg_read(input logic [7:0] register, output logic [31:0] value);
+    bit answered;
+    bit err;
+    ring.access(OP_READ, register, '0, answered, err, value);
+    if (!answered)
+      fail($sformatf("no ring response to the read of register %02h", register));
+    else if (err)
+      fail($sformatf("read of register %02h answered with err", register));
+  endtask
+
+  task automatic reg_expect(input logic [7:0] register, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+    reg_read(register, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %02h reads %08h, expected %08h (mask %08h)", register, value, expected, mask));
+  endtask
+
+  // Clear the sticky core reset flag. It reaches the ring a few ring cycles after the core reset.
+  task automatic clear_core_reset_flag(input bit must_be_set);
+    logic [31:0] value;
+    value = '0;
+    for (int i = 0; i < 8 && !value[0]; i++)
+      reg_read(REG_RING_STATUS, value);
+    if (!value[0] && must_be_set)
+      fail("RING_STATUS.CORE_RESET not set by the core reset");
+    for (int i = 0; i < 8 && value[0]; i++) begin
+      reg_write(REG_RING_STATUS, 32'd1);
+      reg_read(REG_RING_STATUS, value);
+    end
+    if (value[0])
+      fail("RING_STATUS.CORE_RESET does not clear after the core reset");
+  endtask
+
+  task automatic set_config(input logic [23:0] root, input logic [7:0] age, input logic [6:0] watermark);
+    if (!config_known || root != current_root)
+      reg_write(REG_ROOT, {8'd0, root});
+    if (!config_known || age != current_age)
+      reg_write(REG_AGE, {24'd0, age});
+    if (!config_known || watermark != current_watermark)
+      reg_write(REG_WATERMARK, {25'd0, watermark});
+    config_known = 1'b1;
+    current_root = root;
+    current_age = age;
+    current_watermark = watermark;
+  endtask
+
+  // Phases
+
+  task automatic start_phase(input int p);
+    logic [319:0] header;
+    int flags;
+    header = lines[phase_line[p]];
+    flags = int'(header[47:40]);
+    if (flags & FLAG_FLUSH)
+      reg_write(REG_CTRL, 32'd1);
+    set_config(header[23:0], header[31:24], header[38:32]);
+    lat_min = int'(header[71:64]);
+    lat_max = int'(header[79:72]);
+    gap_percent = int'(header[87:80]);
+    ready_mode = int'(header[95:88]);
+    all_full_check = (flags & FLAG_ALL_FULL) != 0;
+    l1.hold_mode = int'(header[103:96]);
+    l1.hold_target = header[127:104];
+    l1.hold_count = int'(header[135:128]);
+    l1.hold_order = int'(header[143:136]);
+    l1.hold_spacing = int'(header[151:144]);
+    l1.hold_delay = int'(header[159:152]);
+    l1.lat_min = int'(header[167:160]);
+    l1.lat_max = int'(header[175:168]);
+    l1.arready_percent = int'(header[183:176]);
+    l1.gather_done = 1'b0;
+    pools_mode = (flags & FLAG_POOLS) != 0;
+    for (int i = 0; i < 5; i++) begin
+      pool_head[i] = 0;
+      pool_tail[i] = 0;
+    end
+    next_ray = phase_first[p];
+    phase_end = phase_first[p] + phase_rays[p];
+    drive_limit = phase_end;
+    if (pools_mode) begin
+      last_slice = 3;
+      for (int r = phase_first[p]; r < phase_end; r++) begin
+        pool[ray_pool(r)][pool_tail[ray_pool(r)]] = r;
+        pool_tail[ray_pool(r)]++;
+      end
+      next_ray = phase_end;
+    end
+    $display("phase %0d of %s: %0d rays, root %0d, age %0d, watermark %0d, flags %0h", p, case_name, phase_rays[p],
+             header[23:0], header[31:24], header[38:32], flags);
+    progress_cycle = cycle;
+    drive_on = 1'b1;
+  endtask
+
+  function automatic bit phase_sent();
+    return next_ray >= phase_end && pool_rays() == 0;
+  endfunction
+
+  task automatic wait_sent();
+    while (!phase_sent())
+      @(posedge clk);
+    drive_on = 1'b0;
+  endtask
+
+  task automatic wait_drain();
+    while (in_flight > 0)
+      @(posedge clk);
+    repeat (40) @(posedge clk);
+    for (int lane = 0; lane < LANES; lane++)
+      close_bundle(lane, 1'b1);
+  endtask
+
+  task automatic finish_phase(input int p);
+    logic [319:0] header;
+    header = lines[phase_line[p]];
+    if (int'(header[47:40]) & FLAG_DRAIN)
+      wait_drain();
+    $display("phase %0d done at cycle %0d: %0d accepted, %0d retired, %0d lost, %0d in flight", p, cycle, accepted,
+             retired, lost, in_flight);
+  endtask
+
+  task automatic run_phase(input int p);
+    int gathers_before;
+    int reads_before;
+    logic [319:0] header;
+    header = lines[phase_line[p]];
+    gathers_before = l1.gathers;
+    reads_before = l1.node_reads.exists(header[127:104]) ? l1.node_reads[header[127:104]] : 0;
+    start_phase(p);
+    wait_sent();
+    finish_phase(p);
+    if (int'(header[103:96]) == HOLD_SET && l1.gathers == gathers_before)
+      fail($sformatf("phase %0d: the misses in set %0d never reached %0d open fills together", p,
+                     header[111:104], header[135:128]));
+    if (int'(header[103:96]) == HOLD_NODE &&
+        (!l1.node_reads.exists(header[127:104]) || l1.node_reads[header[127:104]] == reads_before))
+      fail($sformatf("phase %0d: node %0d was never read from the L1", p, header[127:104]));
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    for (int p = 0; p < phase_count; p++)
+      run_phase(p);
+  endtask
+
+  task automatic check_counters();
+    reg_expect(REG_RAYS_IN, 32'(accepted_since_reset), '1);
+    reg_expect(REG_RAYS_OUT, 32'(retired_since_reset), '1);
+    reg_expect(REG_TESTS, 32'(beats_since_reset), '1);
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    load_case("workload");
+    start_phase(0);
+    // The window runs from the 1024th acceptance, once the unit is past its start, to the last one
+    fork
+      begin
+        wait (accepted >= IDS);
+        window_open = 1'b1;
+        window_start_cycle = cycle;
+        window_start_time = $realtime;
+        window_beats = 0;
+        window_bundles = 0;
+        window_reads = l1.reads;
+        $display("full-bins window opens at cycle %0d with %0d rays in flight", cycle, in_flight);
+      end
+    join_none
+    wait_sent();
+    if (!window_open)
+      fail("the full-bins window never opened");
+    window_open = 1'b0;
+    window_end_cycle = cycle;
+    window_end_time = $realtime;
+    wait_drain();
+    if (window_end_cycle - window_start_cycle < 1000) begin
+      fail($sformatf("full-bins window of only %0d cycles", window_end_cycle - window_start_cycle));
+    end else begin
+      $display("FIGURE tests_per_cycle %0.3f", real'(window_beats) / real'(window_end_cycle - window_start_cycle));
+      $display("FIGURE full_bins_start_ns %0.1f", window_start_time / 1ns);
+      $display("FIGURE full_bins_end_ns %0.1f", window_end_time / 1ns);
+      $display("workload: %0d tests in %0d cycles overall; in the window %0.1f rays a bundle, %0d L1 reads",
+               beats, cycle, real'(window_beats) / real'(window_bundles > 0 ? window_bundles : 1),
+               l1.reads - window_reads);
+    end
+    check_counters();
+  endtask
+
+  task automatic run_bist(input int limit);
+    logic [31:0] value;
+    longint start;
+    reg_write(REG_BIST_CTRL, 32'd2);
+    reg_expect(REG_BIST_CTRL, 32'd2, 32'd3);
+    reg_write(REG_BIST_CTRL, 32'd3);
+    start = cycle;
+    value = '0;
+    while (!value[0] && cycle - start < limit)
+      reg_read(REG_BIST_STATUS, value);
+    if (!value[0])
+      fail($sformatf("BIST not done %0d cycles after START", cycle - start));
+    else
+      $display("BIST done within %0d cycles", cycle - start);
+    if (value[1])
+      fail("BIST_STATUS.FAIL set");
+    reg_expect(REG_BIST_FAIL_LO, 32'd0, '1);
+    reg_expect(REG_BIST_FAIL_HI, 32'd0, 32'h7f);
+    reg_expect(REG_BIST_CTRL, 32'd2, 32'd3);
+    reg_write(REG_BIST_CTRL, 32'd0);
+    reg_expect(REG_BIST_STATUS, 32'd1, 32'd3);
+  endtask
+
+  task automatic set_node_base(input logic [31:0] value);
+    l1.base = value;
+    reg_write(REG_NODE_BASE, value);
+  endtask
+
+  function automatic int fills_open();
+    return l1.fills.size() + int'(l1.busy);
+  endfunction
+
+  function automatic int results_open();
+    int count;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int i = 0; i < SCHEDULE; i++)
+        count += int'(sched_valid[lane][i]);
+    return count;
+  endfunction
+
+  // Start a phase that stops offering rays after a few hundred, so that traffic goes on after a reset
+  task automatic start_held_phase(input int p, input int first_rays);
+    reg_write(REG_CTRL, 32'd1);
+    start_phase(p);
+    drive_limit = phase_first[p] + first_rays;
+  endtask
+
+  task automatic release_phase();
+    drive_limit = phase_end;
+  endtask
+
+  // Wait for traffic with fills and results open, and an address handshake pending if one comes soon
+  task automatic wait_busy(input int p, input int first_rays);
+    longint start;
+    start_held_phase(p, first_rays);
+    start = cycle;
+    while (next_ray < phase_first[p] + first_rays / 2 && cycle - start < 20000)
+      @(posedge clk);
+    start = cycle;
+    while ((fills_open() == 0 || results_open() == 0) && cycle - start < 5000)
+      @(posedge clk);
+    if (fills_open() == 0 || results_open() == 0)
+      fail($sformatf("traffic never had fills and results open together (%0d accepted)", accepted));
+    start = cycle;
+    while (!(nf_arvalid && !nf_arready && fills_open() > 0 && results_open() > 0) && cycle - start < 400)
+      @(posedge clk);
+    while ((fills_open() == 0 || results_open() == 0) && cycle - start < 5000)
+      @(posedge clk);
+  endtask
+
+  task automatic run_bins();
+    run_case("bins");
+    $display("bins: %0d bundles, %0d of one ray", bundles, one_ray_bundles);
+    check_counters();
+  endtask
+
+  task automatic run_backpressure();
+    load_case("backpressure");
+    for (int p = 0; p < phase_count; p++) begin
+      run_phase(p);
+      if (p == 0 && max_in_flight < IDS)
+        fail($sformatf("retirement stalls never filled every slot (at most %0d rays in flight)", max_in_flight));
+    end
+    check_counters();
+  endtask
+
+  task automatic run_overflow();
+    run_case("overflow");
+    $display("overflow: %0d retirements with overflow, %0d hits", overflow_retirements, hit_retirements);
+    if (overflow_retirements == 0)
+      fail("no retirement reported a stack overflow");
+    check_counters();
+  endtask
+
+  task automatic run_cache();
+    run_case("cache");
+    $display("cache: %0d L1 reads, %0d gathers of misses in one set", l1.reads, l1.gathers);
+    check_counters();
+  endtask
+
+  task automatic run_traffic();
+    ring.foreign_percent = 20;
+    run_case("traffic");
+    check_counters();
+  endtask
+
+  // Core reset alone in mid-traffic, three times, then both resets
+  task automatic run_core_reset();
+    load_case("traffic");
+
+    // misses of every slice queued behind a pending address, and long fills, across the reset
+    l1.arready_percent = 30;
+    wait_busy(0, 300);
+    l1.arready_percent = 0;
+    l1.lat_min = 200;
+    l1.lat_max = 400;
+    reg_write(REG_CTRL, 32'd1);
+    repeat (60) @(posedge clk);
+    $display("core reset with %0d fills and %0d results open, nf_arvalid %0b", fills_open(), results_open(), nf_arvalid);
+    core_reset_pulse(40, 100, 2);
+    l1.arready_percent = 30;
+    l1.lat_min = 20;
+    l1.lat_max = 80;
+    release_phase();
+    clear_core_reset_flag(1'b1);
+    wait_sent();
+    finish_phase(0);
+    check_counters();
+    reg_expect(REG_STATUS, 32'd0, 32'd3);
+
+    // results and retirements open, the pending address held through the reset, then a fill that answers
+    // with an error
+    wait_busy(1, 300);
+    ready_mode = READY_SPARSE;
+    while (!(ret_valid && !ret_ready))
+      @(posedge clk);
+    $display("core reset with retirements waiting, %0d fills and %0d results open", fills_open(), results_open());
+    core_reset_pulse(25, 0);
+    release_phase();
+    clear_core_reset_flag(1'b1);
+    ready_mode = READY_RANDOM;
+    l1.inject_error = 1'b1;
+    wait_sent();
+    finish_phase(1);
+    check_counters();
+    reg_expect(REG_STATUS, 32'd1, 32'd3);
+    core_reset_pulse(10);
+    clear_core_reset_flag(1'b1);
+    reg_expect(REG_STATUS, 32'd0, 32'd3);
+    check_counters();
+
+    // both resets in mid-traffic
+    wait_busy(2, 300);
+    $display("both resets with %0d fills and %0d results open", fills_open(), results_open());
+    power_on(20);
+    release_phase();
+    wait_sent();
+    finish_phase(2);
+    check_counters();
+    if (lost == 0)
+      fail("no ray was in flight at a reset");
+  endtask
+
+  // Ring accesses around a core reset, and a ring reset alone during traffic
+  task automatic run_ring();
+    logic [31:0] value;
+    bit answered;
+    bit err;
+    int first;
+    int second;
+    logic [7:0] unmapped [8];
+
+    // reset values
+    reg_expect(REG_CTRL, 32'd0, '1);
+    reg_expect(REG_ROOT, 32'd0, '1);
+    reg_expect(REG_NODE_BASE, 32'd0, 32'hffff_ffe0);
+    reg_expect(REG_AGE, 32'd16, '1);
+    reg_expect(REG_WATERMARK, 32'd8, '1);
+    reg_expect(REG_BIST_CTRL, 32'd0, '1);
+    reg_expect(REG_BIST_STATUS, 32'd0, '1);
+    reg_expect(REG_BIST_FAIL_LO, 32'd0, '1);
+    reg_expect(REG_BIST_FAIL_HI, 32'd0, '1);
+    reg_expect(REG_RAYS_IN, 32'd0, '1);
+    reg_expect(REG_RAYS_OUT, 32'd0, '1);
+    reg_expect(REG_TESTS, 32'd0, '1);
+    reg_expect(REG_STATUS, 32'd0, '1);
+    reg_expect(REG_RING_STATUS, 32'd0, '1);
+
+    // fields and their widths
+    reg_write(REG_ROOT, '1);
+    reg_expect(REG_ROOT, 32'h00ff_ffff, '1);
+    reg_write(REG_ROOT, 32'd0);
+    reg_write(REG_NODE_BASE, '1);
+    reg_expect(REG_NODE_BASE, 32'hffff_ffe0, 32'hffff_ffe0);
+    reg_write(REG_AGE, '1);
+    reg_expect(REG_AGE, 32'h0000_00ff, '1);
+    reg_write(REG_AGE, 32'd16);
+    reg_write(REG_WATERMARK, '1);
+    reg_expect(REG_WATERMARK, 32'h0000_007f, '1);
+    reg_write(REG_WATERMARK, 32'd8);
+    reg_write(REG_CTRL, 32'd1);
+    reg_expect(REG_CTRL, 32'd0, '1);
+    reg_write(REG_BIST_CTRL, 32'd2);
+    reg_expect(REG_BIST_CTRL, 32'd2, '1);
+    reg_write(REG_BIST_CTRL, 32'd0);
+    set_node_base(32'h4000_0013);
+
+    // unmapped words
+    unmapped = '{8'h0e, 8'h0f, 8'h10, 8'h3f, 8'h7f, 8'h81, 8'hc0, 8'hff};
+    foreach (unmapped[i]) begin
+      ring.access(i % 2 ? OP_WRITE : OP_READ, unmapped[i], 32'h1234_5678, answered, err, value);
+      if (!answered || !err)
+        fail($sformatf("access to unmapped word %02h answered %0b with err %0b", unmapped[i], answered, err));
+    end
+
+    // a second request while the first is open
+    ring.send(OP_READ, REG_ID, '0, first);
+    ring.send(OP_READ, REG_AGE, '0, second);
+    ring.wait_response(first, 400, answered, err, value);
+    if (!answered || err || value !== ID_VALUE)
+      fail($sformatf("first of two requests: answered %0b err %0b data %08h", answered, err, value));
+    ring.wait_response(second, 400, answered, err, value);
+    if (!answered || !err)
+      fail($sformatf("request to a busy node: answered %0b err %0b", answered, err));
+
+    // traffic for other nodes and responses passing by
+    ring.foreign_percent = 30;
+    for (int i = 0; i < 6; i++)
+      reg_expect(REG_ID, ID_VALUE, '1);
+    ring.send_foreign('{op: OP_READ_RESP, err: 1'b0, addr: {ring_node_id, REG_ID}, data: 32'hdead_beef});
+    ring.send_foreign('{op: OP_WRITE_RESP, err: 1'b1, addr: {ring_node_id, REG_ROOT}, data: 32'h0});
+    ring.send_foreign('{op: OP_WRITE, err: 1'b0, addr: {ring_node_id + 4'd3, REG_ROOT}, data: 32'h55});
+    reg_expect(REG_ROOT, 32'd0, '1);
+    ring.foreign_percent = 10;
+    if (ring.forwarded < 10)
+      fail($sformatf("only %0d packets were forwarded", ring.forwarded));
+
+    // accesses before, during and right after a core reset in mid-traffic
+    load_case("traffic");
+    wait_busy(0, 300);
+    ring.send(OP_WRITE, REG_AGE, 32'd20, first);
+    while (!ring.sent[first])
+      @(posedge ring_clk);
+    fork
+      core_reset_pulse(300);
+    join_none
+    ring.wait_response(first, 400, answered, err, value);
+    if (!answered)
+      fail("no response to a write issued as the core reset started");
+    while (rst_n)
+      @(posedge clk);
+    repeat (4) @(posedge ring_clk);
+    ring.access(OP_READ, REG_ID, '0, answered, err, value);
+    if (!answered || !err)
+      fail($sformatf("read during the core reset: answered %0b err %0b", answered, err));
+    ring.access(OP_WRITE, REG_ROOT, 32'h123, answered, err, value);
+    if (!answered || !err)
+      fail($sformatf("write during the core reset: answered %0b err %0b", answered, err));
+    reg_expect(REG_RING_STATUS, 32'd1, 32'd1);
+    reg_write(REG_RING_STATUS, 32'd1);
+    reg_expect(REG_RING_STATUS, 32'd1, 32'd1);
+    if (rst_n)
+      fail("the core reset ended before the accesses during it");
+    else
+      @(posedge rst_n);
+    ring.send(OP_READ, REG_ID, '0, first);
+    ring.wait_response(first, 400, answered, err, value);
+    if (!answered || !err)
+      fail($sformatf("read in the first ring cycle after the core reset: answered %0b err %0b", answered, err));
+    release_phase();
+    clear_core_reset_flag(1'b1);
+    reg_expect(REG_ROOT, 32'd0, '1);
+    reg_expect(REG_AGE, 32'd16, '1);
+    wait_sent();
+    finish_phase(0);
+    check_counters();
+
+    // ring reset alone during traffic
+    wait_busy(1, 300);
+    reg_write(REG_AGE, 32'd24);
+    current_age = 8'd24;
+    ring.send(OP_READ, REG_RAYS_IN, '0, first);
+    while (!ring.sent[first])
+      @(posedge ring_clk);
+    ring_reset_pulse(6);
+    ring.send(OP_READ, REG_ID, '0, first);
+    release_phase();
+    ring.wait_response(first, 100, answered, err, value);
+    if (answered && !err && value !== ID_VALUE)
+      fail($sformatf("read in the first ring cycle after the ring reset returned %08h", value));
+    repeat (RING_GRACE) @(posedge ring_clk);
+    reg_expect(REG_ID, ID_VALUE, '1);
+    reg_expect(REG_AGE, 32'd24, '1);
+    reg_expect(REG_RING_STATUS, 32'd0, '1);
+    wait_sent();
+    finish_phase(1);
+    check_counters();
+    $display("ring: %0d packets forwarded, %0d responses", ring.forwarded, ring.responses);
+  endtask
+
+  task automatic run_bist_traffic();
+    int reads_before;
+    reg_expect(REG_BIST_STATUS, 32'd0, 32'd3);
+    run_bist(BIST_LIMIT);
+    load_case("traffic");
+    run_phase(0);
+    reads_before = l1.node_reads.exists(24'd0) ? l1.node_reads[24'd0] : 0;
+    run_bist(BIST_LIMIT);
+    run_phase(1);
+    if (!l1.node_reads.exists(24'd0) || l1.node_reads[24'd0] == reads_before)
+      fail("the root was not fetched again after BIST");
+    reads_before = l1.node_reads[24'd0];
+    reg_write(REG_CTRL, 32'd1);
+    run_phase(2);
+    if (l1.node_reads[24'd0] == reads_before)
+      fail("the root was not fetched again after FLUSH");
+    check_counters();
+  endtask
+
+  initial begin
+    clk_period = 1.176;
+    ring_period = 10.0;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.176;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    max_cycles = 400_000;
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+  end
+
+  initial begin
+    int seed;
+    logic [3:0] node_id;
+
+    // settle every variable before anything runs
+    scan_clk0 = 1'b0;
+    scan_clk1 = 1'b0;
+    scan_clk2 = 1'b0;
+    scan_clk3 = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ray_valid = 1'b0;
+    ray_data = '0;
+    ret_ready = 1'b0;
+    res_valid = '0;
+    res_slot = '0;
+    res_tag = '0;
+    res_mask = '0;
+    res_order = '0;
+    res_hit = '0;
+    res_t = '0;
+    res_prim = '0;
+    node_id = 4'h9;
+    void'($value$plusargs("node_id=%d", node_id));
+    ring_node_id = node_id;
+    cycle = 0;
+    checks_on = 1'b0;
+    reset_held = 1'b0;
+    release_cycle = -100;
+    errors = 0;
+    first_error = "";
+    progress_cycle = 0;
+    epoch = 0;
+    in_flight = 0;
+    max_in_flight = 0;
+    accepted = 0;
+    retired = 0;
+    lost = 0;
+    beats = 0;
+    accepted_since_reset = 0;
+    retired_since_reset = 0;
+    beats_since_reset = 0;
+    bundles = 0;
+    one_ray_bundles = 0;
+    overflow_retirements = 0;
+    hit_retirements = 0;
+    drive_on = 1'b0;
+    pools_mode = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      pool_head[i] = 0;
+      pool_tail[i] = 0;
+    end
+    next_ray = 0;
+    phase_end = 0;
+    drive_limit = 0;
+    gap_percent = 0;
+    offered = -1;
+    offered_pool = 0;
+    last_slice = 3;
+    last_accept_cycle = 0;
+    ready_mode = READY_ALWAYS;
+    ret_waiting = 1'b0;
+    ret_held = '0;
+    ready_count = 0;
+    stall_cycles = 0;
+    in_flight_full = 0;
+    lat_min = 8;
+    lat_max = 24;
+    all_full_check = 1'b0;
+    window_open = 1'b0;
+
+    window_start_cycle = 0;
+    window_end_cycle = 0;
+    window_start_time = 0;
+    window_end_time = 0;
+    window_beats = 0;
+    window_bundles = 0;
+    window_reads = 0;
+    config_known = 1'b0;
+    current_root = '0;
+    current_age = 8'd16;
+    current_watermark = 7'd8;
+    ray_count = 0;
+    phase_count = 0;
+    for (int id = 0; id < IDS; id++) begin
+      id_active[id] = 1'b0;
+      id_ray[id] = -1;
+      depth[id] = 0;
+      overflowed[id] = 1'b0;
+      beat_open[id] = 1'b0;
+      final_known[id] = 1'b0;
+      final_status[id] = '0;
+      final_t[id] = '0;
+      final_prim[id] = '0;
+      tests_seen[id] = 0;
+      for (int j = 0; j < STACK_DEPTH; j++)
+        stack[id][j] = '0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      buffer_valid[lane][0] = 1'b0;
+      buffer_valid[lane][1] = 1'b0;
+      buffer_record[lane][0] = '0;
+      buffer_record[lane][1] = '0;
+      old_pending[lane] = 0;
+      old_done_cycle[lane] = 0;
+      bundle_tag[lane] = '0;
+      bundle_node[lane] = '0;
+      bundle_size[lane] = 0;
+      for (int i = 0; i < SCHEDULE; i++) begin
+        sched_valid[lane][i] = 1'b0;
+        sched_epoch[lane][i] = 0;
+        sched_slot[lane][i] = '0;
+        sched_tag[lane][i] = '0;
+        sched_header[lane][i] = '0;
+        sched_result[lane][i] = '0;
+      end
+      for (int tag = 0; tag < 32; tag++) begin
+        tag_open[lane][tag] = 0;
+        tag_node[lane][tag] = '0;
+      end
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    $display("run %s: clk %0.3f ns, ring_clk %0.1f ns, ring node %0d", test, clk_period, ring_period, ring_node_id);
+    power_on(20);
+    reg_expect(REG_ID, ID_VALUE, '1);
+
+    if (test != "ring")
+      set_node_base(32'h4000_0013);
+    case (test)
+      "workload": run_workload();
+      "bins": run_bins();
+      "age": begin
+        run_case("age");
+        check_counters();
+      end
+      "cache": run_cache();
+      "backpressure": run_backpressure();
+      "overflow": run_overflow();
+      "core_reset": run_core_reset();
+      "ring": run_ring();
+      "bist": run_bist_traffic();
+      "traffic": run_traffic();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
