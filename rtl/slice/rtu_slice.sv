@@ -86,6 +86,7 @@ module rtu_slice #(
   // ray store
   logic             arrival_valid;
   logic [7:0]       arrival_slot;
+  logic             store_force;
   logic             ray_ce;
   logic             ray_we;
   logic [7:0]       ray_addr;
@@ -178,6 +179,7 @@ module rtu_slice #(
   logic [23:0]      last_node;
   logic [BIN_W-1:0] last_bin;
   logic [BINS-1:0]  bin_open;
+  logic [BINS-1:0]  bin_generation;
   logic             free_bins;
 
   // bin rows
@@ -194,8 +196,10 @@ module rtu_slice #(
   // issue
   logic             ready_valid;
   logic [23:0]      ready_node;
+  logic [6:0]       ready_bin;
   logic [3:0]       ready_last;
   logic             ready_take;
+  logic             ready_skip;
   logic             beat_read;
   logic [7:0]       beat_slot;
   logic             beat_capture;
@@ -253,6 +257,7 @@ module rtu_slice #(
     .arr_ray       (arr_ray),
     .arrival_valid (arrival_valid),
     .arrival_slot  (arrival_slot),
+    .write_force   (store_force),
     .beat_read     (beat_read),
     .beat_slot     (beat_slot),
     .beat_capture  (beat_capture),
@@ -406,6 +411,7 @@ module rtu_slice #(
     .dir_rdata       (dir_rdata),
     .dir_valid       (dir_valid),
     .bin_open        (bin_open),
+    .bin_generation  (bin_generation),
     .last_write      (last_write),
     .last_set        (last_set),
     .last_way        (last_way),
@@ -472,6 +478,7 @@ module rtu_slice #(
     .last_node     (last_node),
     .last_bin      (last_bin),
     .bin_open      (bin_open),
+    .bin_generation (bin_generation),
     .row_wen_low   (row_wen_low),
     .row_wen_high  (row_wen_high),
     .row_waddr     (row_waddr),
@@ -482,8 +489,10 @@ module rtu_slice #(
     .free_bins     (free_bins),
     .ready_valid   (ready_valid),
     .ready_node    (ready_node),
+    .ready_bin     (ready_bin),
     .ready_last    (ready_last),
-    .ready_take    (ready_take)
+    .ready_take    (ready_take),
+    .ready_skip    (ready_skip)
   );
 
   // Bin slots 0 to 7 live in the low memory, 8 to 15 in the high one.
@@ -556,8 +565,10 @@ module rtu_slice #(
     .hold_issue   (hold_issue),
     .ready_valid  (ready_valid),
     .ready_node   (ready_node),
+    .ready_bin    (ready_bin),
     .ready_last   (ready_last),
     .ready_take   (ready_take),
+    .ready_skip   (ready_skip),
     .row_low      (row_low),
     .row_high     (row_high),
     .nreq_valid   (nreq_valid),
@@ -579,7 +590,7 @@ module rtu_slice #(
     .issue_below  (issue_below),
     .credit_ready (credit_ready),
     .credit_take  (credit_take),
-    .store_busy   (arrival_valid),
+    .store_busy   (store_force),
     .beat_read    (beat_read),
     .beat_slot    (beat_slot),
     .beat_capture (beat_capture),

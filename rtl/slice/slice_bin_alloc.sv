@@ -38,6 +38,7 @@ module slice_bin_alloc #(
   output logic [23:0]     last_node,
   output logic [BIN_W-1:0] last_bin,
   output logic [BINS-1:0] bin_open,
+  output logic [BINS-1:0] bin_generation,
 
   // bin rows
   output logic            row_wen_low,
@@ -54,11 +55,14 @@ module slice_bin_alloc #(
   // next bin to issue
   output logic            ready_valid,
   output logic [23:0]     ready_node,
+  output logic [6:0]      ready_bin,
   output logic [3:0]      ready_last,
-  input  logic            ready_take
+  input  logic            ready_take,
+  input  logic            ready_skip
 );
 
   logic [BINS-1:0]  open;
+  logic [BINS-1:0]  generation;
   logic [BINS-1:0]  ready;
   logic [BINS-1:0]  free;
   logic [3:0]       last [BINS];
@@ -112,6 +116,7 @@ module slice_bin_alloc #(
   logic [BIN_W-1:0] pick_start;
 
   assign bin_open = open;
+  assign bin_generation = generation;
 
   // confirm a candidate that is open and holds this node
   assign candidate = join_bin;
@@ -344,7 +349,7 @@ module slice_bin_alloc #(
       pick_valid <= pick_found;
       pick_fresh <= ~ready_take;
       pick <= pick_next;
-      if (ready_take) begin
+      if (ready_take | ready_skip) begin
         pick_start <= pick + BIN_W'(1);
       end
     end
@@ -352,6 +357,7 @@ module slice_bin_alloc #(
 
   assign ready_valid = pick_valid & pick_fresh;
   assign ready_node = node[pick];
+  assign ready_bin = 7'(pick);
   assign ready_last = last[pick];
   assign row_ren = ready_take;
   assign row_raddr = 7'(pick);
@@ -359,9 +365,19 @@ module slice_bin_alloc #(
   // choose the way, stepping aside from a write to the same way just before
   assign way = (last_write & (last_set == join_set) & (last_way == join_way)) ? ~join_way : join_way;
 
+  // Each allocation flips the bin's generation bit, which the directory entry keeps in its spare top bit. An
+  // entry whose bit differs from its bin's belongs to an earlier use of the bin, so the lookup may overwrite it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      generation <= '0;
+    end else if (allocate) begin
+      generation[head] <= ~generation[head];
+    end
+  end
+
   assign dir_wen = allocate;
   assign dir_waddr = join_set;
-  assign dir_wdata = {2{1'b0, 7'(head), join_node}};
+  assign dir_wdata = {2{~generation[head], 7'(head), join_node}};
   assign dir_wmask = way ? {32'hffff_ffff, 32'd0} : {32'd0, 32'hffff_ffff};
 
   // valid bits, cleared by reset and at the end of memory test

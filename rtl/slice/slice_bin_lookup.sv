@@ -26,6 +26,7 @@ module slice_bin_lookup #(
   // allocator state
   input  logic [127:0]     dir_valid,
   input  logic [BINS-1:0]  bin_open,
+  input  logic [BINS-1:0]  bin_generation,
   input  logic             last_write,
   input  logic [5:0]       last_set,
   input  logic             last_way,
@@ -105,7 +106,7 @@ module slice_bin_lookup #(
     assign way_node[w] = dir_rdata[32*w +: 24];
     assign way_bin[w] = dir_rdata[32*w+24 +: BIN_W];
     assign way_hit[w] = lookup_ways[w] & (way_node[w] == lookup_node);
-    assign way_busy[w] = lookup_ways[w] & bin_open[way_bin[w]];
+    assign way_busy[w] = lookup_ways[w] & bin_open[way_bin[w]] & (dir_rdata[32*w+31] == bin_generation[way_bin[w]]);
   end
 
   // The read missed the write made in the same cycle, so that write is compared here.

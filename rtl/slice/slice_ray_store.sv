@@ -13,6 +13,7 @@ module slice_ray_store (
   output logic [7:0]   arrival_slot,
 
   // beat read
+  output logic         write_force,
   input  logic         beat_read,
   input  logic [7:0]   beat_slot,
   input  logic         beat_capture,
@@ -26,8 +27,12 @@ module slice_ray_store (
   input  logic [255:0] ray_rdata
 );
 
-  logic arrival_clk;
-  logic capture_clk;
+  logic       arrival_clk;
+  logic       capture_clk;
+  logic       write_pending;
+  logic       write_now;
+  logic       waiting;
+  logic [1:0] wait_count;
 
   // capture the arrival port
   always_ff @(posedge clk) begin
@@ -50,10 +55,29 @@ module slice_ray_store (
     ray_wdata <= arr_ray;
   end
 
-  // An arrival writes first. The beat waits for the next cycle.
-  assign ray_ce = arrival_valid | beat_read;
-  assign ray_we = arrival_valid;
-  assign ray_addr = arrival_valid ? arrival_slot : beat_slot;
+  // Write the arrival in a cycle without a beat, but force it on the fourth cycle. Arrivals come at least five
+  // cycles apart and a ray's first beat much later, so the record register is free and written in time.
+  assign write_pending = arrival_valid | waiting;
+  assign write_force = waiting & (wait_count == 2'd3);
+  assign write_now = write_pending & ~beat_read;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waiting <= 1'b0;
+      wait_count <= '0;
+    end else begin
+      waiting <= write_pending & ~write_now;
+      if (arrival_valid) begin
+        wait_count <= 2'd1;
+      end else if (waiting) begin
+        wait_count <= wait_count + 2'd1;
+      end
+    end
+  end
+
+  assign ray_ce = write_now | beat_read;
+  assign ray_we = write_now;
+  assign ray_addr = beat_read ? beat_slot : arrival_slot;
 
   // register the beat's ray for the port
   rtu_clock_gate u_capture_gate (

@@ -57,9 +57,7 @@ module rtu (
   input  logic [255:0]  nf_rdata,
   input  logic [1:0]    nf_rid,
   input  logic [1:0]    nf_rresp,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic          nf_rlast,
-  // verilator lint_on UNUSEDSIGNAL
 
   input  logic          ring_in_valid,
   input  logic [1:0]    ring_in_op,
@@ -492,6 +490,7 @@ module rtu (
     .nf_rdata       (nf_rdata),
     .nf_rid         (nf_rid),
     .nf_rresp       (nf_rresp),
+    .nf_rlast       (nf_rlast),
     .node_base      (node_base),
     .flush          (flush),
     .read_error     (read_error),

@@ -23,6 +23,7 @@ module top_node_cache (
   input  logic [255:0] nf_rdata,
   input  logic [1:0]   nf_rid,
   input  logic [1:0]   nf_rresp,
+  input  logic         nf_rlast,
   input  logic [26:0]  node_base,
   input  logic         flush,
   output logic         read_error,
@@ -46,27 +47,33 @@ module top_node_cache (
   localparam logic [2:0] MISS = 3'd3;
   localparam logic [2:0] MERGED = 3'd4;
 
-  logic [2:0]   state [4];
-  logic [1:0]   merge_target [4];
-  logic [23:0]  request_node [4];
-  logic [3:0]   request_buf;
-  logic [3:0]   request_clk;
+  // A requester is one node buffer of one slice, numbered {slice, buffer}.
+  localparam int REQUESTERS = 8;
+
+  logic [2:0]   state [REQUESTERS];
+  logic [1:0]   merge_target [REQUESTERS];
+  logic [23:0]  request_node [REQUESTERS];
+  logic [REQUESTERS-1:0] request_arrive;
+  logic [REQUESTERS-1:0] miss_match;
+
+  logic [3:0]   miss_open;
+  logic [3:0]   miss_owner;
   logic [3:0]   address_needed;
   logic [3:0]   stale;
   logic         invalidate;
 
-  logic [3:0]   lookup_wait;
-  logic [1:0]   last_issue;
-  logic [1:0]   last_issue_next;
+  logic [REQUESTERS-1:0] lookup_wait;
+  logic [2:0]   last_issue;
+  logic [2:0]   last_issue_next;
   logic         grant_valid;
   logic         grant_valid_next;
-  logic [1:0]   grant_slice;
-  logic [1:0]   grant_slice_next;
-  logic [1:0]   issue_slice;
+  logic [2:0]   grant;
+  logic [2:0]   grant_next;
   logic         issue;
   logic [23:0]  issue_node;
   logic         look_clk;
   logic         look_valid;
+  logic [2:0]   look_requester;
   logic [1:0]   look_slice;
   logic [23:0]  look_node;
   logic [7:0]   look_set;
@@ -77,20 +84,22 @@ module top_node_cache (
   logic         hit;
   logic         hit_way;
   logic         miss;
-  logic [3:0]   merge_match;
   logic         merge;
   logic [1:0]   merge_slice;
+  logic         own_free;
 
   logic         beat;
-  logic         beat_kept;
-  logic         fill_clk;
+  logic         port_clk;
+  logic         fill_beat;
   logic [255:0] fill_data;
   logic [1:0]   fill_rid;
   logic [1:0]   fill_resp;
+  logic         fill_last;
   logic         fill_read;
   logic         fill_write;
   logic         fill_install;
   logic         fill_way;
+  logic         fill_owner;
   logic [23:0]  fill_node;
   logic [7:0]   fill_set;
   logic         fill_live;
@@ -103,6 +112,8 @@ module top_node_cache (
   logic [1:0]   address_slice;
   logic         address_clk;
   logic         address_fire;
+  logic [3:0]   read_start;
+  logic [3:0]   read_end;
   logic [1:0]   outstanding [4];
   logic         outstanding_none;
 
@@ -113,6 +124,7 @@ module top_node_cache (
   logic         answer;
   logic         answer_fill;
   logic [1:0]   answer_lane;
+  logic         answer_buf;
   logic [255:0] answer_data;
   logic         answer_clk;
   logic         header_clk;
@@ -127,50 +139,49 @@ module top_node_cache (
   logic [7:0]   data_addr;
   logic [255:0] data_rdata [2];
 
-  // capture the slice requests
-  for (genvar s = 0; s < 4; s++) begin : g_request
+  // capture the slice requests, one register for each node buffer
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_request
+    logic        request_clk;
+    logic [23:0] node;
+
+    assign request_arrive[r] = nreq_valid[r/2] & (nreq_buf[r/2] == 1'(r % 2));
+
     rtu_clock_gate u_request_gate (
       .clk         (clk),
-      .enable      (nreq_valid[s]),
+      .enable      (request_arrive[r]),
       .test_enable (test_enable),
-      .gated_clk   (request_clk[s])
+      .gated_clk   (request_clk)
     );
 
-    logic [23:0] node;
-    logic        node_buf;
-
-    always_ff @(posedge request_clk[s]) begin
-      node <= nreq_node[24*s +: 24];
-      node_buf <= nreq_buf[s];
+    always_ff @(posedge request_clk) begin
+      node <= nreq_node[24*(r/2) +: 24];
     end
 
-    assign request_node[s] = node;
-    assign request_buf[s] = node_buf;
+    assign request_node[r] = node;
   end
 
   // issue one lookup per cycle, round-robin, while no fill holds the SRAMs
   assign sram_busy = fill_read | fill_write;
   assign issue = grant_valid & ~sram_busy;
-  assign issue_slice = grant_slice;
-  assign issue_node = request_node[grant_slice];
+  assign issue_node = request_node[grant];
 
-  // The next lookup is chosen a cycle ahead from the slices that will wait then, which never depends on this cycle's compare.
+  // The next lookup is chosen a cycle ahead from the requesters that will wait then, which never depends on this cycle's compare.
+  // A requester that a fill sends back to lookup enters the choice a cycle later, to keep the fill off this path.
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      lookup_wait[s] = (state[s] == LOOKUP) & ~(issue & (issue_slice == 2'(s)));
-      lookup_wait[s] = lookup_wait[s] | nreq_valid[s];
-      lookup_wait[s] = lookup_wait[s] | (fill_write & (state[s] == MERGED) & (merge_target[s] == fill_rid));
+    for (int r = 0; r < REQUESTERS; r++) begin
+      lookup_wait[r] = (state[r] == LOOKUP) & ~(issue & (grant == 3'(r)));
+      lookup_wait[r] = lookup_wait[r] | request_arrive[r];
     end
   end
 
-  assign last_issue_next = issue ? issue_slice : last_issue;
+  assign last_issue_next = issue ? grant : last_issue;
 
   always_comb begin
-    grant_slice_next = last_issue_next;
+    grant_next = last_issue_next;
     grant_valid_next = 1'b0;
-    for (int step = 4; step >= 1; step--) begin
-      if (lookup_wait[last_issue_next + 2'(step)]) begin
-        grant_slice_next = last_issue_next + 2'(step);
+    for (int step = REQUESTERS; step >= 1; step--) begin
+      if (lookup_wait[last_issue_next + 3'(step)]) begin
+        grant_next = last_issue_next + 3'(step);
         grant_valid_next = 1'b1;
       end
     end
@@ -178,18 +189,15 @@ module top_node_cache (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_issue <= 2'd3;
+      last_issue <= 3'd7;
       grant_valid <= 1'b0;
-      grant_slice <= 2'd0;
+      grant <= 3'd0;
       look_valid <= 1'b0;
     end else begin
       last_issue <= last_issue_next;
       grant_valid <= grant_valid_next;
-      grant_slice <= grant_slice_next;
+      grant <= grant_next;
       look_valid <= issue;
-      if (issue) begin
-        look_slice <= issue_slice;
-      end
     end
   end
 
@@ -202,12 +210,14 @@ module top_node_cache (
 
   // Read the valid bits with the tags, so that the compare starts from registers. Only a flush can change them in between.
   always_ff @(posedge look_clk) begin
+    look_requester <= grant;
     look_node <= issue_node;
     look_valid0 <= valid_way0[issue_node[7:0]];
     look_valid1 <= valid_way1[issue_node[7:0]];
   end
 
   // compare both ways of the set
+  assign look_slice = look_requester[2:1];
   assign look_set = look_node[7:0];
   assign look_way0 = look_valid0 & (tag_rdata[15:0] == look_node[23:8]);
   assign look_way1 = look_valid1 & (tag_rdata[47:32] == look_node[23:8]);
@@ -216,57 +226,74 @@ module top_node_cache (
   assign miss = look_valid & ~(look_way0 | look_way1);
 
   // A miss joins an open miss of the same node. No lookup compares in a fill's write cycle, because its read would have met the fill's tag read,
-  // so every joined slice is recorded before that cycle sends it back to lookup.
+  // so every joined requester is recorded before that cycle sends it back to lookup.
   always_comb begin
     merge_slice = 2'd0;
-    for (int m = 3; m >= 0; m--) begin
-      merge_match[m] = (state[m] == MISS) & (request_node[m] == look_node);
-      if (merge_match[m]) begin
-        merge_slice = 2'(m);
+    for (int r = REQUESTERS - 1; r >= 0; r--) begin
+      miss_match[r] = (state[r] == MISS) & (request_node[r] == look_node);
+      if (miss_match[r]) begin
+        merge_slice = 2'(r / 2);
       end
     end
   end
 
-  assign merge = miss & (|merge_match);
+  assign merge = miss & (|miss_match);
 
-  // take fill beats every other cycle
+  // A slice owns one miss register. A second miss of the slice waits on it and looks up again once it is free.
+  assign own_free = ~miss_open[look_slice];
+
+  // register the read data port, and take every other beat
   assign beat = nf_rvalid & nf_rready;
-  assign beat_kept = beat & ~draining;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       nf_rready <= 1'b0;
-      fill_read <= 1'b0;
+    end else begin
+      nf_rready <= ~beat;
+    end
+  end
+
+  // Beats keep arriving through a core reset, so their valid register follows only the power-on reset.
+  always_ff @(posedge clk) begin
+    if (power_rst) begin
+      fill_beat <= 1'b0;
+    end else begin
+      fill_beat <= beat;
+    end
+  end
+
+  rtu_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (beat),
+    .test_enable (test_enable),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    fill_data <= nf_rdata;
+    fill_rid <= nf_rid;
+    fill_resp <= nf_rresp;
+    fill_last <= nf_rlast;
+  end
+
+  // read the tag row, then write it back with the filled way
+  assign fill_read = fill_beat & ~draining;
+  assign fill_owner = miss_owner[fill_rid];
+  assign fill_node = request_node[{fill_rid, fill_owner}];
+  assign fill_set = fill_node[7:0];
+  assign fill_live = miss_open[fill_rid];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       fill_write <= 1'b0;
       read_error <= 1'b0;
     end else begin
-      nf_rready <= ~beat;
-      fill_read <= beat_kept;
       fill_write <= fill_read & fill_live;
       if (fill_read & fill_live & (fill_resp != 2'b00)) begin
         read_error <= 1'b1;
       end
     end
   end
-
-  rtu_clock_gate u_fill_gate (
-    .clk         (clk),
-    .enable      (beat_kept),
-    .test_enable (test_enable),
-    .gated_clk   (fill_clk)
-  );
-
-  // The node of the miss is taken with the beat, so the fill's set reaches the valid bits straight from a register.
-  always_ff @(posedge fill_clk) begin
-    fill_data <= nf_rdata;
-    fill_rid <= nf_rid;
-    fill_resp <= nf_rresp;
-    fill_node <= request_node[nf_rid];
-  end
-
-  // read the tag row, then write it back with the filled way
-  assign fill_set = fill_node[7:0];
-  assign fill_live = state[fill_rid] == MISS;
 
   // A fill whose miss saw a flush answers its slice but installs nothing.
   always_ff @(posedge clk) begin
@@ -281,48 +308,78 @@ module top_node_cache (
   // fill an invalid way first, else the LRU way
   assign fill_way = fill_valid0 & (~fill_valid1 | fill_lru);
 
-  // track each slice's request
+  // track each requester
   assign invalidate = flush | bist_finish;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int s = 0; s < 4; s++) begin
-        state[s] <= IDLE;
-        address_needed[s] <= 1'b0;
-        stale[s] <= 1'b0;
+      for (int r = 0; r < REQUESTERS; r++) begin
+        state[r] <= IDLE;
       end
     end else begin
-      for (int s = 0; s < 4; s++) begin
-        if (invalidate & (state[s] == MISS)) begin
-          stale[s] <= 1'b1;
+      for (int r = 0; r < REQUESTERS; r++) begin
+        if (request_arrive[r]) begin
+          state[r] <= LOOKUP;
         end
-        if (nreq_valid[s]) begin
-          state[s] <= LOOKUP;
+        if (issue & (grant == 3'(r))) begin
+          state[r] <= PIPE;
         end
-        if (issue & (issue_slice == 2'(s))) begin
-          state[s] <= PIPE;
-        end
-        if (look_valid & (look_slice == 2'(s))) begin
+        if (look_valid & (look_requester == 3'(r))) begin
           if (hit) begin
-            state[s] <= IDLE;
+            state[r] <= IDLE;
           end else if (merge) begin
-            state[s] <= MERGED;
-            merge_target[s] <= merge_slice;
+            state[r] <= MERGED;
+            merge_target[r] <= merge_slice;
+          end else if (own_free) begin
+            state[r] <= MISS;
           end else begin
-            state[s] <= MISS;
-            address_needed[s] <= 1'b1;
-            stale[s] <= 1'b0;
+            state[r] <= MERGED;
+            merge_target[r] <= look_slice;
           end
         end
-        if (address_load & (address_slice == 2'(s))) begin
-          address_needed[s] <= 1'b0;
+        if (fill_write & (fill_rid == 2'(r / 2)) & (fill_owner == 1'(r % 2))) begin
+          state[r] <= IDLE;
         end
-        if (fill_write & (fill_rid == 2'(s))) begin
-          state[s] <= IDLE;
+        if (fill_write & (state[r] == MERGED) & (merge_target[r] == fill_rid)) begin
+          state[r] <= LOOKUP;
         end
-        if (fill_write & (state[s] == MERGED) & (merge_target[s] == fill_rid)) begin
-          state[s] <= LOOKUP;
+      end
+    end
+  end
+
+  // keep each slice's miss register
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      miss_open[m] = (state[2*m] == MISS) | (state[2*m+1] == MISS);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int m = 0; m < 4; m++) begin
+        address_needed[m] <= 1'b0;
+        stale[m] <= 1'b0;
+      end
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        if (invalidate & miss_open[m]) begin
+          stale[m] <= 1'b1;
         end
+        if (miss & ~merge & own_free & (look_slice == 2'(m))) begin
+          address_needed[m] <= 1'b1;
+          stale[m] <= 1'b0;
+        end
+        if (address_load & (address_slice == 2'(m))) begin
+          address_needed[m] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (miss & ~merge & own_free & (look_slice == 2'(m))) begin
+        miss_owner[m] <= look_requester[0];
       end
     end
   end
@@ -404,6 +461,7 @@ module top_node_cache (
   assign answer_fill = fill_write;
   assign answer = hit | answer_fill;
   assign answer_lane = answer_fill ? fill_rid : look_slice;
+  assign answer_buf = answer_fill ? fill_owner : look_requester[0];
   assign answer_data = answer_fill ? fill_data : (hit_way ? data_rdata[1] : data_rdata[0]);
 
   always_ff @(posedge clk) begin
@@ -427,7 +485,7 @@ module top_node_cache (
 
   always_ff @(posedge answer_clk) begin
     bnd_node_lane <= answer_lane;
-    bnd_node_buf <= request_buf[answer_lane];
+    bnd_node_buf <= answer_buf;
     bnd_node_data <= answer_data;
   end
 
@@ -438,21 +496,23 @@ module top_node_cache (
     .gated_clk   (header_clk)
   );
 
+  // Header bit 29 is zero in every node, so it carries the buffer that the answer loaded.
   always_ff @(posedge header_clk) begin
-    nhdr_data <= answer_data[31:0];
+    nhdr_data <= {answer_data[31:30], answer_buf, answer_data[28:0]};
   end
 
   // issue node reads, lowest slice first
   always_comb begin
     address_slice = 2'd0;
-    for (int s = 3; s >= 0; s--) begin
-      if (address_needed[s]) begin
-        address_slice = 2'(s);
+    for (int m = 3; m >= 0; m--) begin
+      if (address_needed[m]) begin
+        address_slice = 2'(m);
       end
     end
   end
 
-  assign address_load = (~nf_arvalid | nf_arready) & ~draining & (|address_needed);
+  // A read never starts in a reset cycle, because the miss registers that ask for it are being cleared.
+  assign address_load = ~rst & (~nf_arvalid | nf_arready) & ~draining & (|address_needed);
   assign address_fire = nf_arvalid & nf_arready;
 
   // The pending read address survives a core reset, because AXI forbids withdrawing it.
@@ -475,12 +535,19 @@ module top_node_cache (
 
   always_ff @(posedge address_clk) begin
     nf_arid <= address_slice;
-    nf_araddr[31:5] <= node_base + {3'd0, request_node[address_slice]};
+    nf_araddr[31:5] <= node_base + {3'd0, request_node[{address_slice, miss_owner[address_slice]}]};
   end
 
   assign nf_araddr[4:0] = 5'd0;
 
-  // count outstanding reads per ARID
+  // count outstanding reads per ARID from the registered port, a read ending with its last beat
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      read_start[a] = address_fire & (nf_arid == 2'(a));
+      read_end[a] = fill_beat & fill_last & (fill_rid == 2'(a));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (power_rst) begin
       for (int a = 0; a < 4; a++) begin
@@ -488,7 +555,7 @@ module top_node_cache (
       end
     end else begin
       for (int a = 0; a < 4; a++) begin
-        outstanding[a] <= outstanding[a] + 2'(address_fire & (nf_arid == 2'(a))) - 2'(beat & (nf_rid == 2'(a)));
+        outstanding[a] <= outstanding[a] + 2'(read_start[a]) - 2'(read_end[a]);
       end
     end
   end

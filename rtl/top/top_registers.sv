@@ -156,8 +156,6 @@ module top_registers (
   end
 
   // count rays and beats
-  assign beat_count = 3'(beats[0]) + 3'(beats[1]) + 3'(beats[2]) + 3'(beats[3]);
-
   rtu_clock_gate u_rays_in_gate (
     .clk         (clk),
     .enable      (rst | ray_accepted),
@@ -188,9 +186,18 @@ module top_registers (
     end
   end
 
+  // sum the lanes' beats a cycle ahead of the 32-bit add
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_count <= 3'd0;
+    end else begin
+      beat_count <= 3'(beats[0]) + 3'(beats[1]) + 3'(beats[2]) + 3'(beats[3]);
+    end
+  end
+
   rtu_clock_gate u_tests_gate (
     .clk         (clk),
-    .enable      (rst | (|beats)),
+    .enable      (rst | (beat_count != 3'd0)),
     .test_enable (test_enable),
     .gated_clk   (tests_clk)
   );

@@ -105,10 +105,10 @@ module top_ring_node (
     end
   end
 
-  // Address and data stay stable while the request is open. The read data of a finished read replaces the write data.
+  // Address and data stay stable while the request is open. A finished read replaces the data with the read data, and an aborted read with 0.
   rtu_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (start | (done & ~request_write)),
+    .enable      (start | ((done | abort) & ~request_write)),
     .test_enable (test_enable),
     .gated_clk   (request_clk)
   );
@@ -118,6 +118,8 @@ module top_ring_node (
       request_write <= ring_in_op[0];
       request_word <= ring_in_addr[7:0];
       request_data <= ring_in_data;
+    end else if (abort) begin
+      request_data <= 32'd0;
     end else begin
       request_data <= core_read_data;
     end
