@@ -11,7 +11,6 @@ FLOW_HOME ?= /opt/orfs/flow
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 SRAM_MASTERS = fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x256 fakeram_256x64
 PICTURES ?= $(BUILD)/pictures
-MODEL_SCRIPT ?= model/run.sh
 
 SHELL = bash
 .SHELLFLAGS = -o pipefail -c
@@ -197,10 +196,10 @@ ci:
 ci-flow:
 	$(MAKE) place check abstract scan-sim equiv LEVEL=rtu_slice
 
-# Test inputs from the reference model
+# Test inputs from the reference model, and its self-test
 model:
-	@test -x $(MODEL_SCRIPT) || { echo "model: $(MODEL_SCRIPT) is missing"; exit 1; }
-	$(MODEL_SCRIPT)
+	python3 model/rtu_model.py
+	python3 model/test_rtu_model.py
 
 # Sign-off of every level, slice first
 # The layout stages after placement are not written yet, so this fails at the sign-off runs.

@@ -60,7 +60,9 @@
       "tb/rtu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",

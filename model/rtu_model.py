@@ -347,7 +347,8 @@ def drains_full(paths, trials, seed):
 def build_workload():
     stream = Stream(1)
     keys = [find_words(stream, lambda w: len(path_of(w)) >= 2) for _ in range(8)]
-    phase = Phase(lat=(24, 24), fill_lat=(16, 48), ready=READY_ALWAYS)
+    # Run at the unit's reset configuration, whose age limit is 64 rounds.
+    phase = Phase(age=64, lat=(24, 24), fill_lat=(16, 48), ready=READY_ALWAYS)
     for group in range(10):
         words = keys[(group * 3) % len(keys)]
         for _ in range(256):
