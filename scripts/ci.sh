@@ -27,9 +27,9 @@ step "design files" python3 scripts/check_design_files.py
 step "floorplan check self-test" python3 scripts/check_floorplan.py --self-test
 step "reference model self-test" python3 model/test_rtu_model.py
 
-# Run the testbench on the RTL of both levels
+# Run the testbench on the RTL of both levels, with coverage, mutants and the throughput goal at the top
 step "sign-off function, slice" signoff run signoff/rtu_slice.toml --only lock,design,bench -j "$threads"
-step "sign-off function, top" signoff run signoff/rtu.toml --only lock,design,bench -j "$threads"
+step "sign-off function, top" signoff run signoff/rtu.toml --only lock,design,bench,coverage,mutants,goals -j "$threads"
 
 # Place the slice, check its constraints and prove its netlist
 step "slice flow through placement" make ci-flow THREADS="$threads"
