@@ -106,6 +106,8 @@ module slice_issue (
   logic [1:0]     early;
   logic [1:0]     row_due;
   logic           early_walk;
+  logic           ready_pick;
+  logic           early_pick;
   logic           flush;
   logic           streaming;
   logic           stream;
@@ -213,7 +215,9 @@ module slice_issue (
   // With nothing to stream, load the first beat of a request that is young enough to be a hit, so that the beat
   // can start in the cycle its header arrives. It gives way if the request turns out slow and the other is ready.
   assign early_walk = ~streaming & ~(|startable) & (|early);
-  assign walk = streaming ? stream : ((|startable) ? (~startable[0] | ((state[1] == LOADED) & header_now[0])) : ((early[1] & ~early[0]) | (&early & ~last_sent)));
+  assign ready_pick = ~startable[0] | ((state[1] == LOADED) & header_now[0]);
+  assign early_pick = (early[1] & ~early[0]) | (&early & ~last_sent);
+  assign walk = streaming ? stream : ((|startable) ? ready_pick : early_pick);
   assign walk_valid = streaming | (|startable) | early_walk;
   assign flush = prefetch_valid & ~answered[prefetch_buf] & slow[prefetch_buf] & startable[~prefetch_buf];
   assign slot_now = row[walk][8*index +: 8];

@@ -58,6 +58,8 @@ module top_node_cache (
 
   logic [3:0]   miss_open;
   logic [3:0]   miss_owner;
+  logic [3:0]   miss_take;
+  logic [7:0]   miss_set [4];
   logic [3:0]   address_needed;
   logic [3:0]   stale;
   logic         invalidate;
@@ -100,7 +102,7 @@ module top_node_cache (
   logic         fill_install;
   logic         fill_way;
   logic         fill_owner;
-  logic [23:0]  fill_node;
+  logic [15:0]  fill_tag;
   logic [7:0]   fill_set;
   logic         fill_live;
   logic         fill_valid0;
@@ -279,8 +281,8 @@ module top_node_cache (
   // read the tag row, then write it back with the filled way
   assign fill_read = fill_beat & ~draining;
   assign fill_owner = miss_owner[fill_rid];
-  assign fill_node = request_node[{fill_rid, fill_owner}];
-  assign fill_set = fill_node[7:0];
+  assign fill_tag = request_node[{fill_rid, fill_owner}][23:8];
+  assign fill_set = miss_set[fill_rid];
   assign fill_live = miss_open[fill_rid];
 
   always_ff @(posedge clk) begin
@@ -365,7 +367,7 @@ module top_node_cache (
         if (invalidate & miss_open[m]) begin
           stale[m] <= 1'b1;
         end
-        if (miss & ~merge & own_free & (look_slice == 2'(m))) begin
+        if (miss_take[m]) begin
           address_needed[m] <= 1'b1;
           stale[m] <= 1'b0;
         end
@@ -378,10 +380,31 @@ module top_node_cache (
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      if (miss & ~merge & own_free & (look_slice == 2'(m))) begin
+      if (miss_take[m]) begin
         miss_owner[m] <= look_requester[0];
       end
     end
+  end
+
+  // Keep the set of each miss, so that its fill reaches the valid bits from a short select.
+  for (genvar m = 0; m < 4; m++) begin : g_miss
+    logic       set_clk;
+    logic [7:0] set_stored;
+
+    assign miss_take[m] = miss & ~merge & own_free & (look_slice == 2'(m));
+
+    rtu_clock_gate u_set_gate (
+      .clk         (clk),
+      .enable      (miss_take[m]),
+      .test_enable (test_enable),
+      .gated_clk   (set_clk)
+    );
+
+    always_ff @(posedge set_clk) begin
+      set_stored <= look_set;
+    end
+
+    assign miss_set[m] = set_stored;
   end
 
   // set and clear the valid bits
@@ -411,7 +434,7 @@ module top_node_cache (
   assign tag_ce = issue | fill_read | (fill_write & fill_install);
   assign tag_we = fill_write & fill_install;
   assign tag_addr = sram_busy ? fill_set : issue_node[7:0];
-  assign tag_wdata = fill_way ? {16'd0, fill_node[23:8], tag_rdata[31:0]} : {tag_rdata[63:32], 16'd0, fill_node[23:8]};
+  assign tag_wdata = fill_way ? {16'd0, fill_tag, tag_rdata[31:0]} : {tag_rdata[63:32], 16'd0, fill_tag};
 
   rtu_sram_256x64 u_tags (
     .clk            (clk),
