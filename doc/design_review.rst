@@ -50,7 +50,7 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
      - critical
      - No lookup reads the SRAMs while a fill holds them, so every merge is
        recorded before the fill's write cycle, and the write sends all merged
-       slices back to lookup.
+       requesters back to lookup.
      - ``+test=cache``
    * - DR-5
      - A bin with 15 rays reaches its age limit in the cycle in which the 16th
@@ -149,9 +149,9 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
        with four slices the misses can evict each other without end, so the
        node cache hangs.
      - critical
-     - Each fill answers its own slice directly from the fill data. Merged
-       slices go back to lookup, and a replay that misses becomes a fresh
-       miss.
+     - Each fill answers the requester that issued its read directly from
+       the fill data. Merged requesters go back to lookup, and a replay that
+       misses becomes a fresh miss.
      - ``+test=cache`` (three and four misses on one set)
    * - DR-16
      - An asynchronous reset assertion reaches the inputs of the counts that

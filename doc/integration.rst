@@ -51,12 +51,12 @@ Pins and edges
      - ``ring_in_``, ``ring_out_``
      - 96
      - west
-     - 5 ns on ``ring_clk``
+     - 5 ns on ``ring_clk``, 588 ps on ``clk`` in capture
    * - strap
      - ``ring_node_id``
      - 4
      - west
-     - static
+     - static, bounded by 5 ns
    * - clocks
      - ``clk``, ``ring_clk``, ``scan_clk0`` to ``scan_clk3``
      - 6
@@ -66,19 +66,29 @@ Pins and edges
      - ``rst_n``, ``ring_rst_n``
      - 2
      - west
-     - asynchronous
+     - asynchronous, bounded by 1,176 ps
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 284
      - west
-     - 2.0 ns on the chain's shift clock
+     - in shift 2.0 ns on the chain's shift clock, otherwise static
 
 A budget is the share of the period that the chip and the neighbor may use
 outside the block, as input or output delay against the block's mean clock
-arrival at its port registers. The block takes ``BUFx4_ASAP7_75t_R`` as the
-driver of all inputs. It expects 4 fF on the outputs to the intersection unit,
-20 fF on those to the L1 and the shader core, which need a repeater within
-about 100 um of the pin, and 10 fF on ring and test outputs.
+arrival at its port registers, with a minimum of 0. The table gives the
+budgets in ``func``, ``capture`` and ``mbist``. In ``shift`` every port has
+2.0 ns on its phase clock, the ports of slice k's chains on ``scan_clk``\ k
+and all others on ``scan_clk0``. Outside ``shift`` the scan ports are static,
+because ``scan_en`` = 0 holds every scan flop on its functional input, and
+they carry 100 ps on ``clk``. The ring chain's ``scan_in[140]`` and
+``scan_out[140]`` carry it on ``ring_clk`` in ``func`` and ``mbist``. The
+resets and the strap are bounded by a maximum delay without clock latency and
+have no hold check.
+
+The block takes ``BUFx4_ASAP7_75t_R`` as the driver of all inputs. It expects
+4 fF on the outputs to the intersection unit, 20 fF on those to the L1 and the
+shader core, which need a repeater within about 100 um of the pin, and 10 fF
+on ring and test outputs.
 
 South pin order
 ===============
@@ -203,8 +213,9 @@ Clocks
 Each clock enters on the west edge and meets a clock multiplexer inside the
 block. The multiplexers are not glitch-free, so ``test_mode`` and ``scan_en``
 may change only while the clocks that they switch between are stopped. Hold
-the shift clocks low outside ``shift``. The clock insertion delay of each level
-is in its Liberty view.
+``clk`` low in ``shift`` and the shift clocks low outside it, as the block's
+timing assumes. The clock insertion delay of each level is in its Liberty
+view. At the slow corner it is about 495 ps at the top's registers.
 
 Resets
 ======
@@ -227,39 +238,52 @@ port within one shift phase.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 20 20 35
+   :widths: 22 16 16 16 30
 
    * - ``scan_in`` and ``scan_out``
      - Partition
      - Shift clock
      - Chains
+     - Flops each
    * - [32k+31:32k]
      - slice k
      - ``scan_clk``\ k
      - 32 per slice
+     - 289 to 290
    * - [139:128]
      - top core
      - ``scan_clk0``
      - 12
+     - 318 to 319
    * - [140]
      - top ring
      - ``scan_clk0``
      - 1
+     - 99
 
-A chain holds at most 450 flops. In ``shift`` (``test_mode`` = 1, ``scan_en`` =
-1) drive each ``scan_in`` at most 2.0 ns after the rising edge of its chain's
-shift clock, and sample each ``scan_out`` against the same clock. As for the
-functional ports, the edge is taken at the block's mean clock arrival, which
-its Liberty view gives. For a capture, set ``scan_en`` to 0 and pulse ``clk``,
-which then clocks every register of the block, the ring registers included.
+The chains are stitched by location after placement. Each covers one sector of
+its partition as seen from its ports, so its first and last flops sit next to
+them, and a link longer than 10 um runs through a buffer. The eight
+asynchronous flops of the reset synchronizers are on no chain. The scan flops
+have only an inverting output, so a chain inverts its data at some flops. The
+flow writes the order and polarity of each chain to
+``build/<level>/scan_chains.tsv``, and the patterns must follow it.
 
-The block contains no lockup latch, because none of its chains leaves its
-phase. If the chip joins chains, keep them within one phase. A join from a
-chain of phase k to a chain of phase k+1 must go through a lockup latch that is
-transparent while the phase-k clock is low (``DLLx1_ASAP7_75t_R`` on that
-clock). The latch holds the old bit until 2.5 ns after the phase-k edge, after
-the phase-(k+1) edge 1.25 ns later has sampled it. No other crossing between
-phases is allowed, because a half-period latch cannot cover it.
+In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) drive each ``scan_in`` at
+most 2.0 ns after the rising edge of its chain's shift clock, and sample each
+``scan_out`` against the same clock. As for the functional ports, the edge is
+taken at the block's mean clock arrival, which its Liberty view gives. For a
+capture, set ``scan_en`` to 0 and pulse ``clk``, which then clocks every
+register of the block, the ring registers included.
+
+The block contains no lockup latch, because none of its chains joins two clock
+trees or leaves its phase. If the chip joins chains, keep them within one
+phase. A join from a chain of phase k to a chain of phase k+1 must go through a
+lockup latch that is transparent while the phase-k clock is low
+(``DLLx1_ASAP7_75t_R`` on that clock). The latch holds the old bit until 2.5 ns
+after the phase-k edge, after the phase-(k+1) edge 1.25 ns later has sampled
+it. No other crossing between phases is allowed, because a half-period latch
+cannot cover it.
 
 Power
 =====

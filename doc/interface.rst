@@ -383,14 +383,23 @@ A ray is accepted in a cycle in which ``ray_valid`` and ``ray_ready`` are both
 1, and it takes the ID shown on ``ray_id`` in that cycle. The shader core must
 record that ID, because the unit has no other ray ID. ``ray_ready`` and
 ``ray_id`` come from registers and do not depend on ``ray_valid``, and the unit
-does not require ``ray_valid`` to stay high until a ray is accepted. Rays are
-dealt round-robin to the slices that offer a free slot, and ``ray_ready`` is 0
-while no slice offers one.
+does not require ``ray_valid`` to stay high until a ray is accepted.
+``ray_ready`` is 0 while no slice offers a free slot.
+
+The dealer gives the slices their turn in order after the slice last taken:
+``ray_id`` names the first slice after it, in the order 0 to 3 and back to 0,
+that offers a slot, leaving out for three picks a slice whose offer was just
+taken (see Rules at the slice boundary). The turn moves on only when a ray is
+accepted. While no ray is taken, ``ray_id`` keeps naming the same slice and
+slot, unless a slice earlier in turn begins to offer one. The shader core must
+therefore not wait for a particular slice, because the dealer would keep
+offering the one in turn.
 
 Every accepted ray gets exactly one retirement, unless a core reset comes
-first. Retirements leave in any order. Once ``ret_valid`` is 1, the retirement
-stays on the port unchanged until it is taken (a cycle with ``ret_ready`` 1),
-except that a core reset withdraws it. ``ret_ready`` may change in any cycle.
+first. Retirements leave in any order. Once ``ret_valid`` is 1, it and every
+``ret_`` output stay unchanged until the retirement is taken (a cycle with
+``ret_ready`` 1), except that a core reset withdraws it. ``ret_ready`` may
+change in any cycle.
 
 A slot stays in use until its retirement is taken at the port. The same ID can
 show on ``ray_id`` only in a cycle after the one in which its retirement was
@@ -413,8 +422,12 @@ lane. The unit guarantees the following:
 * The broadcast of a bundle's node arrives at least one cycle before the
   bundle's first beat.
 * A broadcast into buffer b of lane l arrives only after all beats that name
-  buffer b of lane l for the node before it.
+  buffer b of lane l for the node before it, at the earliest in the cycle after
+  the last of them.
 * At most one beat per lane leaves per cycle.
+
+The bundles of a lane need not alternate between its two buffers, because a
+slice streams whichever bundle has its node first.
 
 The intersection unit must keep these rules:
 
@@ -445,8 +458,8 @@ A node cache miss is read from the L1 with one AXI4 read of one 32-byte beat.
 ``nf_araddr`` is ``{NODE_BASE[31:5], 5'b0} + 32 * node``, modulo 2^32, and
 ``nf_arid`` is the number of the slice whose request missed. The burst fields
 are not ports and are tied at integration (ARLEN 0, ARSIZE 32 bytes, ARBURST
-INCR). Each slice has at most one node request open, so at most one read per
-ARID and four in all are outstanding. When several misses wait for their
+INCR). The node cache keeps one miss register per slice, so at most one read
+per ARID and four in all are outstanding. When several misses wait for their
 reads, the reads go out lowest slice first. Reads of different IDs may return
 in any order.
 
@@ -454,10 +467,11 @@ The unit follows the AXI4 handshake rules. Once ``nf_arvalid`` is 1, it stays 1
 with ``nf_araddr`` and ``nf_arid`` unchanged until ``nf_arready`` is 1, also
 through a core reset alone. ``nf_rready`` may be 0 in any cycle. It is 0 in
 the cycle after each accepted beat, so the unit takes at most one R beat every
-second cycle, and it is 0 throughout a core reset. Each R beat is taken as the
-whole read, so ``nf_rlast`` must be 1 on each, and ``nf_rid`` must return the
-read's ARID. An ``nf_rresp`` other than OKAY sets the sticky bit 0 of
-``STATUS``, and the data is used as it is.
+second cycle, and it is 0 throughout a core reset. Each read is one beat, so
+``nf_rlast`` must be 1 on each beat, and ``nf_rid`` must return the read's
+ARID. The unit registers the R channel at the port and counts a read as ended
+on its beat with RLAST = 1. An ``nf_rresp`` other than OKAY sets the sticky bit
+0 of ``STATUS``, and the data is used as it is.
 
 Register ring
 =============
@@ -472,8 +486,8 @@ the ring. All other packets, responses included, are forwarded to
 * A write request is answered with op 3, the same address and the written
   data.
 * ``err`` = 1 in a response means that the access failed and left no lasting
-  effect. An error read response carries data 0, and an error write response
-  carries the written data.
+  effect. An error read response carries data 0, also for a read that a core
+  reset ends, and an error write response carries the written data.
   The node answers with ``err`` = 1 at once, in the slot that the request
   freed, for an unmapped address, for a request that arrives while the node is
   busy, and for an access to a core register while ``RING_STATUS.CORE_RESET``
@@ -493,9 +507,9 @@ Registers
 =========
 
 All registers are 32 bits wide and in the core domain, except
-``RING_STATUS``. Bits that a row does not name read as 0 and ignore writes. A
-write to a read-only register is ignored and answered with ``err`` = 0. The
-core registers take their reset values at a core reset.
+``RING_STATUS``. Bits that a row does not name are reserved: they read as 0
+and ignore writes. A write to a read-only register is ignored and answered with
+``err`` = 0. The core registers take their reset values at a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +539,7 @@ core registers take their reset values at a core reset.
      - ``NODE_BASE``
      - RW
      - 0
-     - [31:0] byte address of node 0, bits 4:0 ignored
+     - [31:5] byte address of node 0, whose bits 4:0 are 0
    * - 0x04
      - ``AGE``
      - RW
@@ -576,7 +590,9 @@ core registers take their reset values at a core reset.
      - ``TESTS``
      - RO
      - 0
-     - beats sent at ``bnd_``, all lanes together
+     - beats sent at ``bnd_``, all lanes together. A registered sum of the
+       four lanes' beats feeds the count, so a beat counts two cycles after
+       it leaves
    * - 0x0D
      - ``STATUS``
      - RO
@@ -630,18 +646,25 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - Two or more slices request the node cache in one cycle
-     - One lookup is granted per cycle, round-robin, in cycles in which no
-       fill holds the SRAMs. A slice waits for at most three other lookups,
-       and for two cycles for each fill that arrives meanwhile. The order
-       among the slices is free.
-   * - Two slices miss one node
+   * - Several node requests in one cycle
+     - The node cache tracks eight requesters, one per node buffer of each
+       slice. One lookup is granted per cycle, round-robin over the
+       requesters, in cycles in which no fill holds the SRAMs. A request
+       waits for at most seven other lookups, and for two cycles for each
+       fill that arrives meanwhile. The order among the requesters is free.
+   * - Two requesters miss one node
      - The first lookup misses, takes its slice's miss register and issues
        one read. The second finds that register open for the same node and
-       merges. The fill answers the first slice from the fill data and, in
-       its write cycle, sends the merged slice back to lookup. One read is
-       made. A replay that misses, because the node was evicted in between
-       or the fill installed nothing, becomes a fresh miss with its own read.
+       merges. The fill answers the first requester from the fill data and,
+       in its write cycle, sends the merged requester back to lookup, whose
+       arbitration it enters one cycle later. One read is made. A replay that
+       misses, because the node was evicted in between or the fill installed
+       nothing, becomes a fresh miss with its own read.
+   * - Both node buffers of one slice miss different nodes
+     - The first miss takes the slice's miss register and issues its read.
+       The second waits for that register, as a merged requester waits, and
+       goes back to lookup when the first fill is written. It then hits, or
+       misses and takes the register for its own read.
    * - Two slices miss different nodes of one set
      - Each issues its own read. The fills may return in any order. Each
        fill reads the set's tag row and writes it back with only its own way
@@ -651,10 +674,10 @@ Where requests meet
    * - Three or four slices miss different nodes of one set
      - Each issues its own read, and each fill takes the LRU way of the set at
        the time it arrives, so a later fill can evict an earlier one. Each fill
-       answers the slice that issued it directly from the fill data, so each
-       slice gets its record even when its node is evicted at once. The set
+       answers the requester that issued it directly from the fill data, so
+       each gets its record even when its node is evicted at once. The set
        ends with the two nodes filled last. Every request is answered exactly
-       once and no slice waits for a node that is no longer coming.
+       once and no requester waits for a node that is no longer coming.
    * - A fill and a lookup on one set
      - No lookup reads the SRAMs while the fill holds them, for its tag read
        and its write. A lookup read before compares with the old row, and
@@ -663,15 +686,15 @@ Where requests meet
    * - A lookup that merges with a miss whose fill is being written
      - This does not occur. No lookup compares in a fill's write cycle, so
        every merge is recorded before it, and the write sends all merged
-       slices back to lookup.
+       requesters back to lookup.
    * - Two node broadcasts due in one cycle (a hit and a fill)
      - This does not occur, because no lookup reads while a fill holds the
        SRAMs, so a hit and a fill never answer in one cycle.
    * - A fill and a write of ``FLUSH``
-     - A fill whose miss saw a ``FLUSH`` answers its slice from the fill data
-       but installs nothing, and the node ends invalid. The end of BIST acts
-       as a flush. Flushing is allowed only while the unit holds no ray, and
-       then no fill is outstanding.
+     - A fill whose miss saw a ``FLUSH`` answers its requester from the fill
+       data but installs nothing, and the node ends invalid. The end of BIST
+       acts as a flush. Flushing is allowed only while the unit holds no ray,
+       and then no fill is outstanding.
    * - An append and an eviction of one bin in one cycle
      - The append takes place. An eviction does not take the bin that
        pipeline cycle 5 holds, so the sweeper passes over it. If the append
@@ -693,8 +716,9 @@ Where requests meet
        only while free bins exist. The order in which parked rays are
        unparked is free.
    * - An arrival and a beat on the ray store
-     - The arrival writes the record, and the beat's read waits one cycle, so
-       the lane has a one-cycle gap.
+     - The arrival's record write waits up to three cycles for a cycle
+       without a beat. On the fourth it is forced, and the beat waits one
+       cycle, so the lane has a one-cycle gap.
    * - A retirement and the reuse of its slot
      - The slot is released in the cycle after the retirement is taken at
        ``ret_``. Its ID can be offered on ``ray_id`` only after that.
@@ -726,9 +750,11 @@ Where requests meet
      - The counts of outstanding fills per ARID and of results in flight per
        lane are kept. Until its lane's count reaches zero, every result that
        arrives, during the reset or after it, decrements the count and is
-       dropped. After the reset, ``nf_rready``
-       returns to 1 and fills are taken and dropped until every fill count is
-       zero. No read is issued until every fill count is zero, and a slice
+       dropped. After the reset, ``nf_rready`` returns to 1 and fills are
+       taken and dropped until every fill count is zero. A fill count falls
+       with each beat with RLAST = 1, and since the R channel is registered
+       first, the fill drain ends in the third cycle after the last such beat
+       is taken. No read is issued until the fill drain ends, and a slice
        sends no beat (``hold_issue``) until its lane's count is zero.
        ``STATUS`` bit 1 is set meanwhile. Rays may be accepted and binned
        during the drain.
@@ -737,11 +763,13 @@ Resets at the ports
 ===================
 
 A core reset alone (``rst_n``) clears the slices, the node cache, the
-registers and all rays in the unit. During it, ``ray_ready``, ``ret_valid``,
-``bnd_valid``, ``bnd_node_valid`` and ``nf_rready`` are 0. A pending AR stays
-on the port until it is taken. The ring keeps forwarding, and
-``RING_STATUS.CORE_RESET`` is set. After the reset the unit drains the fills
-and results that were outstanding, as given above.
+registers and all rays in the unit. ``ray_ready``, ``ret_valid``,
+``bnd_valid``, ``bnd_node_valid`` and ``nf_rready`` are 0 at every clock edge
+from the fourth after ``rst_n`` falls to the fifth after it rises, through the
+core synchronizer and its two plain flops. A pending AR stays on the port until
+it is taken, and no new read starts during the reset. The ring keeps
+forwarding, and ``RING_STATUS.CORE_RESET`` is set. After the reset the unit
+drains the fills and results that were outstanding, as given above.
 
 A ring reset alone (``ring_rst_n``) clears the ring node. During it,
 ``ring_out_valid`` is 0 and packets that arrive at ``ring_in_`` are dropped. An
@@ -860,7 +888,7 @@ pin changes.
    * - ``nreq_valid``
      - out
      - 1
-     - one-cycle pulse, node request for the next bundle
+     - one-cycle pulse, node request for a bundle
      - 0
    * - ``nreq_node``, ``nreq_buf``
      - out
@@ -870,12 +898,13 @@ pin changes.
    * - ``nhdr_valid``
      - in
      - 1
-     - one-cycle pulse, the answer to the request
+     - one-cycle pulse, the answer to a request
      -
    * - ``nhdr_data``
      - in
      - 32
-     - the node's header
+     - the node's header, with bit 29 naming the buffer that the answer
+       belongs to
      -
    * - ``rq_valid``
      - out
@@ -942,24 +971,28 @@ Rules at the slice boundary
   dealer therefore skips a slice for three picks after taking its offer. A
   slot is offered only while the slice's arrival queue has room.
 * The top sends an arrival (``arr_valid``) in the cycle after the ray was
-  accepted at its port, always for the offered slot. The slice writes the
-  record into the ray store in the next cycle, marks the slot in use and
-  queues the ray for the rebin pipeline, where it pushes ``cfg_root`` and is
-  binned under that node.
-* The slice has at most one node request open. The top answers it with
-  exactly one ``nhdr_valid``, three cycles after ``nreq_valid`` on a hit
-  that waits for no other lookup or fill, and after an L1 round trip on a
-  miss. The broadcast of the node record leaves the unit's port in the same
-  cycle as ``nhdr_valid`` reaches the slice. The bundle's first beat leaves
-  the slice 4 cycles after ``nhdr_valid`` at the earliest.
-* The slice sends ``nreq_valid`` for buffer b only when no beat of the
-  previous bundle that used buffer b waits inside the slice, so
-  ``nreq_valid`` reaches the port at least one cycle after that bundle's last
-  ``bnd_valid``. The top broadcasts into the intersection unit only after it
-  has seen ``nreq_valid``.
-* The header is laid out as in *Frauenfeld-RTU specification*, section
-  Traversal rules: [23:0] child base, [27:24] child valid mask, [28] leaf,
-  [31:29] zero.
+  accepted at its port, always for the offered slot. The slice captures it,
+  writes the record into the ray store as given in Where requests meet, marks
+  the slot in use and queues the ray for the rebin pipeline, where it pushes
+  ``cfg_root`` and is binned under that node.
+* The slice has at most two node requests open, one per node buffer, named by
+  ``nreq_buf``. The top answers each with exactly one ``nhdr_valid``, in any
+  order, three cycles after ``nreq_valid`` on a hit that waits for no other
+  lookup or fill, and after an L1 round trip on a miss. The broadcast of the
+  node record leaves the unit's port in the same cycle as ``nhdr_valid``
+  reaches the slice. The bundle's first beat leaves the slice 3 cycles after
+  ``nhdr_valid`` at the earliest.
+* The slice may send ``nreq_valid`` for buffer b once the last beat that
+  names b has started, so ``nreq_valid`` can come one cycle before that
+  beat's ``bnd_valid``. Since the top answers no sooner than three cycles
+  after ``nreq_valid``, its broadcast into buffer b reaches the unit's port at
+  the earliest one cycle after that beat, still strictly after it. The top
+  broadcasts into the intersection unit only after it has seen
+  ``nreq_valid``.
+* ``nhdr_data`` carries the header laid out as in *Frauenfeld-RTU
+  specification*, section Traversal rules: [23:0] child base, [27:24] child
+  valid mask, [28] leaf. Bit 29, which is zero in every node record, names the
+  buffer of the answer, and [31:30] are zero.
 * A slice has 32 bundle tags. A tag stays taken until every beat of its
   bundle has returned a result.
 * The slice gets at most one result per cycle, 8 to 24 cycles after its beat

@@ -43,23 +43,28 @@ Top
        ``ret_ready`` feeds a two-entry skid buffer.
    * - Ray dealer
      - Registers ``ray_ready`` and ``ray_id``, which name the slice and slot
-       that the next accepted ray takes. Slices that offer a slot are served
-       round-robin. After taking a slice's offer, the dealer skips that slice
-       for three picks, because the slice withdraws the taken offer only two
+       that the next accepted ray takes. Slices take their turn in order after
+       the slice last taken, and the turn moves on only when a ray is
+       accepted. After taking a slice's offer, the dealer skips that slice for
+       three picks, because the slice withdraws the taken offer only two
        cycles after the arrival.
    * - Node cache
      - 512 nodes, two ways of 256 sets. The data of each way is in one 256x256
        SRAM, both tags of a set are in one row of the 256x64 SRAM, and the
-       valid and LRU bits are registers, which lets a flush take one cycle. One
-       lookup per cycle is granted round-robin among the slices, in cycles in
-       which no fill holds the SRAMs. Misses go out as single-beat AXI4 reads
-       with the slice number as ARID, lowest slice first. ``nf_rready`` is 0 in
-       the cycle after each accepted beat.
+       valid and LRU bits are registers, which lets a flush take one cycle. The
+       cache tracks eight requesters, one per node buffer of each slice, and
+       grants one lookup per cycle among them round-robin, in cycles in which
+       no fill holds the SRAMs. A requester that a fill sends back to lookup
+       enters the arbitration one cycle after the fill. Each slice has one miss
+       register and one read at a time, with the slice number as ARID, so a
+       slice's second miss waits for its own miss register. Misses go out as
+       single-beat AXI4 reads, lowest slice first, and no new read starts in a
+       core reset. ``nf_rready`` is 0 in the cycle after each accepted beat.
    * - Node broadcast
      - Sends the 256-bit record of a requested node to the intersection unit,
        into the buffer and lane that the request names, and returns the 32-bit
-       header to the slice. A hit is answered three cycles after
-       ``nreq_valid``.
+       header to the slice with bit 29 naming the buffer. A hit is answered
+       three cycles after ``nreq_valid`` at the earliest.
    * - Retirement merge
      - Round-robin over the slices' retirement queues into the ``ret_`` port.
        A slice shows its next head two cycles after a pop, so the merge pops
@@ -67,7 +72,9 @@ Top
        its slot.
    * - Drain counters
      - One count of outstanding fills per ARID and one count of results in
-       flight per lane. Only a reset of both domains clears them.
+       flight per lane. The R channel (data, ID, response and last) is
+       registered at the port before the fill counts, and a read ends on its R
+       beat with RLAST = 1. Only a reset of both domains clears the counts.
    * - Ring node and registers
      - The ring node runs on ``ring_clk``. Accesses to core registers cross
        to ``clk`` by a request and acknowledge handshake through two-flop
@@ -99,8 +106,13 @@ Slice
        cycle.
    * - Bin directory
      - One 64x64 two-port SRAM, 64 sets of two ways. A way holds a 24-bit node
-       index and a 7-bit bin number, and the set is a hash of the node index.
-       The 128 valid bits are registers.
+       index, a 7-bit bin number and, in the spare bit 31, the bin's
+       generation bit, which flips each time the bin is taken. The set is a
+       hash of the node index, and the 128 valid bits are registers. An entry
+       whose generation bit differs from its bin's belongs to an earlier use of
+       the bin. It counts as stale and is overwritten first, because otherwise
+       a third node of the set could overwrite a live entry and leave two open
+       bins for one node.
    * - Bins
      - Two 128x64 two-port SRAMs with bit masks. Row b holds the 16 slots of
        bin b, slots 0 to 7 in one SRAM and 8 to 15 in the other. With
@@ -111,9 +123,16 @@ Slice
        set has one bit per bin, so a close and an eviction can both mark
        their bins in one cycle. Issue picks among the ready bins round-robin.
    * - Issue
-     - Takes a bin from the ready set, reads the bin's row, requests its node
-       from the top and streams one beat per cycle. The next bundle's row read
-       and node request overlap the current bundle.
+     - Two bundle contexts, one per node buffer, each with its own node
+       request. A context takes a bin from the ready set, reads the bin's row
+       and sends the node request in the same cycle, so a slice can have two
+       requests open, answered in any order. The slice streams a bundle to
+       its end, one beat per cycle, and then whichever context has its
+       header, so a context that waits for a miss holds up no other and the
+       bundles need not alternate buffers. A bundle's first beat is prefetched
+       before its header arrives and can leave the slice three cycles after
+       ``nhdr_valid``. While one context waits on a likely miss, ready bins of
+       the same node are skipped and taken in a later round.
    * - Tag table
      - 32 bundle tags, each holding the child base of its node until every
        beat of the bundle has returned a result.
@@ -234,7 +253,8 @@ deadlock because of the following:
   have reserved entries.
 * Issue needs only a tag, which returns within the intersection latency, a
   reserved entry, which returns when the merge pops it, and a node answer,
-  which each cache fill gives at least to the slice that issued the read.
+  which each cache fill gives at least to the requester that issued the read.
+  A slice's second miss waits only for that fill.
 * While any bin holds a ray, bins keep being queued and freed, and parked
   rays take the freed bins.
 * With no new rays, all partial bins age out and the unit drains.
@@ -409,6 +429,22 @@ stable while the request is open), the core-in-reset flag, which enters the
 ring domain through a reset synchronizer of its own, and the resets (see
 Resets).
 
+Clock trees
+-----------
+
+Each level builds its trees of buffers alone. The SRAM clock pins are kept off
+a tree while it is built, and each then hangs on a buffer of its own beside the
+nearest register leaf buffer, on that leaf's input net, so the SRAM is clocked
+with the registers of that leaf. One SRAM clock pin loads like about 40
+registers, more than a leaf net can take without slowing its edges.
+
+At the slow corner the insertion delay is about 240 ps in a slice and about
+495 ps at the top's registers. The top's tree allows for the slices' insertion,
+which it takes from their timing views. In the first routed runs the shift skew
+within each phase at the slow corner was 73 ps in phase 0 (the top's registers
+with slice 0) and 51 ps in phases 1 to 3, within the 100 ps of Shift phases and
+hold.
+
 Resets
 ======
 
@@ -453,11 +489,10 @@ reset shorter than a ring period.
 
 The registers use synchronous reset, because the kit's scan flip-flops have
 none. The asynchronous flops of the synchronizers are
-``DFFASRHQNx1_ASAP7_75t_R``, the only asynchronous flops of the unit, and they
-are kept off the scan chains. The slices get ``rst_n`` from the top's core
-synchronizer and register it once more inside, so a slice's reset takes effect
-and ends one cycle after its ``rst_n`` pin changes. SRAM contents are not
-reset.
+``DFFASRHQNx1_ASAP7_75t_R``, the only asynchronous flops of the unit. The
+slices get ``rst_n`` from the top's core synchronizer and register it once
+more inside, so a slice's reset takes effect and ends one cycle after its
+``rst_n`` pin changes. SRAM contents are not reset.
 
 .. list-table::
    :header-rows: 1
@@ -503,8 +538,7 @@ Modes and test
      - 0
      - 0
      - as ``func``, with ``BIST_CTRL.MODE`` set, so the wrappers select the
-       BIST engines. Timing holds the select by case analysis and times the
-       BIST paths on ``clk``.
+       BIST engines, whose paths are timed on ``clk``
    * - ``shift``
      - 1
      - 1
@@ -550,43 +584,52 @@ and directory valid bits when it ends.
 Scan chains
 -----------
 
-Scan flip-flops replace the plain ones after the floorplan, and the chains are
-stitched by location after a first global placement. The RTL declares the scan
-ports, leaves ``scan_in`` unread and ties ``scan_out`` to 0.
+Scan flip-flops replace the plain ones after the floorplan. The RTL declares
+the scan ports, leaves ``scan_in`` unread and ties ``scan_out`` to 0. The
+chains are stitched by location after global placement. Each chain covers one
+sector of the die as seen from its ports, running out through one half of the
+sector and back through the other, so its first and last flops sit next to its
+ports. A link longer than 10 um gets a buffer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 18 40
+   :widths: 20 12 16 16 36
 
    * - Chains
      - Count
+     - Flops each
      - Shift clock
      - Top ports
    * - slice k
      - 32 each
+     - 289 to 290
      - ``scan_clk``\ k
      - ``scan_in``/``scan_out`` [32k+31:32k]
    * - top core
      - 12
+     - 318 to 319
      - ``scan_clk0``
      - [139:128]
    * - top ring
      - 1
+     - 99
      - ``scan_clk0``
      - [140]
 
 A chain starts and ends at ports of its partition, stays in one clock tree and
-holds at most 450 flops, against the specification's 500. A slice holds 9,210
-flops at the first synthesis (see Budgets), about 290 a chain, and the top's
-3,831 flops go on its 13 chains. The asynchronous flops of the reset synchronizers stay
-off the chains. One pattern then shifts in at most 450 cycles, 2.25 us at
-200 MHz.
+holds at most 450 flops, against the specification's 500. The longest chain
+has 319 flops, so one pattern shifts in about 320 cycles, 1.6 us at 200 MHz.
+The eight asynchronous flops of the reset synchronizers stay off the chains.
+The kit's scan flop ``SDFHx1_ASAP7_75t_R`` has only an inverting output, so a
+chain inverts its data at some flops. The flow writes the order and polarity
+of each chain to ``build/<level>/scan_chains.tsv``, and the scan shift
+simulation reads them from there.
 
-No chain of the unit joins two clock trees or two phases, so the unit contains
-no lockup latch. Should a chain ever join two trees, it must do so through a
-lockup latch. A flop of phase k+1 samples 1.25 ns after its predecessor of
-phase k has changed, so a latch that is transparent while the phase-k clock is
-low must hold the old bit across that edge. Such a latch covers one phase step
+No chain joins two clock trees or two phases, so the unit contains no lockup
+latch. Should a chain ever join two trees, it must do so through a lockup
+latch. A flop of phase k+1 samples 1.25 ns after its predecessor of phase k
+has changed, so a latch that is transparent while the phase-k clock is low
+must hold the old bit across that edge. Such a latch covers one phase step
 only, so the chip joins chains only within a phase or to the next phase
 (*Integration notes*, section Scan).
 
@@ -666,6 +709,11 @@ at least 20 um between the last macro and the port edge, and the pin channels
 are kept at a low cell density so that their width is left for the pin wires.
 Slices 2 and 3 are mirrored about the y axis so that their port edge faces the
 center too.
+
+At both levels each macro stands on the M5 track grid, moved east until the
+nearest M5 track passes just outside its pin edge, so that the router's vias
+do not land on a pin edge beside the SRAM supply bars. Every port of both
+levels gets a ``BUFx4`` buffer, placed once the scan chains are stitched.
 
 Top outline
 -----------
@@ -753,6 +801,29 @@ are delivered.
 Budgets
 =======
 
+Throughput
+----------
+
+The coherent workload (``rtu_tb +test=workload``, 24 cycles of intersection
+latency) must give at least 3.4 tests a cycle over its full-bins window. It
+gives 3.558, against 3.08 with the earlier issue of one bundle context and one
+node request per slice. Over that window slice 0 spends its cycles as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Slice 0
+     - Share of cycles
+   * - issuing a beat
+     - 88.6%
+   * - waiting for node headers
+     - 4.7%
+   * - giving way to an arrival's record write
+     - 5.0%
+   * - waiting for a retirement credit
+     - 1.7%
+
 Register inventory
 ------------------
 
@@ -813,7 +884,25 @@ all registers, are these:
 
 The slice's cell counts include its nine macros. As ``SDFHx1_ASAP7_75t_R``
 scan flops of 0.36 um2, the 9,210 flops of a slice at ``BINS`` = 64 take about
-3,300 um2.
+3,300 um2. The current RTL synthesizes as follows, and both levels meet the
+synthesis timing estimate at 1,176 ps:
+
+.. list-table:: Synthesis of the current RTL, slow corner, 1,176 ps
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - ``BINS``
+     - Cells
+     - Flip-flops
+   * - slice, without its macros
+     - 64
+     - 28,274
+     - 9,351
+   * - top, slices as their timing view
+     -
+     - 13,342
+     - 3,968
 
 Cells and area
 --------------
@@ -863,56 +952,112 @@ a register-to-register path has 1,141 ps after the setup uncertainty. After
 global placement the worst slow-corner slack must be no worse than -59 ps (5%
 of the period), since the tree and repair still have to recover it.
 
-Port budgets
-------------
+Port budgets and modes
+----------------------
 
 A port budget is the part of the period that the neighbor uses, given as
 input or output delay against the mean clock arrival at the port registers.
+Every data, ring and scan port has a budget in every mode, with a minimum
+delay of 0. Budgets are on ``clk`` unless the table names another clock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 22 17 11 22 28
 
    * - Ports
-     - Budget
-     - Left inside
+     - ``func``, ``mbist``
+     - ``capture``
+     - ``shift``
      - Neighbor
    * - ``bnd_``, ``bnd_node_``, ``res_``
      - 470 ps
-     - 671 ps
+     - 470 ps
+     - 2.0 ns on ``scan_clk0``
      - abutting intersection unit
    * - ``nf_``
      - 590 ps
-     - 551 ps
+     - 590 ps
+     - 2.0 ns on ``scan_clk0``
      - L1, across the RT core
    * - ``ray_``, ``ret_``
      - 650 ps
-     - 491 ps
+     - 650 ps
+     - 2.0 ns on ``scan_clk0``
      - shader core, across the RT core
    * - ``ring_in_``, ``ring_out_``
      - 5 ns on ``ring_clk``
-     - 4,965 ps
+     - 588 ps
+     - 2.0 ns on ``scan_clk0``
      - ring neighbors
+   * - ``scan_in``, ``scan_out`` [139:0]
+     - 100 ps
+     - 100 ps
+     - 2.0 ns on the chain's phase clock
+     - tester
+   * - ``scan_in``, ``scan_out`` [140]
+     - 100 ps on ``ring_clk``
+     - 100 ps
+     - 2.0 ns on ``scan_clk0``
+     - tester
+   * - ``scan_en``
+     - held at 0
+     - held at 0
+     - 2.0 ns on ``scan_clk0``
+     - tester
 
-"Left inside" is the period less the budget and the setup uncertainty. Each
-port is registered next to its pin, and only a short wire and one register's
-setup or clock-to-output time use that share. The budgets apply in ``func``,
-``capture`` and ``mbist``, and the ring's in ``func`` and ``mbist``, because in
-``capture`` the ring registers run on ``clk``.
+In ``func`` the period less the budget and the setup uncertainty is left
+inside: 671 ps at the lanes and the broadcast, 551 ps at ``nf_`` and 491 ps at
+``ray_`` and ``ret_``. Each port is registered next to its pin, and only a
+short wire and one register's setup or clock-to-output time use that share. In
+``capture`` the ring registers run on ``clk``, so the ring ports get half its
+period.
 
-Each data port of the slice has 0.45 ns of input and output delay on ``clk``.
-That is the top's share: a top register and the wire between it and the slice
-edge, up to about 250 um for the lanes of slices 1 and 3 on M7. The slice keeps
-the other 0.69 ns, of which its port registers use little. Sign-off does
-not compare the budgets of the two levels, and the project's flat timing run
-checks the paths across the boundary.
+Outside ``shift`` the scan ports are static: ``scan_en`` = 0 holds every scan
+flop on its functional input, so nothing on them reaches a register. Their
+100 ps budget says so, and it leaves the period to the hold delay that the
+slices' chains need in ``shift``, since they pass straight through the top.
+The ring chain's ports count from the clock of the ring registers. In
+``shift`` every port gets 2.0 ns on its phase clock, the slice chains on
+``scan_clk``\ k and all other ports on ``scan_clk0``.
+
+Each mode holds ``test_mode`` and ``scan_en`` by case analysis at the values
+of the table in Modes and test, and the tester changes them only while the
+clocks stand still. ``clk`` is held low in ``shift``, and ``scan_clk0`` to
+``scan_clk3`` are held low outside ``shift``, because each still reaches the
+slices' clock multiplexers. ``BIST_CTRL.MODE`` (the register
+``u_registers.bist_mode``) is held at 0 in ``func`` and at 1 in ``mbist``.
+``scan_en`` reaches all flops and clock gates of the unit and gets a buffer
+tree of its own.
+
+The resets and ``ring_node_id`` are bounded with
+``set_max_delay -ignore_clock_latency``, the resets by 1,176 ps and the strap
+by 5 ns, each with a hold false path. The resets reach only the clear pins of
+their synchronizers, which release on the clock, and the strap does not change
+while the unit runs. Each direction between ``clk`` and ``ring_clk`` is
+bounded at 1,176 ps in the same way, with no hold check, so the held address
+and data settle before the synchronized request acts on them. No exception lies
+inside one clock.
+
+Each port of the slice, its scan ports included, has 0.45 ns of input and
+output delay on ``clk`` in ``func``, ``capture`` and ``mbist``, and 2.0 ns on
+``scan_clk`` in ``shift``. The 0.45 ns is the top's share: a top register and
+the wire between it and the slice edge, up to about 250 um for the lanes of
+slices 1 and 3 on M7. The slice keeps the other 0.69 ns, of which its port
+registers use little. Sign-off does not compare the budgets of the two levels,
+and the project's flat timing run checks the paths across the boundary.
+
+The top times the slices through their timing views at the slow, typical and
+fast corners. They are written from the routed slice, one corner a session,
+with the constraints of all modes and without driving cells, so that every
+port has its arcs and every arc carries the slice's clock insertion.
 
 Drivers and loads
 -----------------
 
-All input ports, the clocks included, are driven by ``BUFx4_ASAP7_75t_R``, a
-mid-size buffer (drive 4, within the limit of 8), as the repeaters of the
-neighbors would be. Output loads follow the distance to the neighbor:
+All input ports of both levels, the clocks included, are driven by
+``BUFx4_ASAP7_75t_R``, a mid-size buffer (drive 4, within the limit of 8), as
+the repeaters of the neighbors would be. Output loads follow the distance to
+the neighbor:
 
 .. list-table::
    :header-rows: 1
@@ -921,27 +1066,22 @@ neighbors would be. Output loads follow the distance to the neighbor:
    * - Outputs
      - Load
      - Reason
-   * - ``bnd_``, ``bnd_node_``
+   * - top ``bnd_``, ``bnd_node_``
      - 4 fF
      - one input pin of about 1 fF and about 15 um of wire at 0.2 fF/um
-   * - ``ray_``, ``ret_``, ``nf_``
+   * - top ``ray_``, ``ret_``, ``nf_``
      - 20 fF
      - about 100 um of wire up to the first repeater, and its pin
-   * - ring and test outputs
+   * - top ring and scan outputs
      - 10 fF
      - a neighbor at moderate distance
-
-Shift budgets
--------------
-
-In ``shift`` (5 ns) each chain's ``scan_in`` and ``scan_out`` have 2.0 ns
-maximum and 0 ns minimum input and output delay on the chain's phase clock, and
-``scan_en`` has 2.0 ns input delay on ``scan_clk0``. ``scan_en`` and
-``test_mode`` are held constant in each mode by case analysis, so that input
-delay only keeps the port constrained, and the tester changes them while the
-clocks are quiet. The slice's scan ports have 2.0 ns on ``scan_clk``.
-``scan_en`` reaches all flops and clock gates of the unit and gets a buffer
-tree of its own.
+   * - slice ``bnd_``
+     - 20 fF
+     - the lanes of slices 1 and 3 cross the neighboring slice to the top's
+       port registers
+   * - other slice outputs
+     - 10 fF
+     - top logic across the channel
 
 Threshold voltage
 -----------------
@@ -966,11 +1106,13 @@ the synthetic BVH above. The slice is tested where it stands, through
      - What it covers
    * - ``rtu_tb +test=workload``
      - sustained coherent workload at 24 cycles of intersection latency,
-       reporting ``tests_per_cycle`` (at least 3.4), the full-bins window for
-       IR and the activity for power
+       reporting ``tests_per_cycle`` (see Throughput), the full-bins window
+       for IR and the activity for power
    * - ``rtu_tb +test=bins``
      - bin pressure and reuse, back-to-back appends across a bin fill,
        the minimum age limit
+   * - ``rtu_tb +test=age``
+     - age limit 1 under coherent traffic
    * - ``rtu_tb +test=cache``
      - two, three and four slices missing on one set and on one node, fills
        in any order and timed around the merge
@@ -988,10 +1130,14 @@ the synthetic BVH above. The slice is tested where it stands, through
        after it
    * - ``rtu_tb +test=overflow``
      - stack overflow, parking, drain by age
+   * - ``rtu_tb +test=traffic``
+     - mixed traffic with random ready patterns and packets for other ring
+       nodes
    * - four-state reset simulation
      - no control output is unknown after reset
    * - scan shift simulation
-     - each chain of both levels shifts a pattern through
+     - a random stream shifted through every chain of the placed netlist, 32
+       chains in the slice and 141 at the top
    * - flat timing and shift skew
      - paths across the slice boundary, skew within each phase
    * - IR run in shift
