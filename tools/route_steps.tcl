@@ -25,3 +25,10 @@ proc count_route_violations {report} {
 proc keep_repairs_to_limits {} {
     set_signoff_parts -noise_cures 0
 }
+
+# Repair setup and hold on the extracted wires of the routed design, and route what changed on M2 to top_layer
+proc repair_on_routes {rules top_layer setup_margin hold_margin} {
+    repair_routed_timing -extract_args [list -ext_model_file $rules] \
+        -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer] \
+        -setup_margin $setup_margin -hold_margin $hold_margin
+}
