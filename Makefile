@@ -33,16 +33,21 @@ INC_rtu_slice ?= $(call design_list,rtu_slice,inc)
 INC_rtu ?= $(call design_list,rtu,inc)
 SDC_rtu_slice ?= $(CONSTRAINTS)/rtu_slice/func.sdc
 SDC_rtu ?= $(CONSTRAINTS)/rtu/func.sdc
+
+# Constraints of all modes at once, which placement, the stages after it and the slice's views time
+# Every mode's paths, shift included, then get their repairs.
+LAYOUT_SDC_rtu_slice = $(CONSTRAINTS)/rtu_slice/merged.sdc
+LAYOUT_SDC_rtu = $(CONSTRAINTS)/rtu/merged.sdc
 include $(foreach level,$(LEVELS),flow/$(level)/config.mk)
 
 # Constraint files of a level, since the mode files source the shared ones
 sdc_files = $(wildcard $(CONSTRAINTS)/$(1)/*.sdc) $(SDC_$(1))
 
 # Views of the slice that the top reads, and those of its other corners
-# Each corner's Liberty is written from the constraints of all modes at once, so that every port has its arcs.
+# Each corner's Liberty is written from the routed slice with the constraints of all modes at once, so that every
+# port has its arcs and every arc the clock tree's insertion.
 SLICE_VIEWS = $(BUILD)/rtu_slice/rtu_slice.lef $(BUILD)/rtu_slice/rtu_slice_slow.lib
 SLICE_CORNER_VIEWS = $(BUILD)/rtu_slice/rtu_slice_typical.lib $(BUILD)/rtu_slice/rtu_slice_fast.lib
-ABSTRACT_SDC = $(CONSTRAINTS)/rtu_slice/merged.sdc
 
 # Timing views of the hardened blocks that a level's synthesis reads
 BLOCK_VIEWS_rtu = $(BUILD)/rtu_slice/rtu_slice_slow.lib
@@ -114,7 +119,7 @@ $$(B_$(1))/6_place.stamp: $$(B_$(1))/5_pdn.odb $$(SETUP_$(1)) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) flow/place.tcl flow/scan_stitch.tcl $$(call sdc_files,$(1)) $(PLACE_REPORT_HOOK))
 
 $$(B_$(1))/6_place.odb: $$(B_$(1))/6_place.stamp
-	$$(call run_stage,$(1),6_place,PLACE_REPORT_HOOK=$(PLACE_REPORT_HOOK) $(PNR) flow/place.tcl)
+	$$(call run_stage,$(1),6_place,SDC_FILE=$$(LAYOUT_SDC_$(1)) PLACE_REPORT_HOOK=$(PLACE_REPORT_HOOK) $(PNR) flow/place.tcl)
 
 $$(B_$(1))/6_place.def $$(B_$(1))/6_place.v $$(B_$(1))/scan_chains.tsv: $$(B_$(1))/6_place.odb
 
@@ -151,15 +156,17 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Abstract of the slice for the top, one corner a session
-$(BUILD)/rtu_slice/abstract.stamp: $(BUILD)/rtu_slice/6_place.odb flow/setup.tcl FORCE
+# Abstract of the routed slice for the top, one corner a session
+SLICE_FINAL = $(BUILD)/rtu_slice/final.odb $(foreach corner,slow typical fast,$(BUILD)/rtu_slice/final_$(corner).spef)
+
+$(BUILD)/rtu_slice/abstract.stamp: $(SLICE_FINAL) flow/setup.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/abstract.tcl $(call sdc_files,rtu_slice))
 
 $(SLICE_VIEWS) &: $(BUILD)/rtu_slice/abstract.stamp
-	$(call run_stage,rtu_slice,abstract_slow,CORNER=slow SDC_FILE=$(ABSTRACT_SDC) $(PNR) flow/abstract.tcl)
+	$(call run_stage,rtu_slice,abstract_slow,CORNER=slow SDC_FILE=$(LAYOUT_SDC_rtu_slice) $(PNR) flow/abstract.tcl)
 
 $(SLICE_CORNER_VIEWS): $(BUILD)/rtu_slice/rtu_slice_%.lib: $(BUILD)/rtu_slice/abstract.stamp
-	$(call run_stage,rtu_slice,abstract_$*,CORNER=$* SDC_FILE=$(ABSTRACT_SDC) $(PNR) flow/abstract.tcl)
+	$(call run_stage,rtu_slice,abstract_$*,CORNER=$* SDC_FILE=$(LAYOUT_SDC_rtu_slice) $(PNR) flow/abstract.tcl)
 
 # Scan shift simulation of the placed netlist of LEVEL
 # The top's run takes the slice's netlist and chains as well.
@@ -192,7 +199,7 @@ equiv: $(BUILD)/$(LEVEL)/equiv.ok
 ci:
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/ci.sh
 
-# The slice through placement, its checks, its views and chains, and the netlist against the RTL
+# The slice through placement and its checks, its views, which route it, its chains, and the netlist against the RTL
 ci-flow:
 	$(MAKE) place check abstract scan-sim equiv LEVEL=rtu_slice
 
@@ -202,10 +209,9 @@ model:
 	python3 model/test_rtu_model.py
 
 # Sign-off of every level, slice first
-# The layout stages after placement are not written yet, so this fails at the sign-off runs.
 signoff:
-	$(MAKE) place abstract scan-sim LEVEL=rtu_slice
-	$(MAKE) place scan-sim LEVEL=rtu
+	$(MAKE) final abstract scan-sim LEVEL=rtu_slice
+	$(MAKE) final scan-sim LEVEL=rtu
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml &&) true
 
 clean:

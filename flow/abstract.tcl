@@ -2,14 +2,17 @@
 
 source flow/setup.tcl
 set corner $::env(CORNER)
-open_stage 6_place $corner
+open_stage final $corner
 
-# Read the constraints of all modes without driving cells
+# Read the constraints of all modes as the stages after the tree time them, without driving cells
 # The timing model would count the clock port's driving cell into every arc and hide hold at the top.
 set ::timing_view 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set_wire_models
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Time the routed wires of this corner, so that the arcs carry the clock tree's real insertion
+read_spef $build/final_$corner.spef
 
 # Write the timing of this corner alone
 # A session holds one corner, because a view written with several loaded takes the slow clock-to-output.
@@ -17,7 +20,27 @@ write_timing_model -library_name rtu_slice_$corner -cell_name rtu_slice $build/r
 puts "abstract: wrote $build/rtu_slice_$corner.lib"
 
 # Write the outline, pins and obstructions once, with the slow view
+# The top routes to pins on the slice's edge, and an obstruction past the outline would short every wire that
+# reaches them, so each is checked to lie within it.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/rtu_slice.lef
-    puts "abstract: wrote $build/rtu_slice.lef"
+    set lef $build/rtu_slice.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set file [open $lef]
+    set text [read $file]
+    close $file
+    if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
+        error "abstract: $lef has no size"
+    }
+    set outside 0
+    set obstructions [string range $text [string first "  OBS" $text] end]
+    set number {(-?[0-9.]+)}
+    foreach {- x0 y0 x1 y1} [regexp -all -inline "RECT\\s+$number\\s+$number\\s+$number\\s+$number" $obstructions] {
+        if {$x0 < 0 || $y0 < 0 || $x1 > $width || $y1 > $height} {
+            incr outside
+        }
+    }
+    if {$outside} {
+        error "abstract: $outside obstructions of $lef reach past the outline of $width x $height um"
+    }
+    puts "abstract: wrote $lef, obstructions within $width x $height um"
 }

@@ -14,10 +14,11 @@ if {![check_setup -verbose -unconstrained_endpoints]} {
     lappend failures "unconstrained endpoints"
 }
 
-# Check the macros: placed and fixed, inside the core, on the grid, upright or mirrored about y, apart
+# Check the macros: placed and fixed, inside the core, on the grid, upright or mirrored about y
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
+set dbu [$block getDbUnitsPerMicron]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -39,12 +40,33 @@ foreach inst $macros {
         lappend failures "$name is off the manufacturing grid"
     }
 }
+
+# Check that the SRAMs' pins meet the M5 tracks as the floorplan sets them, and that no two SRAMs abut
+# Two SRAMs side by side must stand apart by the M4 spacing of wide metal or abut, since the router checks the
+# spacing between their obstructions.
+set srams [sram_instances]
+foreach inst $srams {
+    set x [microns [lindex [$inst getLocation] 0]]
+    set width [lindex [master_size $inst] 0]
+    if {abs([sram_x $x $width [$inst getOrient]] - $x) > 1e-6} {
+        lappend failures "[$inst getName] has its pins off the M5 tracks"
+    }
+}
 for {set i 0} {$i < [llength $macros]} {incr i} {
     set a [[lindex $macros $i] getBBox]
     for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
         set b [[lindex $macros $j] getBBox]
+        set names "[[lindex $macros $i] getName] and [[lindex $macros $j] getName]"
         if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
-            lappend failures "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+            lappend failures "$names overlap"
+        } elseif {[lindex $macros $i] in $srams && [lindex $macros $j] in $srams} {
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && ([$a yMin] == [$b yMax] || [$b yMin] == [$a yMax])} {
+                lappend failures "$names abut one above the other"
+            }
+            set gap [expr {max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax])}]
+            if {[$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] && $gap > 0 && $gap < round(0.072 * $dbu)} {
+                lappend failures "$names stand [microns $gap] um apart, under the M4 spacing"
+            }
         }
     }
 }

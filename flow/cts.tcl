@@ -4,12 +4,6 @@ source flow/setup.tcl
 source flow/route_setup.tcl
 open_stage_corners 6_place 0
 
-# Put a buffer on every port, as sign-off asks of every port that switches
-# The repairs keep these, where a buffer that happens to stand at a port may be taken out.
-set tag [string map {VT ""} [lindex $flavors 0]]
-buffer_ports -buffer_cell BUFx4_ASAP7_75t_$tag
-detailed_placement
-
 # Take the SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers.
 # They go back onto the register tree once it is built.
@@ -32,6 +26,7 @@ puts "cts: [llength $sram_clocks] SRAMs taken off the tree"
 
 # Build the trees of buffers alone, so that a buffer beside any leaf buffer passes the clock upright
 # The skew limit leaves room within the 100 ps of a shift phase for the other level of the hierarchy.
+set tag [string map {VT ""} [lindex $flavors 0]]
 set tree_buffers [lmap size {4 6f 8 12f 16f 24} { string cat BUFx $size _ASAP7_75t_ $tag }]
 set max_skew 40
 estimate_parasitics -placement

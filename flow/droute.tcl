@@ -12,6 +12,12 @@ if {$level eq "rtu"} {
 }
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
     -output_drc $reports/droute_drc.rpt -verbose 1
+
+# Repair on the extracted wires and route the changes
+# Hold was last repaired on the global routes, and fast-corner hold moves by up to 20 ps from them once extracted.
+repair_on_routes $platform/rcx_patterns.rules $top_layer 5 5
+
+# Count what the router left
 set violations [count_route_violations $reports/droute_drc.rpt]
 puts "droute: $violations violations left"
 

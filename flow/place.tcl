@@ -3,7 +3,7 @@
 source flow/setup.tcl
 open_stage 5_pdn
 
-# Read the functional constraints, which carry the uncertainty and the 5% OCV of the slow corner
+# Read the constraints of all modes at once, so that the paths of the test modes weigh in placement too
 read_sdc $::env(SDC_FILE)
 set_wire_models
 bar_cells
@@ -15,10 +15,17 @@ if {$level eq "rtu"} {
     set_routing_layers -signal M2-M6
 }
 
-# Place, stitch the scan chains by location, repair and legalize
+# Place and stitch the scan chains by location
 set density 0.60
 global_placement -timing_driven -density $density
 source flow/scan_stitch.tcl
+
+# Put a buffer on every port, as sign-off asks of every port that switches
+# This waits for the chains, since the scan ports are unconnected or tied low until they are stitched.
+set tag [string map {VT ""} [lindex $flavors 0]]
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_$tag
+
+# Repair and legalize
 estimate_parasitics -placement
 repair_design
 

@@ -1,9 +1,5 @@
 # Layout stages after placement
 
-# Constraints of all modes at once, so that every mode's paths, shift included, get their repairs
-ROUTE_SDC_rtu_slice = $(CONSTRAINTS)/rtu_slice/merged.sdc
-ROUTE_SDC_rtu = $(CONSTRAINTS)/rtu/merged.sdc
-
 # Views that the stages read besides the checkpoint: the fast corner comes in here, and at the top the slice's
 ROUTE_INPUTS_rtu_slice = flow/setup.tcl
 ROUTE_INPUTS_rtu = flow/setup.tcl $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS)
@@ -25,7 +21,7 @@ STREAM_EMPTY = fake.*
 # Run one stage after placement of level $(1) as stage $(2)
 define run_route_stage
 	@echo "stage: $(1) $(2)"
-	@$(call stage_env,$(1)) SDC_FILE=$(ROUTE_SDC_$(1)) ROUTE_STEPS=$(ROUTE_STEPS) $(3) \
+	@$(call stage_env,$(1)) SDC_FILE=$(LAYOUT_SDC_$(1)) ROUTE_STEPS=$(ROUTE_STEPS) $(3) \
 	    > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	    || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "stage: $(1) $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
 	@grep -E '^(cts|groute|droute|final)(_[a-z]+)?: ' $(BUILD)/$(1)/logs/$(2).log || true

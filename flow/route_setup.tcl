@@ -9,44 +9,18 @@ if {![info exists ::env(ROUTE_STEPS)] || ![file exists $::env(ROUTE_STEPS)]} {
 }
 source $::env(ROUTE_STEPS)
 
-# Read the libraries of the slow (SS) and fast (FF) corners, each as its own timing corner
-# The SRAMs have one view for every corner. The slice's view is that of the same corner.
-proc read_corner_libraries {} {
-    global platform flavors sram_masters build level
-    define_corners slow fast
-    foreach corner {slow fast} {
-        set process [dict get {slow SS fast FF} $corner]
-        foreach flavor $flavors {
-            foreach group {AO INVBUF OA SIMPLE} {
-                read_liberty -corner $corner \
-                    [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*.lib.gz]] 0]
-            }
-            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
-        }
-        foreach master $sram_masters {
-            read_liberty -corner $corner $platform/lib/NLDM/$master.lib
-        }
-        if {$level eq "rtu"} {
-            read_liberty -corner $corner $build/../rtu_slice/rtu_slice_${corner}.lib
-        }
-    }
-}
-
 # Open the checkpoint of the stage before at both corners, with the constraints of all modes
 # Behind the tree the port budgets count from the mean clock arrival at the registers, which the constraints find
 # once clock_tree_built is set.
 proc open_stage_corners {name {clocks_built 1}} {
-    global build level
-    puts "stage: reading $build/$name.odb"
-    read_db $build/$name.odb
+    global level
+    open_stage $name {slow fast}
     keep_repairs_to_limits
-    read_corner_libraries
     set ::clock_tree_built $clocks_built
     read_sdc $::env(SDC_FILE)
     if {$clocks_built} {
         set_propagated_clock [all_clocks]
     }
-    exclude_test_inputs
     set_wire_models
     bar_cells
 
@@ -57,22 +31,6 @@ proc open_stage_corners {name {clocks_built 1}} {
     } else {
         set_routing_layers -signal M2-M6 -clock M4-M6
     }
-}
-
-# Cut the select arcs of the clock multiplexers
-# The selects are constants in every mode, but the merged constraints leave test_mode and scan_en free. Their input
-# delays would then reach the registers' clock pins through the selects, and the gating checks would ask for
-# nanoseconds of delay on them.
-proc exclude_test_inputs {} {
-    foreach mux [get_cells -hierarchical *clock_mux.u_mux] {
-        set_disable_timing -from A2 -to Y $mux
-        set_disable_timing -from B2 -to Y $mux
-    }
-    set_disable_inferred_clock_gating [get_cells -hierarchical *clock_mux.u_mux]
-
-    # The test inputs change only while the clocks stand still, and every mode holds them constant, so their paths
-    # are left out. Timed, they would take hold buffers at every scan enable pin.
-    set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # Time the clocks as built, once the tree stands
@@ -102,6 +60,18 @@ proc clock_arrivals {clock corner} {
     if {![llength $times]} { return {0 0 0 0} }
     list [llength $times] [tcl::mathfunc::min {*}$times] \
         [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]
+}
+
+# Clock arrivals at a clock pin of a hardened block at one corner: clock and insertion in ps, for each clock
+# Each arrival is taken midway between early and late, from the clock's rising edge.
+proc pin_clock_arrivals {pin corner} {
+    set found {}
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    foreach {- name early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+        set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $name] 0] waveform] 0]]
+        lappend found $name [expr {($early + $late) / 2 - $rise}]
+    }
+    return $found
 }
 
 # Write a stage's summary: cells, area, utilization, slack at each corner and the clock arrivals
@@ -157,6 +127,17 @@ proc write_stage_summary {stage} {
             if {!$count} continue
             puts $summary [format "clock %-9s %-4s %5d registers, insertion %.1f ps (%.1f to %.1f), spread %.1f ps" \
                 $clock $corner $count $mean $least $most [expr {$most - $least}]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $::sram_masters} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+            if {![sta::is_clock $pin]} continue
+            foreach corner {slow fast} {
+                foreach {clock latency} [pin_clock_arrivals $pin $corner] {
+                    puts $summary [format "clock %-9s %-4s at %s, insertion %.1f ps" $clock $corner [get_full_name $pin] $latency]
+                }
+            }
         }
     }
     close $summary

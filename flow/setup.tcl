@@ -8,22 +8,30 @@ set sram_masters {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeregfile_
 set_thread_count $::env(THREADS)
 file mkdir $build
 
-# Read the libraries of one corner: slow (SS), typical (TT) or fast (FF)
-# The SRAMs have one view for every corner. The slice's view is that of the same corner.
-proc read_libraries {corner} {
+# Read the libraries of one or more corners: slow (SS), typical (TT) or fast (FF)
+# Several corners each become a timing corner of their own. The SRAMs have one view for every corner, and the
+# slice's view is that of the same corner.
+proc read_libraries {corners} {
     global platform flavors sram_masters build
-    set process [dict get {slow SS typical TT fast FF} $corner]
-    foreach flavor $flavors {
-        foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*.lib.gz]] 0]
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        set process [dict get {slow SS typical TT fast FF} $corner]
+        foreach flavor $flavors {
+            foreach group {AO INVBUF OA SIMPLE} {
+                read_liberty {*}$scene \
+                    [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*.lib.gz]] 0]
+            }
+            read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
         }
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
-    }
-    foreach master $sram_masters {
-        read_liberty $platform/lib/NLDM/$master.lib
-    }
-    if {$::level eq "rtu"} {
-        read_liberty $build/../rtu_slice/rtu_slice_${corner}.lib
+        foreach master $sram_masters {
+            read_liberty {*}$scene $platform/lib/NLDM/$master.lib
+        }
+        if {$::level eq "rtu"} {
+            read_liberty {*}$scene $build/../rtu_slice/rtu_slice_${corner}.lib
+        }
     }
 }
 
@@ -48,12 +56,12 @@ proc read_physical_views {} {
     }
 }
 
-# Open the checkpoint of the stage before, at the slow corner unless another is given
-proc open_stage {name {corner slow}} {
+# Open the checkpoint of the stage before, at the slow corner unless other corners are given
+proc open_stage {name {corners slow}} {
     global build
     puts "stage: reading $build/$name.odb"
     read_db $build/$name.odb
-    read_libraries $corner
+    read_libraries $corners
 }
 
 # Save a checkpoint
@@ -108,6 +116,26 @@ proc microns {value} {
 }
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
+
+# Left edge of an SRAM at or east of x, such that its pins meet the M5 tracks
+# The pins are 24 nm squares on M4 at one edge, 24 nm from the supply bars behind them. A via on an M5 track
+# that crosses a pin reaches too close to those bars for the M4 spacing, so the macro moves east until the
+# nearest track passes 4 nm outside its pin edge. Pins lie on the west edge of an R0 macro and on the east of MY.
+proc sram_x {x width orientation} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] origin count step
+    set outside [expr {round(0.004 * $dbu)}]
+    if {$orientation eq "MY"} {
+        set edge [expr {round(($x + $width) * $dbu)}]
+        set track [expr {$origin - $outside}]
+    } else {
+        set edge [expr {round($x * $dbu)}]
+        set track [expr {$origin + $outside}]
+    }
+    set shift [expr {($track - $edge) % $step}]
+    expr {round($x * $dbu + $shift) / double($dbu)}
+}
 
 # Width and height of an instance's master
 proc master_size {inst} {

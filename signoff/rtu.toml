@@ -47,12 +47,14 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Scan chains on the core clock, where they are idle: the budget of the intersection unit
+# Scan chains outside shift, on the clock of the registers at their ends (the ring chain on ring_clk in func and mbist)
+# scan_en = 0 holds every scan flop on its functional input, so the ports are static in these modes. The small
+# budget leaves the period to the hold delay that the slices' chains need in shift, as they pass straight through.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "capture", "mbist"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # Loads of the abutting intersection unit: one pin and about 15 um of wire
 [[timing.port]]
@@ -156,22 +158,22 @@ from_ns = "full_bins_start_ns"
 to_ns = "full_bins_end_ns"
 macro_mw = { fakeram7_256x256 = 3.2, fakeram_256x64 = 1.1 }
 sources.VDD = [
-  ["M9", 33.716, 41.320], ["M9", 43.716, 41.320], ["M9", 33.716, 141.320], ["M9", 43.716, 141.320], ["M9", 33.716, 241.320], ["M9", 43.716, 241.320],
-  ["M9", 83.716, 91.320], ["M9", 93.716, 91.320], ["M9", 83.716, 191.320], ["M9", 93.716, 191.320], ["M9", 83.716, 291.320], ["M9", 93.716, 291.320],
-  ["M9", 133.716, 41.320], ["M9", 143.716, 41.320], ["M9", 133.716, 141.320], ["M9", 143.716, 141.320], ["M9", 133.716, 241.320], ["M9", 143.716, 241.320],
-  ["M9", 183.716, 91.320], ["M9", 193.716, 91.320], ["M9", 183.716, 191.320], ["M9", 193.716, 191.320], ["M9", 183.716, 291.320], ["M9", 193.716, 291.320],
-  ["M9", 233.716, 41.320], ["M9", 243.716, 41.320], ["M9", 233.716, 141.320], ["M9", 243.716, 141.320], ["M9", 233.716, 241.320], ["M9", 243.716, 241.320],
-  ["M9", 283.716, 91.320], ["M9", 293.716, 91.320], ["M9", 283.716, 191.320], ["M9", 293.716, 191.320], ["M9", 283.716, 291.320], ["M9", 293.716, 291.320],
-  ["M9", 333.716, 41.320], ["M9", 343.716, 41.320], ["M9", 333.716, 141.320], ["M9", 343.716, 141.320], ["M9", 333.716, 241.320], ["M9", 343.716, 241.320],
-  ["M9", 383.716, 91.320], ["M9", 393.716, 91.320], ["M9", 383.716, 191.320], ["M9", 393.716, 191.320], ["M9", 383.716, 291.320], ["M9", 393.716, 291.320],
+  ["M9", 25.292, 34.840], ["M9", 35.292, 34.840], ["M9", 25.292, 134.840], ["M9", 35.292, 134.840], ["M9", 25.292, 234.840], ["M9", 35.292, 234.840],
+  ["M9", 75.292, 84.840], ["M9", 85.292, 84.840], ["M9", 75.292, 184.840], ["M9", 85.292, 184.840], ["M9", 75.292, 284.840], ["M9", 85.292, 284.840],
+  ["M9", 125.292, 34.840], ["M9", 135.292, 34.840], ["M9", 125.292, 134.840], ["M9", 135.292, 134.840], ["M9", 125.292, 234.840], ["M9", 135.292, 234.840],
+  ["M9", 175.292, 84.840], ["M9", 185.292, 84.840], ["M9", 175.292, 184.840], ["M9", 185.292, 184.840], ["M9", 175.292, 284.840], ["M9", 185.292, 284.840],
+  ["M9", 225.292, 34.840], ["M9", 235.292, 34.840], ["M9", 225.292, 134.840], ["M9", 235.292, 134.840], ["M9", 225.292, 234.840], ["M9", 235.292, 234.840],
+  ["M9", 275.292, 84.840], ["M9", 285.292, 84.840], ["M9", 275.292, 184.840], ["M9", 285.292, 184.840], ["M9", 275.292, 284.840], ["M9", 285.292, 284.840],
+  ["M9", 325.292, 34.840], ["M9", 335.292, 34.840], ["M9", 325.292, 134.840], ["M9", 335.292, 134.840], ["M9", 325.292, 234.840], ["M9", 335.292, 234.840],
+  ["M9", 375.292, 84.840], ["M9", 385.292, 84.840], ["M9", 375.292, 184.840], ["M9", 385.292, 184.840], ["M9", 375.292, 284.840], ["M9", 385.292, 284.840],
 ]
 sources.VSS = [
-  ["M9", 38.716, 91.320], ["M9", 48.716, 91.320], ["M9", 38.716, 191.320], ["M9", 48.716, 191.320], ["M9", 38.716, 291.320], ["M9", 48.716, 291.320],
-  ["M9", 88.716, 41.320], ["M9", 98.716, 41.320], ["M9", 88.716, 141.320], ["M9", 98.716, 141.320], ["M9", 88.716, 241.320], ["M9", 98.716, 241.320],
-  ["M9", 138.716, 91.320], ["M9", 148.716, 91.320], ["M9", 138.716, 191.320], ["M9", 148.716, 191.320], ["M9", 138.716, 291.320], ["M9", 148.716, 291.320],
-  ["M9", 188.716, 41.320], ["M9", 198.716, 41.320], ["M9", 188.716, 141.320], ["M9", 198.716, 141.320], ["M9", 188.716, 241.320], ["M9", 198.716, 241.320],
-  ["M9", 238.716, 91.320], ["M9", 248.716, 91.320], ["M9", 238.716, 191.320], ["M9", 248.716, 191.320], ["M9", 238.716, 291.320], ["M9", 248.716, 291.320],
-  ["M9", 288.716, 41.320], ["M9", 298.716, 41.320], ["M9", 288.716, 141.320], ["M9", 298.716, 141.320], ["M9", 288.716, 241.320], ["M9", 298.716, 241.320],
-  ["M9", 338.716, 91.320], ["M9", 348.716, 91.320], ["M9", 338.716, 191.320], ["M9", 348.716, 191.320], ["M9", 338.716, 291.320], ["M9", 348.716, 291.320],
-  ["M9", 388.716, 41.320], ["M9", 398.716, 41.320], ["M9", 388.716, 141.320], ["M9", 398.716, 141.320], ["M9", 388.716, 241.320], ["M9", 398.716, 241.320],
+  ["M9", 30.292, 84.840], ["M9", 40.292, 84.840], ["M9", 30.292, 184.840], ["M9", 40.292, 184.840], ["M9", 30.292, 284.840], ["M9", 40.292, 284.840],
+  ["M9", 80.292, 34.840], ["M9", 90.292, 34.840], ["M9", 80.292, 134.840], ["M9", 90.292, 134.840], ["M9", 80.292, 234.840], ["M9", 90.292, 234.840],
+  ["M9", 130.292, 84.840], ["M9", 140.292, 84.840], ["M9", 130.292, 184.840], ["M9", 140.292, 184.840], ["M9", 130.292, 284.840], ["M9", 140.292, 284.840],
+  ["M9", 180.292, 34.840], ["M9", 190.292, 34.840], ["M9", 180.292, 134.840], ["M9", 190.292, 134.840], ["M9", 180.292, 234.840], ["M9", 190.292, 234.840],
+  ["M9", 230.292, 84.840], ["M9", 240.292, 84.840], ["M9", 230.292, 184.840], ["M9", 240.292, 184.840], ["M9", 230.292, 284.840], ["M9", 240.292, 284.840],
+  ["M9", 280.292, 34.840], ["M9", 290.292, 34.840], ["M9", 280.292, 134.840], ["M9", 290.292, 134.840], ["M9", 280.292, 234.840], ["M9", 290.292, 234.840],
+  ["M9", 330.292, 84.840], ["M9", 340.292, 84.840], ["M9", 330.292, 184.840], ["M9", 340.292, 184.840], ["M9", 330.292, 284.840], ["M9", 340.292, 284.840],
+  ["M9", 380.292, 34.840], ["M9", 390.292, 34.840], ["M9", 380.292, 134.840], ["M9", 390.292, 134.840], ["M9", 380.292, 234.840], ["M9", 390.292, 234.840],
 ]

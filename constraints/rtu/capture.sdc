@@ -20,3 +20,9 @@ set_input_delay {*}$core -max 588 [get_ports ring_in_*]
 set_input_delay {*}$core -min 0 [get_ports ring_in_*]
 set_output_delay {*}$core -max 588 [get_ports ring_out_*]
 set_output_delay {*}$core -min 0 [get_ports ring_out_*]
+
+# ring scan chain on clk too, static in this mode like the other chains
+set_input_delay {*}$core -max 100 [scan_bits scan_in 140 140]
+set_input_delay {*}$core -min 0 [scan_bits scan_in 140 140]
+set_output_delay {*}$core -max 100 [scan_bits scan_out 140 140]
+set_output_delay {*}$core -min 0 [scan_bits scan_out 140 140]

@@ -28,6 +28,15 @@ set_load 20 [get_ports {ray_ready ray_id ret_valid ret_status ret_id ret_t ret_p
 # loads of the ring and scan outputs
 set_load 10 [get_ports {ring_out_* scan_out*}]
 
+# scan port bits, first to last
+proc scan_bits {name first last} {
+    set bits {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return [get_ports $bits]
+}
+
 # resets
 # Both resets assert asynchronously and reach only the clear pins of their synchronizers, which release on the clock.
 # Bound them by one core period and leave out hold, because the release is retimed inside the synchronizer.

@@ -21,8 +21,11 @@ set_input_delay {*}$core -min 0 [get_ports {ray_valid ray_data ret_ready}]
 set_output_delay {*}$core -max 650 [get_ports {ray_ready ray_id ret_valid ret_status ret_id ret_t ret_prim}]
 set_output_delay {*}$core -min 0 [get_ports {ray_ready ray_id ret_valid ret_status ret_id ret_t ret_prim}]
 
-# scan chains, idle in this mode
-set_input_delay {*}$core -max 470 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 470 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# scan chains of the slices and the top core, static in this mode
+# scan_en = 0 holds every scan flop on its functional input, so nothing on these ports reaches a register here.
+# The small budget leaves the period to the hold delay that the slices' chains need in shift, since they pass
+# straight through the top. The ring chain's ports count from the clock of the ring registers instead.
+set_input_delay {*}$core -max 100 [scan_bits scan_in 0 139]
+set_input_delay {*}$core -min 0 [scan_bits scan_in 0 139]
+set_output_delay {*}$core -max 100 [scan_bits scan_out 0 139]
+set_output_delay {*}$core -min 0 [scan_bits scan_out 0 139]

@@ -18,27 +18,25 @@ source $constraints/common.sdc
 source $constraints/core_ports.sdc
 source $constraints/ring_ports.sdc
 
-proc scan_bits {name first last} {
-    set bits {}
-    for {set bit $first} {$bit <= $last} {incr bit} {
-        lappend bits "$name\[$bit\]"
-    }
-    return [get_ports $bits]
-}
-
-# register ring on the core clock, as in capture
+# register ring and ring scan chain on the core clock, as in capture
 set core [at_mean_arrival clk]
+set ring_inputs [get_ports {ring_in_* scan_in[140]}]
+set ring_outputs [get_ports {ring_out_* scan_out[140]}]
 set_input_delay {*}$core -max 588 -add_delay [get_ports ring_in_*]
 set_input_delay {*}$core -min 0 -add_delay [get_ports ring_in_*]
 set_output_delay {*}$core -max 588 -add_delay [get_ports ring_out_*]
 set_output_delay {*}$core -min 0 -add_delay [get_ports ring_out_*]
+set_input_delay {*}$core -max 100 -add_delay [scan_bits scan_in 140 140]
+set_input_delay {*}$core -min 0 -add_delay [scan_bits scan_in 140 140]
+set_output_delay {*}$core -max 100 -add_delay [scan_bits scan_out 140 140]
+set_output_delay {*}$core -min 0 -add_delay [scan_bits scan_out 140 140]
 
 # The ring registers run on ring_clk, or on clk in capture, and their ports have a budget on each. A budget on one
 # clock never applies to a register on the other, so those port paths are cut ahead of the crossing bounds.
-set_false_path -from [get_clocks clk] -through [get_ports ring_in_*] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports ring_in_*] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports ring_out_*] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports ring_out_*] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through $ring_inputs -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through $ring_inputs -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through $ring_outputs -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through $ring_outputs -to [get_clocks clk]
 
 # slice chains on their own phase
 foreach slice {0 1 2 3} {
@@ -67,3 +65,16 @@ set_output_delay {*}$phase -min 0 -add_delay $functional_outputs
 # The tester changes scan_en and test_mode while the clocks stand still, so they count from the first phase's edge.
 set_input_delay {*}$phase -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$phase -min 0 [get_ports {scan_en test_mode}]
+
+# clock multiplexer selects
+# Each mode file holds the selects constant by case analysis, which this file leaves free. Their arcs are cut,
+# because timed they would carry the test inputs onto every register's clock pin, and the gating checks at the
+# multiplexers would ask for nanoseconds of delay on the selects.
+set_disable_timing -from A2 -to Y [get_cells -hierarchical *clock_mux.u_mux]
+set_disable_timing -from B2 -to Y [get_cells -hierarchical *clock_mux.u_mux]
+set_disable_inferred_clock_gating [get_cells -hierarchical *clock_mux.u_mux]
+
+# test inputs
+# Every mode holds scan_en and test_mode constant, and the tester changes them only while the clocks stand still,
+# so their paths are cut. Timed, they would take hold buffers at every scan enable pin.
+set_false_path -from [get_ports {scan_en test_mode}]

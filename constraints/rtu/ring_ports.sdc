@@ -9,6 +9,12 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 5000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
+# ring scan chain, static in this mode like the other chains
+set_input_delay {*}$ring -max 100 [scan_bits scan_in 140 140]
+set_input_delay {*}$ring -min 0 [scan_bits scan_in 140 140]
+set_output_delay {*}$ring -max 100 [scan_bits scan_out 140 140]
+set_output_delay {*}$ring -min 0 [scan_bits scan_out 140 140]
+
 # ring and core handshake
 # The request and acknowledge cross through two-flop synchronizers, and the address and data that go with them are held
 # while the request is open. One core period bounds every path between the two clocks, so the held words settle before

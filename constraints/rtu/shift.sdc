@@ -18,14 +18,6 @@ source $constraints/common.sdc
 
 source /opt/signoff/sdc.tcl
 
-proc scan_bits {name first last} {
-    set bits {}
-    for {set bit $first} {$bit <= $last} {incr bit} {
-        lappend bits "$name\[$bit\]"
-    }
-    return [get_ports $bits]
-}
-
 set budget 2000
 
 # slice chains, each slice on its own phase

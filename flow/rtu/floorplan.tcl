@@ -59,13 +59,17 @@ foreach slice $slices position $positions {
 }
 
 # Place the node data pair at the north end of the column, the tag macro under the east one
+# Each macro stands where its pins meet the M5 tracks. The tag macro stands four M4 tracks below the data
+# macro, because the router's wires at the corner of two abutting macros break the M4 spacing to the upper one.
 set middle [expr {($column_left + $column_right) / 2}]
 set data_y [expr {$height - $data_height}]
-set west_x [snap_down [expr {$middle - $data_channel / 2 - $data_width}] $x_step]
-set east_x [expr {$west_x + $data_width + $data_channel}]
-place_macro -macro_name [[lindex $node_data 0] getName] -location [list $west_x $data_y] -orientation MY
-place_macro -macro_name [[lindex $node_data 1] getName] -location [list $east_x $data_y] -orientation R0
-place_macro -macro_name [$node_tags getName] -location [list $east_x [expr {$data_y - $tag_height}]] -orientation R0
+set west_x [sram_x [snap_down [expr {$middle - $data_channel / 2 - $data_width}] $x_step] $data_width MY]
+set east_x [sram_x [expr {$west_x + $data_width + $data_channel}] $data_width R0]
+set tag_gap 0.192
+set tag_y [expr {$data_y - $tag_gap - $tag_height}]
+place_macro -macro_name [[lindex $node_data 0] getName] -location [list $west_x $data_y] -orientation MY -exact
+place_macro -macro_name [[lindex $node_data 1] getName] -location [list $east_x $data_y] -orientation R0 -exact
+place_macro -macro_name [$node_tags getName] -location [list [sram_x $east_x $tag_width R0] $tag_y] -orientation R0 -exact
 foreach inst [concat $slices $node_data $node_tags] {
     $inst setPlacementStatus FIRM
 }
