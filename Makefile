@@ -168,6 +168,35 @@ $(SLICE_VIEWS) &: $(BUILD)/rtu_slice/abstract.stamp
 $(SLICE_CORNER_VIEWS): $(BUILD)/rtu_slice/rtu_slice_%.lib: $(BUILD)/rtu_slice/abstract.stamp
 	$(call run_stage,rtu_slice,abstract_$*,CORNER=$* SDC_FILE=$(LAYOUT_SDC_rtu_slice) $(PNR) flow/abstract.tcl)
 
+# Abstract of the routed top for chip integration, one corner a session
+TOP_FINAL = $(BUILD)/rtu/final.odb $(foreach corner,slow typical fast,$(BUILD)/rtu/final_$(corner).spef)
+TOP_VIEWS = $(BUILD)/rtu/rtu.lef $(BUILD)/rtu/rtu_slow.lib
+TOP_CORNER_VIEWS = $(BUILD)/rtu/rtu_typical.lib $(BUILD)/rtu/rtu_fast.lib
+
+$(BUILD)/rtu/abstract.stamp: $(TOP_FINAL) flow/setup.tcl $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS) FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/abstract.tcl $(call sdc_files,rtu))
+
+$(TOP_VIEWS) &: $(BUILD)/rtu/abstract.stamp
+	$(call run_stage,rtu,abstract_slow,CORNER=slow SDC_FILE=$(LAYOUT_SDC_rtu) $(PNR) flow/abstract.tcl)
+
+$(TOP_CORNER_VIEWS): $(BUILD)/rtu/rtu_%.lib: $(BUILD)/rtu/abstract.stamp
+	$(call run_stage,rtu,abstract_$*,CORNER=$* SDC_FILE=$(LAYOUT_SDC_rtu) $(PNR) flow/abstract.tcl)
+
+# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, parasitics and constraints
+HANDOFF = $(BUILD)/handoff
+
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.v) \
+    $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS) $(TOP_VIEWS) $(TOP_CORNER_VIEWS)
+	@for level in $(LEVELS); do \
+	    rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level/sdc && \
+	    cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
+	    cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
+	    cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/ && \
+	    for corner in slow typical fast; do cp $(BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done && \
+	    cp $(CONSTRAINTS)/$$level/*.sdc $(HANDOFF)/$$level/sdc/ && \
+	    echo "handoff: $$level views in $(HANDOFF)/$$level" || exit 1; \
+	done
+
 # Scan shift simulation of the placed netlist of LEVEL
 # The top's run takes the slice's netlist and chains as well.
 SCAN_SIM_INPUTS = $(BUILD)/$(LEVEL)/6_place.v $(BUILD)/$(LEVEL)/scan_chains.tsv \
@@ -183,7 +212,7 @@ scan-sim-self-test: $(SCAN_SIM_INPUTS)
 	@python3 scripts/scan_shift.py $(LEVEL) --build $(BUILD) --simulate "$(SCAN_SIM)" --kit $(ASAP7) --self-test
 
 # Stages of LEVEL
-.PHONY: ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
+.PHONY: handoff ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
 synth: $(BUILD)/$(LEVEL)/1_synth.v
 floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
 scan: $(BUILD)/$(LEVEL)/3_scan.odb

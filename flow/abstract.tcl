@@ -1,4 +1,4 @@
-# Slice abstract
+# Block abstract
 
 source flow/setup.tcl
 set corner $::env(CORNER)
@@ -16,14 +16,14 @@ read_spef $build/final_$corner.spef
 
 # Write the timing of this corner alone
 # A session holds one corner, because a view written with several loaded takes the slow clock-to-output.
-write_timing_model -library_name rtu_slice_$corner -cell_name rtu_slice $build/rtu_slice_$corner.lib
-puts "abstract: wrote $build/rtu_slice_$corner.lib"
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+puts "abstract: wrote $build/${level}_$corner.lib"
 
 # Write the outline, pins and obstructions once, with the slow view
-# The top routes to pins on the slice's edge, and an obstruction past the outline would short every wire that
+# A parent routes to pins on the block's edge, and an obstruction past the outline would short every wire that
 # reaches them, so each is checked to lie within it.
 if {$corner eq "slow"} {
-    set lef $build/rtu_slice.lef
+    set lef $build/$level.lef
     write_abstract_lef -bloat_occupied_layers $lef
     set file [open $lef]
     set text [read $file]
