@@ -75,6 +75,14 @@ model = ["models/fakeram7_256x256.sv"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
+# Header bits that the slice does not use
+# The slice takes the hit mask and child order from the results, so the header's child valid mask and its
+# reserved bits reach the slice only because the 32-bit header is passed whole.
+[[allow]]
+what = "unread_input"
+names = ["nhdr_data[24]", "nhdr_data[25]", "nhdr_data[26]", "nhdr_data[27]", "nhdr_data[30]", "nhdr_data[31]"]
+reason = "the child valid mask and reserved bits of the node header are read by the intersection unit, not the slice"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,156 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis that decided something. Slack
+is setup slack at the slow corner (SS, 0.63 V, 100 C) with the functional
+constraints, in ps; before the clock tree the clocks are ideal. Hold slack
+before the clock tree is not meaningful and is left out. A record of each run
+follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - R1
+     - rtu_slice, BINS 128
+     - synthesis
+     - met (estimate)
+     -
+     -
+     -
+     -
+     - 36,791
+     - 10,368
+   * - R1
+     - rtu_slice, BINS 64
+     - synthesis
+     - met (estimate)
+     -
+     -
+     -
+     -
+     - 29,189
+     - 9,195
+   * - R2
+     - rtu_slice, BINS 128, stacks north
+     - placement
+     - -58, -14, +23 (three seeds)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R2
+     - rtu_slice, BINS 128, stacks south
+     - placement
+     - +67, +88, +73 (three seeds)
+     - 0
+     -
+     -
+     -
+     - 37,117
+     - 10,876
+   * - R3
+     - rtu_slice, BINS 64
+     - placement
+     - +60.6
+     - 0
+     -
+     -
+     -
+     - 29,915
+     - 10,629
+   * - R3
+     - rtu
+     - placement
+     - +11.3
+     - 0
+     -
+     -
+     -
+     - 24,407
+     - 86,104
+   * - R4
+     - rtu_slice, stitched
+     - placement
+     - +59.5
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - R4
+     - rtu, stitched
+     - placement
+     - +93.1
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - R5
+     - rtu_slice (experiment)
+     - detailed route
+     - +74.5
+     - 0
+     - +8.1
+     - none
+     - 2
+     - 35,293
+     -
+   * - R5
+     - rtu (experiment)
+     - detailed route
+     - -119
+     -
+     - -15.7
+     - none
+     - 1
+     - 31,603
+     -
+   * - R6
+     - rtu_slice
+     - detailed route, GDS
+     - +32.6
+     - 0
+     - +7.3
+     - none
+     - 0
+     - 35,986
+     - 11,168
+   * - R6
+     - rtu
+     - detailed route, GDS
+     - +14.8
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 32,883
+     - 87,563
+
+Cells count standard cells without taps and macros; area is cell and macro
+area (the top counts the four slices as macros). Overflow and DRC are filled in
+once a run reaches global and detailed routing.
+
+The records, one a run:
+
+* R1: bins per slice at the first synthesis
+* R2: stack SRAMs near the south edge
+* R3: first placement of both levels at 64 bins
+* R4: scan chains stitched by location
+* R5: first clock tree and routing
+* R6: both levels routed clean from a clean build
+* R7: first whole sign-off run of the slice
