@@ -441,7 +441,35 @@ def build_age():
             for _ in range(group_size):
                 phase.add(make_ray(stream, words))
         phases.append(phase)
-    write_case("age", phases, "age limit 1 under coherent traffic")
+
+    # Spread incoherent rays over most bins at a low age limit, then raise the limit to 240 rounds. The open bins
+    # stay, and the rays that come back and one coherent cohort a slice take the bins above them. The last ray of
+    # each phase comes late, so that each limit holds for a while, and a low limit drains the rest at the end.
+    for repeat in range(5):
+        spread = Phase(age=4, watermark=0, lat=(8, 24))
+        for _ in range(300 if repeat == 0 else 40):
+            spread.add(make_ray(stream, find_words(stream, lambda w: len(path_of(w)) >= 6)))
+        spread.add(make_ray(stream, group_words(stream)), gap=500)
+        phases.append(spread)
+
+        held = Phase(age=240, watermark=0, flags=FLAG_POOLS, lat=(8, 24))
+        cohorts = []
+        for _ in range(SLICES):
+            words = find_words(stream, lambda w: len(path_of(w)) >= 8)
+            cohorts.append([make_ray(stream, words) for _ in range(BIN_SLOTS)])
+        for index in range(BIN_SLOTS):
+            for slice_index in range(SLICES):
+                held.add(cohorts[slice_index][index], pool=slice_index)
+        # end with one ray a slice, slice 0's late, so that the pools still run out together
+        for slice_index in range(SLICES):
+            held.add(make_ray(stream, group_words(stream)), pool=slice_index, gap=300 if slice_index == 0 else 0)
+        phases.append(held)
+
+    drain = Phase(age=2, watermark=0, flags=FLAG_DRAIN, lat=(8, 24))
+    for _ in range(8):
+        drain.add(make_ray(stream, group_words(stream)))
+    phases.append(drain)
+    write_case("age", phases, "age limit 1 under coherent traffic, then a high limit with most bins open")
 
 
 # Node cache: slices missing on one node and on one set

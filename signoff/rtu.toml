@@ -142,6 +142,13 @@ scheme = "static"
 from = ["ring_node_id"]
 reason = "strap tied at integration"
 
+# Node address alignment
+# A node is one aligned 32-byte beat, so the byte address of every fill has its five low bits at zero.
+[[allow]]
+what = "constant_output"
+names = ["nf_araddr[0]", "nf_araddr[1]", "nf_araddr[2]", "nf_araddr[3]", "nf_araddr[4]"]
+reason = "nodes are 32-byte aligned, so the five low bits of the AXI4 read address are always zero"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -14,6 +14,15 @@ module rtu_tb;
   localparam int STALL_LIMIT = 30000;
   localparam int SHOWN_ERRORS = 20;
   localparam int FULL_BUNDLE = 16;
+  localparam real TESTS_PER_CYCLE_GOAL = 3.4;
+
+  // Cycles for a write of AGE or WATERMARK to reach the slices
+  localparam int CONFIG_SETTLE = 8;
+
+  // The record write of a ray accepted in cycle t can hold up one beat of its slice, which leaves a gap at the
+  // port in one of the cycles t+4 to t+9
+  localparam int ARRIVAL_GAP_FIRST = 4;
+  localparam int ARRIVAL_GAP_LAST = 9;
 
   // A March C- run takes fewer than 4000 cycles; DONE is polled over the ring about every 100
   localparam int BIST_LIMIT = 4200;
@@ -234,6 +243,7 @@ module rtu_tb;
   logic [31:0] final_t [IDS];
   logic [31:0] final_prim [IDS];
   int          tests_seen [IDS];
+  longint      bin_ready [IDS];
 
   // Totals
   int     in_flight;
@@ -293,11 +303,33 @@ module rtu_tb;
   logic [23:0] bundle_node [LANES];
   int          bundle_size [LANES];
 
+  // Bundles as their broadcasts delimit them, and arrivals that may hold up a beat
+  bit          broadcast_waiting [LANES][2];
+  bit          stream_open [LANES][2];
+  logic [4:0]  stream_tag [LANES][2];
+  longint      stream_last [LANES][2];
+  int          stream_beats [LANES][2];
+  longint      stream_first [LANES][2];
+  longint      stream_earliest [LANES][2];
+  int          stream_floor [LANES][2];
+  longint      stream_floor_since [LANES][2];
+  logic [23:0] stream_node [LANES][2];
+  longint      arrival_cycles [LANES][$];
+  int          arrival_gaps;
+  int          credit_gaps;
+  int          aged_bundles;
+  longint      aged_margin;
+
   // Register shadow
   bit          config_known;
   logic [23:0] current_root;
   logic [7:0]  current_age;
   logic [6:0]  current_watermark;
+
+  // With WATERMARK 0 there is no pressure eviction, and a partial bin leaves only after AGE rounds of at least
+  // a cycle each
+  int          age_floor;
+  longint      age_floor_since;
 
   // Workload window
   bit     window_open;
@@ -334,6 +366,11 @@ module rtu_tb;
       reason = ring.first_error;
     $display("run %s: %0d rays accepted, %0d retired, %0d lost to resets, %0d tests, %0d bundles (%0d of one ray)",
              test, accepted, retired, lost, beats, bundles, one_ray_bundles);
+    $display("bundles: %0d beats held up by an arrival, %0d waits before a beat that can retire its ray", arrival_gaps,
+             credit_gaps);
+    if (aged_bundles > 0)
+      $display("age limit: %0d partial bundles checked, the closest left %0d cycles after AGE", aged_bundles,
+               aged_margin);
     $display("FIGURE cycles %0d", cycle);
     if (total_errors() == 0 && accepted > 0) begin
       $display("BENCH PASS");
@@ -457,6 +494,7 @@ module rtu_tb;
     beat_open[id] = 1'b0;
     final_known[id] = 1'b0;
     tests_seen[id] = 0;
+    bin_ready[id] = cycle;
     in_flight++;
     if (in_flight > max_in_flight)
       max_in_flight = in_flight;
@@ -464,12 +502,15 @@ module rtu_tb;
     accepted_since_reset++;
     last_accept_cycle = cycle;
     progress_cycle = cycle;
+    while (arrival_cycles[int'(id[9:8])].size() > 0 && arrival_cycles[int'(id[9:8])][0] < cycle - 64)
+      void'(arrival_cycles[int'(id[9:8])].pop_front());
+    arrival_cycles[int'(id[9:8])].push_back(cycle);
     offered = -1;
+    last_slice = int'(id[9:8]);
     if (pools_mode) begin
       q = offered_pool;
       if (pool_head[q] < pool_tail[q] && pool[q][pool_head[q]] == r)
         pool_head[q]++;
-      last_slice = int'(id[9:8]);
     end else begin
       next_ray++;
     end
@@ -576,6 +617,70 @@ module rtu_tb;
     bundle_size[lane] = 0;
   endtask
 
+  // A partial bundle left its bin by age. Its bin opened when the first of its rays was binned, so its first beat
+  // cannot come sooner than AGE cycles after that ray was ready to bin.
+  task automatic end_stream(input int lane, input logic buffer);
+    longint waited;
+    if (!stream_open[lane][buffer])
+      return;
+    stream_open[lane][buffer] = 1'b0;
+    waited = stream_first[lane][buffer] - stream_earliest[lane][buffer];
+    if (stream_floor[lane][buffer] == 0 || stream_beats[lane][buffer] >= FULL_BUNDLE ||
+        stream_earliest[lane][buffer] < stream_floor_since[lane][buffer])
+      return;
+    aged_bundles++;
+    if (aged_bundles == 1 || waited - longint'(stream_floor[lane][buffer]) < aged_margin)
+      aged_margin = waited - longint'(stream_floor[lane][buffer]);
+    if (waited < longint'(stream_floor[lane][buffer]))
+      fail($sformatf("lane %0d: bundle of %0d rays at node %0d left %0d cycles after its first ray could be binned, before AGE = %0d rounds",
+                     lane, stream_beats[lane][buffer], stream_node[lane][buffer], waited, stream_floor[lane][buffer]));
+  endtask
+
+  // A bundle streams one beat a cycle. A beat may only wait for a retirement credit, when its result can retire
+  // the ray, or for one record write of a ray that has just arrived in its slice.
+  task automatic follow_stream(input int lane, input logic [7:0] slot, input logic [4:0] tag, input logic buffer,
+                               input logic [23:0] node, input bit reserve, input longint ready);
+    if (broadcast_waiting[lane][buffer] || !stream_open[lane][buffer]) begin
+      if (!broadcast_waiting[lane][buffer])
+        fail($sformatf("lane %0d slot %0d: bundle at node %0d in buffer %0d without a broadcast before it", lane,
+                       slot, node, buffer));
+      if (tag_open[lane][tag] > 0)
+        fail($sformatf("lane %0d: bundle at node %0d takes tag %0d while %0d results under it are open", lane, node,
+                       tag, tag_open[lane][tag]));
+      broadcast_waiting[lane][buffer] = 1'b0;
+      stream_open[lane][buffer] = 1'b1;
+      stream_tag[lane][buffer] = tag;
+      stream_beats[lane][buffer] = 0;
+      stream_first[lane][buffer] = cycle;
+      stream_earliest[lane][buffer] = ready;
+      stream_floor[lane][buffer] = age_floor;
+      stream_floor_since[lane][buffer] = age_floor_since;
+      stream_node[lane][buffer] = node;
+    end else begin
+      if (tag != stream_tag[lane][buffer])
+        fail($sformatf("lane %0d slot %0d: beat under tag %0d inside the bundle of tag %0d", lane, slot, tag,
+                       stream_tag[lane][buffer]));
+      if (reserve && cycle > stream_last[lane][buffer] + 1)
+        credit_gaps++;
+      for (longint gap = stream_last[lane][buffer] + 1; gap < cycle && !reserve; gap++) begin
+        while (arrival_cycles[lane].size() > 0 && arrival_cycles[lane][0] < gap - ARRIVAL_GAP_LAST)
+          void'(arrival_cycles[lane].pop_front());
+        if (arrival_cycles[lane].size() > 0 && arrival_cycles[lane][0] <= gap - ARRIVAL_GAP_FIRST) begin
+          void'(arrival_cycles[lane].pop_front());
+          arrival_gaps++;
+        end else begin
+          fail($sformatf("lane %0d slot %0d: no beat in cycle %0d inside the bundle at node %0d, with no arrival to hold it up",
+                         lane, slot, gap, node));
+          break;
+        end
+      end
+    end
+    if (ready < stream_earliest[lane][buffer])
+      stream_earliest[lane][buffer] = ready;
+    stream_last[lane][buffer] = cycle;
+    stream_beats[lane][buffer]++;
+  endtask
+
   task automatic take_beat(input int lane);
     logic [7:0] slot;
     logic [4:0] tag;
@@ -610,6 +715,8 @@ module rtu_tb;
       record = buffer_record[lane][buffer];
     end
     node = record[55:32];
+    follow_stream(lane, slot, tag, buffer, node, record[28] || (id_active[id] && depth[id] == 1),
+                  id_active[id] ? bin_ready[id] : cycle);
 
     // the ray and the node it waits for
     if (!id_active[id]) begin
@@ -693,6 +800,7 @@ module rtu_tb;
         depth[id]++;
       end
     end
+    bin_ready[id] = cycle;
     if (depth[id] == 0) begin
       final_known[id] = 1'b1;
       final_status[id] = {overflowed[id], 1'b0};
@@ -738,6 +846,8 @@ module rtu_tb;
                          bnd_node_lane, bnd_node_buf, loaded[31:0], loaded[55:32]));
         buffer_valid[bnd_node_lane][bnd_node_buf] = 1'b1;
         buffer_record[bnd_node_lane][bnd_node_buf] = loaded;
+        end_stream(int'(bnd_node_lane), bnd_node_buf);
+        broadcast_waiting[bnd_node_lane][bnd_node_buf] = 1'b1;
       end
 
       // results that the unit samples at the next edge
@@ -825,7 +935,8 @@ module rtu_tb;
 
   // Rays of a slice pool go only in the dealer's round-robin order. The dealer keeps offering a slice until
   // it takes a ray, so the pools must run out together: a slice whose offer comes out of turn, because the
-  // one in turn could not take a ray for a while, waits until the one in turn is offered again.
+  // one in turn could not take a ray for a while, waits until the one in turn is offered again. As in the dealer,
+  // the turn starts after the slice that took the last ray, whatever phase sent it.
   function automatic int next_pool_slice();
     for (int step = 1; step <= 4; step++)
       if (pool_head[(last_slice + step) % 4] < pool_tail[(last_slice + step) % 4])
@@ -861,6 +972,7 @@ module rtu_tb;
       beat_open[id] = 1'b0;
     end
     in_flight = 0;
+    last_slice = 3;
     epoch++;
     for (int lane = 0; lane < LANES; lane++) begin
       old_pending[lane] = 0;
@@ -870,12 +982,16 @@ module rtu_tb;
       for (int tag = 0; tag < 32; tag++)
         tag_open[lane][tag] = 0;
       close_bundle(lane, 1'b0);
+      broadcast_waiting[lane] = '{1'b0, 1'b0};
+      stream_open[lane] = '{1'b0, 1'b0};
+      arrival_cycles[lane].delete();
     end
     accepted_since_reset = 0;
     retired_since_reset = 0;
     beats_since_reset = 0;
     ret_waiting = 1'b0;
     config_known = 1'b0;
+    age_floor = 0;
     l1.base = '0;
   endtask
 
@@ -956,6 +1072,8 @@ module rtu_tb;
     bit answered;
     bit err;
     logic [31:0] data;
+    if (register == REG_AGE || register == REG_WATERMARK)
+      age_floor = 0;
     ring.access(OP_WRITE, register, value, answered, err, data);
     if (!answered)
       fail($sformatf("no ring response to the write of register %02h", register));
@@ -1009,6 +1127,10 @@ module rtu_tb;
     current_root = root;
     current_age = age;
     current_watermark = watermark;
+    if (watermark == 7'd0 && age != 8'd0 && age_floor == 0) begin
+      age_floor = int'(age);
+      age_floor_since = cycle + CONFIG_SETTLE;
+    end
   endtask
 
   // Phases
@@ -1045,7 +1167,6 @@ module rtu_tb;
     phase_end = phase_first[p] + phase_rays[p];
     drive_limit = phase_end;
     if (pools_mode) begin
-      last_slice = 3;
       for (int r = phase_first[p]; r < phase_end; r++) begin
         pool[ray_pool(r)][pool_tail[ray_pool(r)]] = r;
         pool_tail[ray_pool(r)]++;
@@ -1072,8 +1193,11 @@ module rtu_tb;
     while (in_flight > 0)
       @(posedge clk);
     repeat (40) @(posedge clk);
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < LANES; lane++) begin
       close_bundle(lane, 1'b1);
+      end_stream(lane, 1'b0);
+      end_stream(lane, 1'b1);
+    end
   endtask
 
   task automatic finish_phase(input int p);
@@ -1118,6 +1242,7 @@ module rtu_tb;
   // Runs
 
   task automatic run_workload();
+    real rate;
     load_case("workload");
     start_phase(0);
     // The window runs from the 1024th acceptance, once the unit is past its start, to the last one
@@ -1143,7 +1268,11 @@ module rtu_tb;
     if (window_end_cycle - window_start_cycle < 1000) begin
       fail($sformatf("full-bins window of only %0d cycles", window_end_cycle - window_start_cycle));
     end else begin
-      $display("FIGURE tests_per_cycle %0.3f", real'(window_beats) / real'(window_end_cycle - window_start_cycle));
+      rate = real'(window_beats) / real'(window_end_cycle - window_start_cycle);
+      $display("FIGURE tests_per_cycle %0.3f", rate);
+      if (rate < TESTS_PER_CYCLE_GOAL)
+        fail($sformatf("%0.3f tests a cycle in the full-bins window, below the goal of %0.1f", rate,
+                       TESTS_PER_CYCLE_GOAL));
       $display("FIGURE full_bins_start_ns %0.1f", window_start_time / 1ns);
       $display("FIGURE full_bins_end_ns %0.1f", window_end_time / 1ns);
       $display("workload: %0d tests in %0d cycles overall; in the window %0.1f rays a bundle, %0d L1 reads",
@@ -1531,6 +1660,10 @@ module rtu_tb;
     beats_since_reset = 0;
     bundles = 0;
     one_ray_bundles = 0;
+    arrival_gaps = 0;
+    credit_gaps = 0;
+    aged_bundles = 0;
+    aged_margin = 0;
     overflow_retirements = 0;
     hit_retirements = 0;
     drive_on = 1'b0;
@@ -1569,6 +1702,8 @@ module rtu_tb;
     current_root = '0;
     current_age = 8'd64;
     current_watermark = 7'd8;
+    age_floor = 0;
+    age_floor_since = 0;
     ray_count = 0;
     phase_count = 0;
     for (int id = 0; id < IDS; id++) begin
@@ -1582,6 +1717,7 @@ module rtu_tb;
       final_t[id] = '0;
       final_prim[id] = '0;
       tests_seen[id] = 0;
+      bin_ready[id] = 0;
       for (int j = 0; j < STACK_DEPTH; j++)
         stack[id][j] = '0;
     end
@@ -1595,6 +1731,16 @@ module rtu_tb;
       bundle_tag[lane] = '0;
       bundle_node[lane] = '0;
       bundle_size[lane] = 0;
+      broadcast_waiting[lane] = '{1'b0, 1'b0};
+      stream_open[lane] = '{1'b0, 1'b0};
+      stream_tag[lane] = '{5'd0, 5'd0};
+      stream_last[lane] = '{0, 0};
+      stream_beats[lane] = '{0, 0};
+      stream_first[lane] = '{0, 0};
+      stream_earliest[lane] = '{0, 0};
+      stream_floor[lane] = '{0, 0};
+      stream_floor_since[lane] = '{0, 0};
+      stream_node[lane] = '{24'd0, 24'd0};
       for (int i = 0; i < SCHEDULE; i++) begin
         sched_valid[lane][i] = 1'b0;
         sched_epoch[lane][i] = 0;
