@@ -154,3 +154,4 @@ The records, one a run:
 * R5: first clock tree and routing
 * R6: both levels routed clean from a clean build
 * R7: first whole sign-off run of the slice
+* R8: first whole sign-off run of the top

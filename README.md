@@ -22,9 +22,12 @@ The design is **not signed off**. The RTL, the testbench and both levels'
 constraints are complete, and the committed flow takes both levels from RTL
 to a routed database and GDS with no router violation and with setup and hold
 met in every mode. The first whole sign-off run of the slice (R7) passed every
-check of its layout, timing, decks and netlist; it stays open on mutants (21
-of the slice's 30 caught, 26 needed) and on the record of its figures. The top
-has had no whole sign-off run yet. What stays open is listed in
+check of its layout, timing, decks and netlist; it stays open on its own
+mutant draw (22 of 30 caught, 26 needed) and on the record of its figures. At
+the top the bench catches 27 of 30 mutants (26 needed). The top's first whole
+sign-off run found its merged GDS placing the two mirrored slices wrongly,
+which fails LVS, and a VSS drop of 2.96% against its 2.0% share with only the real
+bump sites as sources; its hand-off LEF still has obstructions past the outline. What stays open is listed in
 `signoff/pending`, each row with its reason. The project's own IR-drop run of
 the shift case and its flat timing across the hierarchy are not written yet.
 The figures below come from commit `dc3e2c4` and the run named in each row.
@@ -43,7 +46,7 @@ The figures below come from commit `dc3e2c4` and the run named in each row.
 | scan chains | at most 500 flops | slice 292 to 293, top core 321 to 322, ring 99 | R6 |
 | shift skew within a phase | at most 100 ps | 62.7 ps (phase 0) and 53.8 ps (phases 1 to 3), estimated from the two levels' reports, not yet by flat timing | R6 |
 | setup and hold, every mode | no negative slack at SS and FF | slice: met in all four modes at SS, TT and FF by the sign-off command (setup +34.2 ps, hold +6.7 ps); top: met by the flow's own timing (setup +14.8 ps, hold +10.3 ps at FF) | R7, R6 |
-| static IR drop, func and shift | at most 3% at 1.25 times peak (0.4% slice, 2.0% top at measured power) | slice, func: 0.390% at 45.1 mW; top and shift case not run | R7 |
+| static IR drop, func and shift | at most 3% at 1.25 times peak (0.4% slice, 2.0% top at measured power) | slice, func: 0.390% at 45.1 mW; top, func: VDD within 2.0%, VSS 2.96% (fails); shift case not run | R7, R8 |
 
 ## Using the repository
 
