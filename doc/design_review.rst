@@ -60,7 +60,7 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
      - Closed bins enter a ready set of one bit per bin, which takes a close
        and an eviction in one cycle, and an eviction never takes the bin that
        cycle 5 holds.
-     - ``+test=bins`` (minimum age)
+     - ``+test=age`` (age limit 1)
    * - DR-6
      - A slot freed when its ray retires inside the slice is dealt to a new
        ray while the retirement still waits for ``ret_ready``, so the old
