@@ -65,6 +65,7 @@ Other targets:
 | `make place LEVEL=rtu_slice` | synthesis, floorplan, scan flop swap, pins, power grid and placement with scan stitching |
 | `make final LEVEL=rtu_slice` | clock tree, global and detailed routing, final database, SPEF, GDS and picture |
 | `make abstract` | the slice's LEF and its slow, typical and fast timing views for the top |
+| `make handoff` | gathers each level's GDS, netlist, LEF, Liberty, SPEF and SDC under `build/handoff` (it stops today at the top's LEF, whose obstructions reach past the outline) |
 | `make scan-sim LEVEL=...` | shifts a random stream through every scan chain of the placed netlist |
 | `make signoff` | rebuilds every level and runs the sign-off command on the slice and then the top |
 
