@@ -45,8 +45,12 @@ set column_right [expr {$width - $slice_width}]
 puts [format "floorplan: outline %.3f x %.3f um, center column %.3f um, slice channel %.3f um" \
     $width $height [expr {$column_right - $column_left}] $channel]
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
-    -site asap7sc7p5t
+# Keep the rows one row height inside the north and south edges
+# The cells' implant and rail shapes reach past their row by a few nm, and on the die's edge they would reach past
+# the outline that the unit's LEF gives to chip integration.
+set row_height 0.27
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list 0 $row_height $width [expr {$height - $row_height}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # Place the slices, the east pair mirrored about y so that their port edges face the column
@@ -67,8 +71,12 @@ set west_x [sram_x [snap_down [expr {$middle - $data_channel / 2 - $data_width}]
 set east_x [sram_x [expr {$west_x + $data_width + $data_channel}] $data_width R0]
 set tag_gap 0.192
 set tag_y [expr {$data_y - $tag_gap - $tag_height}]
-place_macro -macro_name [[lindex $node_data 0] getName] -location [list $west_x $data_y] -orientation MY -exact
-place_macro -macro_name [[lindex $node_data 1] getName] -location [list $east_x $data_y] -orientation R0 -exact
+# The pair reaches the north edge, above the last row, where the macro placer would not put it.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach macro $node_data x [list $west_x $east_x] orientation {MY R0} {
+    $macro setOrient $orientation
+    $macro setLocation [expr {round($x * $dbu)}] [expr {round($data_y * $dbu)}]
+}
 place_macro -macro_name [$node_tags getName] -location [list [sram_x $east_x $tag_width R0] $tag_y] -orientation R0 -exact
 foreach inst [concat $slices $node_data $node_tags] {
     $inst setPlacementStatus FIRM
