@@ -772,8 +772,18 @@ checks these at the typical corner.
 The supply enters through one bump array of 50 um pitch over the whole unit,
 shared by VDD and VSS in alternation (a checkerboard). Over about 410 x 315 um
 that is about 8 x 6 = 48 bumps, 24 on each rail, and every point inside the
-array lies within 50 um of a bump of each rail. The top's IR analysis feeds
-each rail at the bump positions of that rail on M9.
+array lies within 50 um of a bump of each rail.
+
+Under the array the top carries a mesh of M8 (horizontal) and M9 (vertical)
+straps in VDD and VSS pairs at 6.25 um, eight pairs to a bump pitch. Each strap
+is 2 um wide, the widest that the kit's M8 and M9 rules allow, with 1.125 um
+between the nets. The pairs are offset by a quarter of their pitch from the bump
+columns, so that each 16 um bump pad covers two whole M9 straps of its own net.
+M7 straps (0.544 um at 5.4 um) join the mesh to the slices' M6 pins and to the
+top's own M5 and M6 grid. At M9's 0.4 ohm per square the mesh spreading is the
+largest part of the top's drop, so the mesh takes all of M8 and M9 that the
+rules leave. The top's IR analysis feeds each rail where its bump pads meet
+their straps: five points 3.5 um apart along each of the two straps under a pad.
 
 IR drop is analyzed in two cases.
 

@@ -157,30 +157,111 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after a first global placement"
 
 # Power over the full-bins window of the coherent workload, fed at the bumps
-# One 50 um bump array serves both rails, VDD and VSS alternating like a checkerboard. Each bump feeds the
-# two M9 straps of its net under its pad, so it stands here as two points.
+# One 50 um bump array serves both rails, VDD and VSS alternating like a checkerboard. Each bump's pad feeds
+# the two M9 straps of its net under it along its height, so it stands here as ten points. The power grid
+# stage writes these points to build/rtu/power_sources.toml, and the floorplan check holds this list to it.
 [power]
 workload = "test=workload"
 from_ns = "full_bins_start_ns"
 to_ns = "full_bins_end_ns"
 macro_mw = { fakeram7_256x256 = 3.2, fakeram_256x64 = 1.1 }
 sources.VDD = [
-  ["M9", 25.292, 34.840], ["M9", 35.292, 34.840], ["M9", 25.292, 134.840], ["M9", 35.292, 134.840], ["M9", 25.292, 234.840], ["M9", 35.292, 234.840],
-  ["M9", 75.292, 84.840], ["M9", 85.292, 84.840], ["M9", 75.292, 184.840], ["M9", 85.292, 184.840], ["M9", 75.292, 284.840], ["M9", 85.292, 284.840],
-  ["M9", 125.292, 34.840], ["M9", 135.292, 34.840], ["M9", 125.292, 134.840], ["M9", 135.292, 134.840], ["M9", 125.292, 234.840], ["M9", 135.292, 234.840],
-  ["M9", 175.292, 84.840], ["M9", 185.292, 84.840], ["M9", 175.292, 184.840], ["M9", 185.292, 184.840], ["M9", 175.292, 284.840], ["M9", 185.292, 284.840],
-  ["M9", 225.292, 34.840], ["M9", 235.292, 34.840], ["M9", 225.292, 134.840], ["M9", 235.292, 134.840], ["M9", 225.292, 234.840], ["M9", 235.292, 234.840],
-  ["M9", 275.292, 84.840], ["M9", 285.292, 84.840], ["M9", 275.292, 184.840], ["M9", 285.292, 184.840], ["M9", 275.292, 284.840], ["M9", 285.292, 284.840],
-  ["M9", 325.292, 34.840], ["M9", 335.292, 34.840], ["M9", 325.292, 134.840], ["M9", 335.292, 134.840], ["M9", 325.292, 234.840], ["M9", 335.292, 234.840],
-  ["M9", 375.292, 84.840], ["M9", 385.292, 84.840], ["M9", 375.292, 184.840], ["M9", 385.292, 184.840], ["M9", 375.292, 284.840], ["M9", 385.292, 284.840],
+  ["M9", 28.105, 27.840], ["M9", 28.105, 31.340], ["M9", 28.105, 34.840], ["M9", 28.105, 38.340], ["M9", 28.105, 41.840],
+  ["M9", 34.355, 27.840], ["M9", 34.355, 31.340], ["M9", 34.355, 34.840], ["M9", 34.355, 38.340], ["M9", 34.355, 41.840],
+  ["M9", 28.105, 127.840], ["M9", 28.105, 131.340], ["M9", 28.105, 134.840], ["M9", 28.105, 138.340], ["M9", 28.105, 141.840],
+  ["M9", 34.355, 127.840], ["M9", 34.355, 131.340], ["M9", 34.355, 134.840], ["M9", 34.355, 138.340], ["M9", 34.355, 141.840],
+  ["M9", 28.105, 227.840], ["M9", 28.105, 231.340], ["M9", 28.105, 234.840], ["M9", 28.105, 238.340], ["M9", 28.105, 241.840],
+  ["M9", 34.355, 227.840], ["M9", 34.355, 231.340], ["M9", 34.355, 234.840], ["M9", 34.355, 238.340], ["M9", 34.355, 241.840],
+  ["M9", 78.105, 77.840], ["M9", 78.105, 81.340], ["M9", 78.105, 84.840], ["M9", 78.105, 88.340], ["M9", 78.105, 91.840],
+  ["M9", 84.355, 77.840], ["M9", 84.355, 81.340], ["M9", 84.355, 84.840], ["M9", 84.355, 88.340], ["M9", 84.355, 91.840],
+  ["M9", 78.105, 177.840], ["M9", 78.105, 181.340], ["M9", 78.105, 184.840], ["M9", 78.105, 188.340], ["M9", 78.105, 191.840],
+  ["M9", 84.355, 177.840], ["M9", 84.355, 181.340], ["M9", 84.355, 184.840], ["M9", 84.355, 188.340], ["M9", 84.355, 191.840],
+  ["M9", 78.105, 277.840], ["M9", 78.105, 281.340], ["M9", 78.105, 284.840], ["M9", 78.105, 288.340], ["M9", 78.105, 291.840],
+  ["M9", 84.355, 277.840], ["M9", 84.355, 281.340], ["M9", 84.355, 284.840], ["M9", 84.355, 288.340], ["M9", 84.355, 291.840],
+  ["M9", 128.105, 27.840], ["M9", 128.105, 31.340], ["M9", 128.105, 34.840], ["M9", 128.105, 38.340], ["M9", 128.105, 41.840],
+  ["M9", 134.355, 27.840], ["M9", 134.355, 31.340], ["M9", 134.355, 34.840], ["M9", 134.355, 38.340], ["M9", 134.355, 41.840],
+  ["M9", 128.105, 127.840], ["M9", 128.105, 131.340], ["M9", 128.105, 134.840], ["M9", 128.105, 138.340], ["M9", 128.105, 141.840],
+  ["M9", 134.355, 127.840], ["M9", 134.355, 131.340], ["M9", 134.355, 134.840], ["M9", 134.355, 138.340], ["M9", 134.355, 141.840],
+  ["M9", 128.105, 227.840], ["M9", 128.105, 231.340], ["M9", 128.105, 234.840], ["M9", 128.105, 238.340], ["M9", 128.105, 241.840],
+  ["M9", 134.355, 227.840], ["M9", 134.355, 231.340], ["M9", 134.355, 234.840], ["M9", 134.355, 238.340], ["M9", 134.355, 241.840],
+  ["M9", 178.105, 77.840], ["M9", 178.105, 81.340], ["M9", 178.105, 84.840], ["M9", 178.105, 88.340], ["M9", 178.105, 91.840],
+  ["M9", 184.355, 77.840], ["M9", 184.355, 81.340], ["M9", 184.355, 84.840], ["M9", 184.355, 88.340], ["M9", 184.355, 91.840],
+  ["M9", 178.105, 177.840], ["M9", 178.105, 181.340], ["M9", 178.105, 184.840], ["M9", 178.105, 188.340], ["M9", 178.105, 191.840],
+  ["M9", 184.355, 177.840], ["M9", 184.355, 181.340], ["M9", 184.355, 184.840], ["M9", 184.355, 188.340], ["M9", 184.355, 191.840],
+  ["M9", 178.105, 277.840], ["M9", 178.105, 281.340], ["M9", 178.105, 284.840], ["M9", 178.105, 288.340], ["M9", 178.105, 291.840],
+  ["M9", 184.355, 277.840], ["M9", 184.355, 281.340], ["M9", 184.355, 284.840], ["M9", 184.355, 288.340], ["M9", 184.355, 291.840],
+  ["M9", 228.105, 27.840], ["M9", 228.105, 31.340], ["M9", 228.105, 34.840], ["M9", 228.105, 38.340], ["M9", 228.105, 41.840],
+  ["M9", 234.355, 27.840], ["M9", 234.355, 31.340], ["M9", 234.355, 34.840], ["M9", 234.355, 38.340], ["M9", 234.355, 41.840],
+  ["M9", 228.105, 127.840], ["M9", 228.105, 131.340], ["M9", 228.105, 134.840], ["M9", 228.105, 138.340], ["M9", 228.105, 141.840],
+  ["M9", 234.355, 127.840], ["M9", 234.355, 131.340], ["M9", 234.355, 134.840], ["M9", 234.355, 138.340], ["M9", 234.355, 141.840],
+  ["M9", 228.105, 227.840], ["M9", 228.105, 231.340], ["M9", 228.105, 234.840], ["M9", 228.105, 238.340], ["M9", 228.105, 241.840],
+  ["M9", 234.355, 227.840], ["M9", 234.355, 231.340], ["M9", 234.355, 234.840], ["M9", 234.355, 238.340], ["M9", 234.355, 241.840],
+  ["M9", 278.105, 77.840], ["M9", 278.105, 81.340], ["M9", 278.105, 84.840], ["M9", 278.105, 88.340], ["M9", 278.105, 91.840],
+  ["M9", 284.355, 77.840], ["M9", 284.355, 81.340], ["M9", 284.355, 84.840], ["M9", 284.355, 88.340], ["M9", 284.355, 91.840],
+  ["M9", 278.105, 177.840], ["M9", 278.105, 181.340], ["M9", 278.105, 184.840], ["M9", 278.105, 188.340], ["M9", 278.105, 191.840],
+  ["M9", 284.355, 177.840], ["M9", 284.355, 181.340], ["M9", 284.355, 184.840], ["M9", 284.355, 188.340], ["M9", 284.355, 191.840],
+  ["M9", 278.105, 277.840], ["M9", 278.105, 281.340], ["M9", 278.105, 284.840], ["M9", 278.105, 288.340], ["M9", 278.105, 291.840],
+  ["M9", 284.355, 277.840], ["M9", 284.355, 281.340], ["M9", 284.355, 284.840], ["M9", 284.355, 288.340], ["M9", 284.355, 291.840],
+  ["M9", 328.105, 27.840], ["M9", 328.105, 31.340], ["M9", 328.105, 34.840], ["M9", 328.105, 38.340], ["M9", 328.105, 41.840],
+  ["M9", 334.355, 27.840], ["M9", 334.355, 31.340], ["M9", 334.355, 34.840], ["M9", 334.355, 38.340], ["M9", 334.355, 41.840],
+  ["M9", 328.105, 127.840], ["M9", 328.105, 131.340], ["M9", 328.105, 134.840], ["M9", 328.105, 138.340], ["M9", 328.105, 141.840],
+  ["M9", 334.355, 127.840], ["M9", 334.355, 131.340], ["M9", 334.355, 134.840], ["M9", 334.355, 138.340], ["M9", 334.355, 141.840],
+  ["M9", 328.105, 227.840], ["M9", 328.105, 231.340], ["M9", 328.105, 234.840], ["M9", 328.105, 238.340], ["M9", 328.105, 241.840],
+  ["M9", 334.355, 227.840], ["M9", 334.355, 231.340], ["M9", 334.355, 234.840], ["M9", 334.355, 238.340], ["M9", 334.355, 241.840],
+  ["M9", 378.105, 77.840], ["M9", 378.105, 81.340], ["M9", 378.105, 84.840], ["M9", 378.105, 88.340], ["M9", 378.105, 91.840],
+  ["M9", 384.355, 77.840], ["M9", 384.355, 81.340], ["M9", 384.355, 84.840], ["M9", 384.355, 88.340], ["M9", 384.355, 91.840],
+  ["M9", 378.105, 177.840], ["M9", 378.105, 181.340], ["M9", 378.105, 184.840], ["M9", 378.105, 188.340], ["M9", 378.105, 191.840],
+  ["M9", 384.355, 177.840], ["M9", 384.355, 181.340], ["M9", 384.355, 184.840], ["M9", 384.355, 188.340], ["M9", 384.355, 191.840],
+  ["M9", 378.105, 277.840], ["M9", 378.105, 281.340], ["M9", 378.105, 284.840], ["M9", 378.105, 288.340], ["M9", 378.105, 291.840],
+  ["M9", 384.355, 277.840], ["M9", 384.355, 281.340], ["M9", 384.355, 284.840], ["M9", 384.355, 288.340], ["M9", 384.355, 291.840],
 ]
 sources.VSS = [
-  ["M9", 30.292, 84.840], ["M9", 40.292, 84.840], ["M9", 30.292, 184.840], ["M9", 40.292, 184.840], ["M9", 30.292, 284.840], ["M9", 40.292, 284.840],
-  ["M9", 80.292, 34.840], ["M9", 90.292, 34.840], ["M9", 80.292, 134.840], ["M9", 90.292, 134.840], ["M9", 80.292, 234.840], ["M9", 90.292, 234.840],
-  ["M9", 130.292, 84.840], ["M9", 140.292, 84.840], ["M9", 130.292, 184.840], ["M9", 140.292, 184.840], ["M9", 130.292, 284.840], ["M9", 140.292, 284.840],
-  ["M9", 180.292, 34.840], ["M9", 190.292, 34.840], ["M9", 180.292, 134.840], ["M9", 190.292, 134.840], ["M9", 180.292, 234.840], ["M9", 190.292, 234.840],
-  ["M9", 230.292, 84.840], ["M9", 240.292, 84.840], ["M9", 230.292, 184.840], ["M9", 240.292, 184.840], ["M9", 230.292, 284.840], ["M9", 240.292, 284.840],
-  ["M9", 280.292, 34.840], ["M9", 290.292, 34.840], ["M9", 280.292, 134.840], ["M9", 290.292, 134.840], ["M9", 280.292, 234.840], ["M9", 290.292, 234.840],
-  ["M9", 330.292, 84.840], ["M9", 340.292, 84.840], ["M9", 330.292, 184.840], ["M9", 340.292, 184.840], ["M9", 330.292, 284.840], ["M9", 340.292, 284.840],
-  ["M9", 380.292, 34.840], ["M9", 390.292, 34.840], ["M9", 380.292, 134.840], ["M9", 390.292, 134.840], ["M9", 380.292, 234.840], ["M9", 390.292, 234.840],
+  ["M9", 31.230, 77.840], ["M9", 31.230, 81.340], ["M9", 31.230, 84.840], ["M9", 31.230, 88.340], ["M9", 31.230, 91.840],
+  ["M9", 37.480, 77.840], ["M9", 37.480, 81.340], ["M9", 37.480, 84.840], ["M9", 37.480, 88.340], ["M9", 37.480, 91.840],
+  ["M9", 31.230, 177.840], ["M9", 31.230, 181.340], ["M9", 31.230, 184.840], ["M9", 31.230, 188.340], ["M9", 31.230, 191.840],
+  ["M9", 37.480, 177.840], ["M9", 37.480, 181.340], ["M9", 37.480, 184.840], ["M9", 37.480, 188.340], ["M9", 37.480, 191.840],
+  ["M9", 31.230, 277.840], ["M9", 31.230, 281.340], ["M9", 31.230, 284.840], ["M9", 31.230, 288.340], ["M9", 31.230, 291.840],
+  ["M9", 37.480, 277.840], ["M9", 37.480, 281.340], ["M9", 37.480, 284.840], ["M9", 37.480, 288.340], ["M9", 37.480, 291.840],
+  ["M9", 81.230, 27.840], ["M9", 81.230, 31.340], ["M9", 81.230, 34.840], ["M9", 81.230, 38.340], ["M9", 81.230, 41.840],
+  ["M9", 87.480, 27.840], ["M9", 87.480, 31.340], ["M9", 87.480, 34.840], ["M9", 87.480, 38.340], ["M9", 87.480, 41.840],
+  ["M9", 81.230, 127.840], ["M9", 81.230, 131.340], ["M9", 81.230, 134.840], ["M9", 81.230, 138.340], ["M9", 81.230, 141.840],
+  ["M9", 87.480, 127.840], ["M9", 87.480, 131.340], ["M9", 87.480, 134.840], ["M9", 87.480, 138.340], ["M9", 87.480, 141.840],
+  ["M9", 81.230, 227.840], ["M9", 81.230, 231.340], ["M9", 81.230, 234.840], ["M9", 81.230, 238.340], ["M9", 81.230, 241.840],
+  ["M9", 87.480, 227.840], ["M9", 87.480, 231.340], ["M9", 87.480, 234.840], ["M9", 87.480, 238.340], ["M9", 87.480, 241.840],
+  ["M9", 131.230, 77.840], ["M9", 131.230, 81.340], ["M9", 131.230, 84.840], ["M9", 131.230, 88.340], ["M9", 131.230, 91.840],
+  ["M9", 137.480, 77.840], ["M9", 137.480, 81.340], ["M9", 137.480, 84.840], ["M9", 137.480, 88.340], ["M9", 137.480, 91.840],
+  ["M9", 131.230, 177.840], ["M9", 131.230, 181.340], ["M9", 131.230, 184.840], ["M9", 131.230, 188.340], ["M9", 131.230, 191.840],
+  ["M9", 137.480, 177.840], ["M9", 137.480, 181.340], ["M9", 137.480, 184.840], ["M9", 137.480, 188.340], ["M9", 137.480, 191.840],
+  ["M9", 131.230, 277.840], ["M9", 131.230, 281.340], ["M9", 131.230, 284.840], ["M9", 131.230, 288.340], ["M9", 131.230, 291.840],
+  ["M9", 137.480, 277.840], ["M9", 137.480, 281.340], ["M9", 137.480, 284.840], ["M9", 137.480, 288.340], ["M9", 137.480, 291.840],
+  ["M9", 181.230, 27.840], ["M9", 181.230, 31.340], ["M9", 181.230, 34.840], ["M9", 181.230, 38.340], ["M9", 181.230, 41.840],
+  ["M9", 187.480, 27.840], ["M9", 187.480, 31.340], ["M9", 187.480, 34.840], ["M9", 187.480, 38.340], ["M9", 187.480, 41.840],
+  ["M9", 181.230, 127.840], ["M9", 181.230, 131.340], ["M9", 181.230, 134.840], ["M9", 181.230, 138.340], ["M9", 181.230, 141.840],
+  ["M9", 187.480, 127.840], ["M9", 187.480, 131.340], ["M9", 187.480, 134.840], ["M9", 187.480, 138.340], ["M9", 187.480, 141.840],
+  ["M9", 181.230, 227.840], ["M9", 181.230, 231.340], ["M9", 181.230, 234.840], ["M9", 181.230, 238.340], ["M9", 181.230, 241.840],
+  ["M9", 187.480, 227.840], ["M9", 187.480, 231.340], ["M9", 187.480, 234.840], ["M9", 187.480, 238.340], ["M9", 187.480, 241.840],
+  ["M9", 231.230, 77.840], ["M9", 231.230, 81.340], ["M9", 231.230, 84.840], ["M9", 231.230, 88.340], ["M9", 231.230, 91.840],
+  ["M9", 237.480, 77.840], ["M9", 237.480, 81.340], ["M9", 237.480, 84.840], ["M9", 237.480, 88.340], ["M9", 237.480, 91.840],
+  ["M9", 231.230, 177.840], ["M9", 231.230, 181.340], ["M9", 231.230, 184.840], ["M9", 231.230, 188.340], ["M9", 231.230, 191.840],
+  ["M9", 237.480, 177.840], ["M9", 237.480, 181.340], ["M9", 237.480, 184.840], ["M9", 237.480, 188.340], ["M9", 237.480, 191.840],
+  ["M9", 231.230, 277.840], ["M9", 231.230, 281.340], ["M9", 231.230, 284.840], ["M9", 231.230, 288.340], ["M9", 231.230, 291.840],
+  ["M9", 237.480, 277.840], ["M9", 237.480, 281.340], ["M9", 237.480, 284.840], ["M9", 237.480, 288.340], ["M9", 237.480, 291.840],
+  ["M9", 281.230, 27.840], ["M9", 281.230, 31.340], ["M9", 281.230, 34.840], ["M9", 281.230, 38.340], ["M9", 281.230, 41.840],
+  ["M9", 287.480, 27.840], ["M9", 287.480, 31.340], ["M9", 287.480, 34.840], ["M9", 287.480, 38.340], ["M9", 287.480, 41.840],
+  ["M9", 281.230, 127.840], ["M9", 281.230, 131.340], ["M9", 281.230, 134.840], ["M9", 281.230, 138.340], ["M9", 281.230, 141.840],
+  ["M9", 287.480, 127.840], ["M9", 287.480, 131.340], ["M9", 287.480, 134.840], ["M9", 287.480, 138.340], ["M9", 287.480, 141.840],
+  ["M9", 281.230, 227.840], ["M9", 281.230, 231.340], ["M9", 281.230, 234.840], ["M9", 281.230, 238.340], ["M9", 281.230, 241.840],
+  ["M9", 287.480, 227.840], ["M9", 287.480, 231.340], ["M9", 287.480, 234.840], ["M9", 287.480, 238.340], ["M9", 287.480, 241.840],
+  ["M9", 331.230, 77.840], ["M9", 331.230, 81.340], ["M9", 331.230, 84.840], ["M9", 331.230, 88.340], ["M9", 331.230, 91.840],
+  ["M9", 337.480, 77.840], ["M9", 337.480, 81.340], ["M9", 337.480, 84.840], ["M9", 337.480, 88.340], ["M9", 337.480, 91.840],
+  ["M9", 331.230, 177.840], ["M9", 331.230, 181.340], ["M9", 331.230, 184.840], ["M9", 331.230, 188.340], ["M9", 331.230, 191.840],
+  ["M9", 337.480, 177.840], ["M9", 337.480, 181.340], ["M9", 337.480, 184.840], ["M9", 337.480, 188.340], ["M9", 337.480, 191.840],
+  ["M9", 331.230, 277.840], ["M9", 331.230, 281.340], ["M9", 331.230, 284.840], ["M9", 331.230, 288.340], ["M9", 331.230, 291.840],
+  ["M9", 337.480, 277.840], ["M9", 337.480, 281.340], ["M9", 337.480, 284.840], ["M9", 337.480, 288.340], ["M9", 337.480, 291.840],
+  ["M9", 381.230, 27.840], ["M9", 381.230, 31.340], ["M9", 381.230, 34.840], ["M9", 381.230, 38.340], ["M9", 381.230, 41.840],
+  ["M9", 387.480, 27.840], ["M9", 387.480, 31.340], ["M9", 387.480, 34.840], ["M9", 387.480, 38.340], ["M9", 387.480, 41.840],
+  ["M9", 381.230, 127.840], ["M9", 381.230, 131.340], ["M9", 381.230, 134.840], ["M9", 381.230, 138.340], ["M9", 381.230, 141.840],
+  ["M9", 387.480, 127.840], ["M9", 387.480, 131.340], ["M9", 387.480, 134.840], ["M9", 387.480, 138.340], ["M9", 387.480, 141.840],
+  ["M9", 381.230, 227.840], ["M9", 381.230, 231.340], ["M9", 381.230, 234.840], ["M9", 381.230, 238.340], ["M9", 381.230, 241.840],
+  ["M9", 387.480, 227.840], ["M9", 387.480, 231.340], ["M9", 387.480, 234.840], ["M9", 387.480, 238.340], ["M9", 387.480, 241.840],
 ]

@@ -24,19 +24,23 @@ set x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
 set y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
 
 # Build the cell grid and the mesh over the whole unit
-# M8 and M9 run in VSS and VDD pairs 5 um apart, centered on every bump row and column, so that each
-# 16 um pad covers two straps of its own net. Cut pitches keep the vias from M6 to M9 at the kit's spacing.
-set mesh_pitch 10.0
-set mesh_x [expr {fmod($x0 - 2.5, $mesh_pitch)}]
-set mesh_y [expr {fmod($y0 - 2.5, $mesh_pitch)}]
+# M8 and M9 run in VDD and VSS pairs at 6.25 um, eight pairs to a bump pitch, as wide as the kit allows
+# (2 um with 1.125 um between nets). The grid lays VSS first, at the offset, and VDD half a pitch on. VSS
+# straps sit a quarter pair pitch left of each bump column and VDD straps a quarter pitch right of it, so
+# that a bump of either net covers two whole straps of its own.
+set mesh_pitch [expr {$bump_pitch / 8}]
+set mesh_width 2.0
+set mesh_x [expr {fmod($x0 - $mesh_pitch / 4, $mesh_pitch)}]
+set mesh_y [expr {fmod($y0 - $mesh_pitch / 4, $mesh_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch $mesh_pitch -offset $mesh_y
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch $mesh_pitch -offset $mesh_x
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -59,7 +63,8 @@ foreach net {VDD VSS} {
 }
 
 # Write the feed points for the drop analysis
-# Each bump feeds the M9 straps of its net under its pad, at the bump's height.
+# A bump's pad joins every M9 strap of its net that lies wholly under it, along the pad's whole height, so
+# each such strap is fed at five points 3.5 um apart.
 set straps {VDD {} VSS {}}
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
@@ -78,13 +83,15 @@ for {set column 0} {$column < $columns} {incr column} {
         set y [expr {$y0 + $row * $bump_pitch}]
         set fed 0
         foreach strap [lsort -unique -real [dict get $straps $net]] {
-            if {abs($strap - $x) <= $pad / 2} {
-                dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap $y]
+            if {abs($strap - $x) + $mesh_width / 2 <= $pad / 2} {
+                foreach step {-2 -1 0 1 2} {
+                    dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap [expr {$y + 3.5 * $step}]]
+                }
                 incr fed
             }
         }
-        if {!$fed} {
-            error "pdn: no $net strap under the bump at $x $y"
+        if {$fed < 2} {
+            error "pdn: $fed $net straps under the bump at $x $y"
         }
         incr bumps
     }
