@@ -197,19 +197,20 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)
 	    echo "handoff: $$level views in $(HANDOFF)/$$level" || exit 1; \
 	done
 
-# Scan shift simulation of the placed netlist of LEVEL
+# Scan shift simulation of the placed (SCAN_STAGE=6_place) or routed (SCAN_STAGE=final) netlist of LEVEL
 # The top's run takes the slice's netlist and chains as well.
-SCAN_SIM_INPUTS = $(BUILD)/$(LEVEL)/6_place.v $(BUILD)/$(LEVEL)/scan_chains.tsv \
-    $(if $(filter rtu,$(LEVEL)),$(BUILD)/rtu_slice/6_place.v $(BUILD)/rtu_slice/scan_chains.tsv)
+SCAN_STAGE ?= 6_place
+SCAN_SIM_INPUTS = $(BUILD)/$(LEVEL)/$(SCAN_STAGE).v $(BUILD)/$(LEVEL)/scan_chains.tsv \
+    $(if $(filter rtu,$(LEVEL)),$(BUILD)/rtu_slice/$(SCAN_STAGE).v $(BUILD)/rtu_slice/scan_chains.tsv)
 
 scan-sim: $(SCAN_SIM_INPUTS)
-	@echo "stage: $(LEVEL) scan shift simulation"
-	@python3 scripts/scan_shift.py $(LEVEL) --build $(BUILD) --simulate "$(SCAN_SIM)" --kit $(ASAP7)
+	@echo "stage: $(LEVEL) scan shift simulation of $(SCAN_STAGE).v"
+	@python3 scripts/scan_shift.py $(LEVEL) --build $(BUILD) --stage $(SCAN_STAGE) --simulate "$(SCAN_SIM)" --kit $(ASAP7)
 
 # The same with one chain broken, which must fail
 scan-sim-self-test: $(SCAN_SIM_INPUTS)
-	@echo "stage: $(LEVEL) scan shift simulation self-test"
-	@python3 scripts/scan_shift.py $(LEVEL) --build $(BUILD) --simulate "$(SCAN_SIM)" --kit $(ASAP7) --self-test
+	@echo "stage: $(LEVEL) scan shift simulation self-test on $(SCAN_STAGE).v"
+	@python3 scripts/scan_shift.py $(LEVEL) --build $(BUILD) --stage $(SCAN_STAGE) --simulate "$(SCAN_SIM)" --kit $(ASAP7) --self-test
 
 # Stages of LEVEL
 .PHONY: handoff ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
@@ -239,8 +240,8 @@ model:
 
 # Sign-off of every level, slice first
 signoff:
-	$(MAKE) final abstract scan-sim LEVEL=rtu_slice
-	$(MAKE) final scan-sim LEVEL=rtu
+	$(MAKE) final abstract scan-sim LEVEL=rtu_slice SCAN_STAGE=final
+	$(MAKE) final scan-sim LEVEL=rtu SCAN_STAGE=final
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml &&) true
 
 clean:

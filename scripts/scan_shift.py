@@ -223,12 +223,12 @@ def break_chain(netlist, chains_file, output):
     print(f"scan_shift: chain {chain} skips {flops[middle - 1].replace(chr(92), '')} in {output}", flush=True)
 
 
-def simulate(level, build, command, kit, work, seed, netlist=None):
+def simulate(level, build, command, kit, work, seed, stage, netlist=None):
     """Run the shift simulation; the chains with their results, or None when it could not run."""
     work.mkdir(parents=True, exist_ok=True)
-    netlists = [Path(netlist) if netlist else build / level / "6_place.v"]
+    netlists = [Path(netlist) if netlist else build / level / f"{stage}.v"]
     if level == "rtu":
-        netlists.append(build / "rtu_slice" / "6_place.v")
+        netlists.append(build / "rtu_slice" / f"{stage}.v")
     for path in netlists:
         if not path.exists():
             print(f"scan_shift: FAIL {path} does not exist", flush=True)
@@ -288,11 +288,12 @@ def self_test(arguments, build, work):
     """A chain with a skipped flop must fail, the placed netlist pass, and a missing simulator fail."""
     passed = failed = 0
     level = arguments.level
-    broken = work / "broken" / "6_place_broken.v"
+    stage = arguments.stage
+    broken = work / "broken" / f"{stage}_broken.v"
     broken.parent.mkdir(parents=True, exist_ok=True)
-    break_chain(build / level / "6_place.v", build / level / "scan_chains.tsv", broken)
+    break_chain(build / level / f"{stage}.v", build / level / "scan_chains.tsv", broken)
 
-    chains = simulate(level, build, arguments.simulate, arguments.kit, work / "broken", arguments.seed, broken)
+    chains = simulate(level, build, arguments.simulate, arguments.kit, work / "broken", arguments.seed, stage, broken)
     caught = chains is not None and any(chain.result and chain.result[0] == "FAIL" for chain in chains)
     if caught:
         wrong = [chain.index for chain in chains if chain.result and chain.result[0] == "FAIL"]
@@ -302,12 +303,12 @@ def self_test(arguments, build, work):
         print("self-test: FAIL the broken netlist was not caught", flush=True)
         failed += 1
 
-    chains = simulate(level, build, arguments.simulate, arguments.kit, work / "placed", arguments.seed)
+    chains = simulate(level, build, arguments.simulate, arguments.kit, work / "whole", arguments.seed, stage)
     good = chains is not None and all(chain.result and chain.result[0] == "PASS" for chain in chains)
-    print(f"self-test: {'PASS' if good else 'FAIL'} the placed netlist {'passes' if good else 'fails'}", flush=True)
+    print(f"self-test: {'PASS' if good else 'FAIL'} the {stage} netlist {'passes' if good else 'fails'}", flush=True)
     passed, failed = passed + good, failed + (not good)
 
-    chains = simulate(level, build, "scan-shift-no-such-simulator", arguments.kit, work / "missing", arguments.seed)
+    chains = simulate(level, build, "scan-shift-no-such-simulator", arguments.kit, work / "missing", arguments.seed, stage)
     print(f"self-test: {'PASS' if chains is None else 'FAIL'} a missing simulator "
           f"{'fails' if chains is None else 'passed'}", flush=True)
     passed, failed = passed + (chains is None), failed + (chains is not None)
@@ -317,13 +318,15 @@ def self_test(arguments, build, work):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Shifts a stream through every scan chain of a placed level.")
+    parser = argparse.ArgumentParser(description="Shifts a stream through every scan chain of a placed or routed level.")
     parser.add_argument("level", choices=["rtu_slice", "rtu"])
     parser.add_argument("--build", default="build", help="build folder of the flow")
     parser.add_argument("--simulate", required=True, help="simulator command, to which the file list is appended")
     parser.add_argument("--kit", required=True, help="platform folder of the kit, which holds verilog/stdcell")
     parser.add_argument("--work", help="folder of the run (default BUILD/LEVEL/scan_sim)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--stage", default="6_place", choices=["6_place", "final"],
+                        help="netlist of the level to shift through: placed, or routed with its trees and repairs")
     parser.add_argument("--self-test", action="store_true", help="also break a chain and expect the run to fail")
     arguments = parser.parse_args()
 
@@ -334,7 +337,7 @@ def main():
     try:
         if arguments.self_test:
             return 0 if self_test(arguments, build, work) else 1
-        chains = simulate(arguments.level, build, arguments.simulate, arguments.kit, work, arguments.seed)
+        chains = simulate(arguments.level, build, arguments.simulate, arguments.kit, work, arguments.seed, arguments.stage)
     except (OSError, ValueError) as error:
         print(f"scan_shift: FAIL {error}")
         print("0 passed, 1 failed")
