@@ -212,8 +212,28 @@ scan-sim-self-test: $(SCAN_SIM_INPUTS)
 	@echo "stage: $(LEVEL) scan shift simulation self-test on $(SCAN_STAGE).v"
 	@python3 scripts/scan_shift.py $(LEVEL) --build $(BUILD) --stage $(SCAN_STAGE) --simulate "$(SCAN_SIM)" --kit $(ASAP7) --self-test
 
+# Targets that sign-off does not measure: result-to-bin latency, SLVT share, utilization and scan chains
+TARGETS_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.def \
+    $(BUILD)/$(level)/scan_chains.tsv) $(BUILD)/rtu_slice/1_synth.v $(SLICE_VIEWS)
+TARGETS_RUN = python3 scripts/check_targets.py --build $(BUILD) --out $(BUILD)/targets --simulate "$(SIM)" --kit $(ASAP7)
+
+targets: $(TARGETS_INPUTS)
+	@$(TARGETS_RUN)
+
+# The same checks fed bad inputs, each of which must fail
+targets-self-test: $(TARGETS_INPUTS)
+	@$(TARGETS_RUN) --self-test
+
+# Four-state simulation of the top's RTL: no control output unknown after reset
+xcheck:
+	@BUILD_DIR=$(BUILD)/xcheck sh tests/xcheck/run.sh
+
+# The same with one control output reset to X, which must fail
+xcheck-self-test:
+	@BUILD_DIR=$(BUILD)/xcheck sh tests/xcheck/run.sh --self-test
+
 # Stages of LEVEL
-.PHONY: handoff ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
+.PHONY: targets targets-self-test xcheck xcheck-self-test handoff ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
 synth: $(BUILD)/$(LEVEL)/1_synth.v
 floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
 scan: $(BUILD)/$(LEVEL)/3_scan.odb

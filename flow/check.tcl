@@ -14,9 +14,10 @@ if {![check_setup -verbose -unconstrained_endpoints]} {
     lappend failures "unconstrained endpoints"
 }
 
-# Check the macros: placed and fixed, inside the core, on the grid, upright or mirrored about y
+# Check the macros: placed and fixed, inside the die, on the grid, upright or mirrored about y
+# A macro may stand beyond the rows, as the top's node data pair does at the north edge.
 set block [ord::get_db_block]
-set core [$block getCoreArea]
+set core [$block getDieArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set dbu [$block getDbUnitsPerMicron]
 set macros {}
@@ -33,7 +34,7 @@ foreach inst $macros {
         lappend failures "$name is turned [$inst getOrient]"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        lappend failures "$name lies outside the core"
+        lappend failures "$name lies outside the die"
     }
     lassign [$inst getLocation] x y
     if {$x % $grid || $y % $grid} {
