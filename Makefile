@@ -212,6 +212,25 @@ scan-sim-self-test: $(SCAN_SIM_INPUTS)
 	@echo "stage: $(LEVEL) scan shift simulation self-test on $(SCAN_STAGE).v"
 	@python3 scripts/scan_shift.py $(LEVEL) --build $(BUILD) --stage $(SCAN_STAGE) --simulate "$(SCAN_SIM)" --kit $(ASAP7) --self-test
 
+# Flat timing of the unit, the top with the four routed slices in place, in every mode and corner
+# Four sessions run side by side at two threads each.
+FLAT_TIMING = $(BUILD)/flat_timing
+FLAT_TIMING_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v \
+    $(foreach corner,slow typical fast,$(BUILD)/$(level)/final_$(corner).spef))
+FLAT_TIMING_RUN = python3 scripts/flat_timing.py --build $(BUILD) --constraints $(CONSTRAINTS)/rtu \
+    --layout-tool "$(PNR)" --jobs 4 --threads $(THREADS) --flow-home $(FLOW_HOME) --vt-flavors "$(VT_FLAVORS)"
+
+flat-timing flat-timing-self-test: private THREADS = 2
+
+flat-timing: $(FLAT_TIMING_INPUTS)
+	@echo "stage: flat timing of the unit"
+	@$(FLAT_TIMING_RUN) --out $(FLAT_TIMING)
+
+# The same with a cut clock period, a late leaf of a shift tree, an unknown port and missing parasitics, each of which must fail
+flat-timing-self-test: $(FLAT_TIMING_INPUTS)
+	@echo "stage: flat timing self-test"
+	@$(FLAT_TIMING_RUN) --out $(FLAT_TIMING) --self-test
+
 # Targets that sign-off does not measure: result-to-bin latency, SLVT share, utilization and scan chains
 TARGETS_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.def \
     $(BUILD)/$(level)/scan_chains.tsv) $(BUILD)/rtu_slice/1_synth.v $(SLICE_VIEWS)
@@ -233,7 +252,7 @@ xcheck-self-test:
 	@BUILD_DIR=$(BUILD)/xcheck sh tests/xcheck/run.sh --self-test
 
 # Stages of LEVEL
-.PHONY: targets targets-self-test xcheck xcheck-self-test handoff ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
+.PHONY: flat-timing flat-timing-self-test targets targets-self-test xcheck xcheck-self-test handoff ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
 synth: $(BUILD)/$(LEVEL)/1_synth.v
 floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
 scan: $(BUILD)/$(LEVEL)/3_scan.odb

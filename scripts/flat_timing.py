@@ -1,0 +1,422 @@
+#!/usr/bin/env python3
+"""Flat timing of the unit with the routed slices in place"""
+
+import argparse
+import concurrent.futures
+import hashlib
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SESSION_SCRIPT = "flow/flat_timing.tcl"
+MODES = ("func", "shift", "capture", "mbist")
+CORNERS = ("slow", "typical", "fast")
+SESSION_TIMEOUT_S = 1800
+
+# Limits of the specification, in ps
+SETUP_CORNERS = ("slow",)
+HOLD_CORNERS = ("slow", "fast")
+SLACK_LIMIT_PS = 0.0
+SKEW_LIMIT_PS = 100.0
+
+# Partitions whose scan flops each shift phase clocks
+PHASES = {
+    "scan_clk0": {"top", "u_slice0"},
+    "scan_clk1": {"u_slice1"},
+    "scan_clk2": {"u_slice2"},
+    "scan_clk3": {"u_slice3"},
+}
+
+# Two ways of finding the worst slack must agree within this, in ps
+AGREEMENT_PS = 0.01
+
+SESSION_KEYS = ("cells", "unbound_cells", "unannotated_loaded", "endpoints", "complete")
+CHECK_KEYS = ("worst", "tns", "violations", "boundary", "ends_worst")
+WARNING = re.compile(r"^\[(WARNING|ERROR) [A-Z]+-\d+\]|^Error")
+
+
+class Session:
+    def __init__(self, mode, corner, sdc, folder):
+        self.mode = mode
+        self.corner = corner
+        self.sdc = sdc
+        self.folder = folder
+        self.values = {}
+        self.faults = []
+        self.sdc_messages = []
+        self.other_messages = {}
+        self.seconds = 0.0
+
+    @property
+    def name(self):
+        return f"{self.mode} {self.corner}"
+
+    def number(self, key):
+        return float(self.values[key])
+
+
+def input_files(build, constraints, modes, corners):
+    files = [build / "rtu" / "final.v", build / "rtu_slice" / "final.v"]
+    for corner in corners:
+        files += [build / "rtu" / f"final_{corner}.spef", build / "rtu_slice" / f"final_{corner}.spef"]
+    files += [constraints / f"{mode}.sdc" for mode in modes]
+    return files
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def run_session(session, tool, settings, inputs):
+    """One mode at one corner in the layout tool; the faults say why a session could not be judged."""
+    if session.folder.exists():
+        shutil.rmtree(session.folder)
+    session.folder.mkdir(parents=True)
+    environment = dict(os.environ, LEVEL="flat", BUILD_DIR=str(session.folder), INPUT_BUILD=str(inputs),
+                       MODE=session.mode, CORNER=session.corner, SDC_FILE=str(session.sdc), **settings)
+    log = session.folder / "session.log"
+    start = time.monotonic()
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(shlex.split(tool) + [SESSION_SCRIPT], cwd=ROOT, env=environment,
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT_S)
+        if result.returncode:
+            session.faults.append(f"the layout tool ended with status {result.returncode}")
+    except subprocess.TimeoutExpired:
+        session.faults.append(f"no result within {SESSION_TIMEOUT_S} s")
+    except OSError as error:
+        session.faults.append(f"the layout tool did not start: {error}")
+    session.seconds = time.monotonic() - start
+    read_session(session, log)
+    return session
+
+
+def read_session(session, log):
+    """Values of the session's summary and the messages of its log."""
+    if log.exists():
+        inside = False
+        for line in log.read_text(errors="replace").splitlines():
+            if line.startswith("flat: reading "):
+                inside = True
+            elif line.startswith("flat: constraints read"):
+                inside = False
+            elif WARNING.match(line):
+                if inside:
+                    session.sdc_messages.append(line)
+                else:
+                    code = line.split("]")[0].lstrip("[")
+                    session.other_messages.setdefault(code, line)
+    summary = session.folder / "summary.tsv"
+    if not summary.exists():
+        session.faults.append("no summary written")
+        return
+    for line in summary.read_text().splitlines():
+        key, separator, value = line.partition("\t")
+        if not separator:
+            session.faults.append(f"unreadable summary line {line!r}")
+            continue
+        session.values[key] = value
+    missing = [key for key in SESSION_KEYS if key not in session.values]
+    missing += [f"{check}.{key}" for check in ("setup", "hold") for key in CHECK_KEYS
+                if f"{check}.{key}" not in session.values]
+    if missing:
+        session.faults.append(f"summary lacks {', '.join(missing)}")
+        return
+    try:
+        judge_session(session)
+    except ValueError as error:
+        session.faults.append(f"unreadable summary value: {error}")
+
+
+def judge_session(session):
+    """Faults that keep a session's slacks from being trusted."""
+    if int(session.values["unbound_cells"]):
+        session.faults.append(f"{session.values['unbound_cells']} cells have no library cell")
+    if int(session.values["unannotated_loaded"]):
+        session.faults.append(f"{session.values['unannotated_loaded']} loaded nets have no parasitics")
+    for message in session.sdc_messages:
+        session.faults.append(f"constraint message: {message}")
+    for check in ("setup", "hold"):
+        worst = session.number(f"{check}.worst")
+        found = session.values[f"{check}.ends_worst"]
+        if found == "none" or abs(float(found) - worst) > AGREEMENT_PS:
+            session.faults.append(f"{check}: the worst end found ({found}) is not the timer's worst ({worst})")
+
+
+def judge_slack(session):
+    failures = []
+    for check, corners in (("setup", SETUP_CORNERS), ("hold", HOLD_CORNERS)):
+        if session.corner not in corners or f"{check}.worst" not in session.values:
+            continue
+        worst = session.number(f"{check}.worst")
+        violations = int(session.values[f"{check}.violations"])
+        if worst < SLACK_LIMIT_PS or violations:
+            failures.append(f"{session.name}: {check} worst {worst:.1f} ps, {violations} failing ends")
+    return failures
+
+
+def judge_skew(session):
+    """Spread of each phase against the limit, and every scan flop on the phase of its partition."""
+    failures = []
+    values = session.values
+    if "scan_flops" not in values:
+        return [f"{session.name}: no skew measured"]
+    total = 0
+    for clock, partitions in PHASES.items():
+        if f"skew.{clock}.spread" not in values:
+            failures.append(f"{session.name}: {clock} reaches no scan flop")
+            continue
+        found = {key.rsplit(".", 1)[1] for key in values if key.startswith(f"skew.{clock}.flops.")}
+        if found != partitions:
+            failures.append(f"{session.name}: {clock} clocks scan flops of {', '.join(sorted(found))}, "
+                            f"expected {', '.join(sorted(partitions))}")
+        total += int(values[f"skew.{clock}.flops"])
+        spread = float(values[f"skew.{clock}.spread"])
+        if spread > SKEW_LIMIT_PS:
+            failures.append(f"{session.name}: {clock} skew {spread:.1f} ps over {SKEW_LIMIT_PS:.0f} ps "
+                            f"({values[f'skew.{clock}.earliest_pin']} to {values[f'skew.{clock}.latest_pin']})")
+    stray = int(values.get("skew.nominal.stray_flops", -1))
+    if stray:
+        failures.append(f"{session.name}: {stray} scan flops are clocked by no shift clock or by several")
+    if total != int(values["scan_flops"]):
+        failures.append(f"{session.name}: the phases hold {total} of {values['scan_flops']} scan flops")
+    return failures
+
+
+def cell(values, key, digits=1):
+    value = values.get(key)
+    if value is None:
+        return "-"
+    try:
+        return f"{float(value):.{digits}f}"
+    except ValueError:
+        return value
+
+
+def write_tables(sessions, out):
+    """Slack and skew tables, printed and written as TSV."""
+    slack_rows = [("mode", "corner", "setup_ps", "setup_fails", "setup_tns_ps", "hold_ps", "hold_fails",
+                   "hold_tns_ps", "boundary_setup_ps", "boundary_hold_ps", "endpoints", "seconds")]
+    for session in sessions:
+        values = session.values
+        slack_rows.append((session.mode, session.corner, cell(values, "setup.worst", 2),
+                           values.get("setup.violations", "-"), cell(values, "setup.tns", 2),
+                           cell(values, "hold.worst", 2), values.get("hold.violations", "-"),
+                           cell(values, "hold.tns", 2), cell(values, "setup.boundary", 2),
+                           cell(values, "hold.boundary", 2), values.get("endpoints", "-"), f"{session.seconds:.0f}"))
+    skew_rows = [("corner", "clock", "scan_flops", "earliest_ps", "latest_ps", "spread_ps", "derated_spread_ps")]
+    for session in sessions:
+        if session.mode != "shift":
+            continue
+        for clock in PHASES:
+            values = session.values
+            skew_rows.append((session.corner, clock, values.get(f"skew.{clock}.flops", "-"),
+                              cell(values, f"skew.{clock}.earliest"), cell(values, f"skew.{clock}.latest"),
+                              cell(values, f"skew.{clock}.spread"), cell(values, f"skew.{clock}.derated_spread")))
+
+    partitions = ["top"] + sorted(set().union(*PHASES.values()) - {"top"})
+    partition_rows = [("mode", "corner") + tuple(f"{check}_{part}_ps" for check in ("setup", "hold")
+                                                  for part in partitions)]
+    for session in sessions:
+        partition_rows.append((session.mode, session.corner) + tuple(
+            cell(session.values, f"{check}.worst.{part}", 2) for check in ("setup", "hold") for part in partitions))
+
+    for name, rows in (("flat_slack.tsv", slack_rows), ("flat_skew.tsv", skew_rows),
+                       ("flat_partitions.tsv", partition_rows)):
+        (out / name).write_text("".join("\t".join(map(str, row)) + "\n" for row in rows))
+
+    lines = ["", "Slack in ps (setup judged at slow, hold at slow and fast)", ""]
+    lines += format_rows([row[:10] for row in slack_rows])
+    lines += ["", f"Shift clock skew in ps, midway arrival without derates (limit {SKEW_LIMIT_PS:.0f} ps)", ""]
+    lines += format_rows(skew_rows)
+    lines += ["", "Worst slack in ps at the ends of each partition", ""]
+    lines += format_rows(partition_rows)
+    return lines
+
+
+def format_rows(rows):
+    widths = [max(len(str(row[column])) for row in rows) for column in range(len(rows[0]))]
+    return ["  ".join(str(value).rjust(width) for value, width in zip(row, widths)) for row in rows]
+
+
+def check(build, constraints, out, tool, settings, modes, corners, jobs):
+    """Runs the sessions and judges them; returns the failures, empty when the check passes."""
+    build = build.resolve()
+    constraints = constraints.resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    refused = []
+    if not tool or not shlex.split(tool):
+        refused.append("no layout tool command given (--layout-tool or PNR)")
+    refused += [f"missing input {path}" for path in input_files(build, constraints, modes, corners)
+                if not path.is_file()]
+    if not (ROOT / SESSION_SCRIPT).is_file():
+        refused.append(f"missing session script {SESSION_SCRIPT}")
+    if refused:
+        print("".join(f"flat: FAIL {failure}\n" for failure in refused), end="", flush=True)
+        return refused
+
+    print(f"flat: hashing the inputs into {out / 'inputs.tsv'}", flush=True)
+    (out / "inputs.tsv").write_text("".join(f"{sha256(path)}\t{path}\n"
+                                            for path in input_files(build, constraints, modes, corners)))
+
+    sessions = [Session(mode, corner, constraints / f"{mode}.sdc", out / f"{mode}_{corner}")
+                for mode in modes for corner in corners]
+    print(f"flat: {len(sessions)} sessions, {jobs} at a time", flush=True)
+    start = time.monotonic()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = [pool.submit(run_session, session, tool, settings, build) for session in sessions]
+        for future in concurrent.futures.as_completed(futures):
+            session = future.result()
+            state = "could not be judged" if session.faults else "done"
+            print(f"flat: {session.name} {state} in {session.seconds:.0f} s", flush=True)
+    elapsed = time.monotonic() - start
+
+    failures = []
+    for session in sessions:
+        failures += [f"{session.name}: {fault}" for fault in session.faults]
+        try:
+            failures += judge_slack(session)
+            if session.mode == "shift":
+                failures += judge_skew(session)
+        except (KeyError, ValueError) as error:
+            failures.append(f"{session.name}: summary value {error} is missing or unreadable")
+
+    lines = write_tables(sessions, out)
+    notes = {}
+    for session in sessions:
+        for code, line in session.other_messages.items():
+            notes.setdefault(code, (line, []))[1].append(session.name)
+    if notes:
+        lines += ["", "Messages outside the constraints", ""]
+        lines += [f"{line} ({', '.join(names)})" for line, names in notes.values()]
+    lines += ["", f"{len(sessions)} sessions in {elapsed:.0f} s"]
+    lines += [f"flat: FAIL {failure}" for failure in failures]
+    report = "\n".join(lines) + "\n"
+    (out / "report.txt").write_text(report)
+    print(report, end="", flush=True)
+    return failures
+
+
+def self_test(arguments, tool, settings):
+    """Feeds the check inputs that must fail in four ways and expects each to be caught."""
+    work = Path(arguments.out).resolve() / "self_test"
+    if work.exists():
+        shutil.rmtree(work)
+    build = Path(arguments.build).resolve()
+    constraints = Path(arguments.constraints).resolve()
+    passed = failed = 0
+
+    def expect(name, failures, pattern):
+        nonlocal passed, failed
+        caught = [failure for failure in failures if re.search(pattern, failure)]
+        if caught:
+            print(f"self-test: PASS {name} is caught: {caught[0]}", flush=True)
+            passed += 1
+        else:
+            print(f"self-test: FAIL {name} is not caught ({len(failures)} other failures)", flush=True)
+            failed += 1
+
+    # Cut the core clock's period to 600 ps, where setup must fail
+    short = work / "short_period" / "constraints"
+    shutil.copytree(constraints, short)
+    text, count = re.subn(r"(create_clock -name clk -period )1176\b", r"\g<1>600", (short / "func.sdc").read_text())
+    if count != 1:
+        print("self-test: FAIL the core clock's period is not found in func.sdc", flush=True)
+        failed += 1
+    else:
+        (short / "func.sdc").write_text(text)
+        failures = check(build, short, work / "short_period", tool, settings, ["func"], ["slow"], arguments.jobs)
+        expect("a 600 ps core clock", failures, r"^func slow: setup worst -")
+
+    # Delay one leaf buffer of slice 1's tree by 300 ps, which spreads phase 1 past its limit
+    late = work / "late_leaf" / "constraints"
+    shutil.copytree(constraints, late)
+    with open(late / "shift.sdc", "a") as handle:
+        handle.write("\n# slow leaf buffer in slice 1\n"
+                     "set leaf [get_full_name [lindex [get_cells u_slice1/clkbuf_leaf_*] 0]]\n"
+                     "set_assigned_delay -cell -from [get_pins $leaf/A] -to [get_pins $leaf/Y] 300\n")
+    failures = check(build, late, work / "late_leaf", tool, settings, ["shift"], ["slow"], arguments.jobs)
+    expect("a late leaf in phase 1", failures, r"^shift slow: scan_clk1 skew")
+
+    # Name a port that the unit does not have
+    unknown = work / "unknown_port" / "constraints"
+    shutil.copytree(constraints, unknown)
+    with open(unknown / "func.sdc", "a") as handle:
+        handle.write("\n# port that does not exist\nset_false_path -from [get_ports no_such_port]\n")
+    failures = check(build, unknown, work / "unknown_port", tool, settings, ["func"], ["slow"], arguments.jobs)
+    expect("a constraint that matches nothing", failures, r"^func slow: constraint message: .*no_such_port")
+
+    # Leave out the slice's parasitics
+    partial = work / "no_slice_parasitics" / "build"
+    for level in ("rtu", "rtu_slice"):
+        (partial / level).mkdir(parents=True)
+        for source in (build / level).glob("final*"):
+            if not (level == "rtu_slice" and source.name == "final_slow.spef"):
+                (partial / level / source.name).symlink_to(source)
+    failures = check(partial, constraints, work / "no_slice_parasitics", tool, settings, ["func"], ["slow"],
+                     arguments.jobs)
+    expect("missing slice parasitics", failures, r"missing input .*rtu_slice/final_slow\.spef")
+
+    print(f"{passed} passed, {failed} failed")
+    print(f"FLAT TIMING SELF-TEST {'PASS' if failed == 0 else 'FAIL'}")
+    return failed == 0
+
+
+def names(text, allowed):
+    chosen = [name.strip() for name in text.split(",") if name.strip()]
+    wrong = [name for name in chosen if name not in allowed]
+    if wrong or not chosen:
+        raise argparse.ArgumentTypeError(f"choose from {', '.join(allowed)}")
+    return chosen
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Times the top with the four routed slices in place, "
+                                                 "in every mode and corner, and measures the shift skew.")
+    parser.add_argument("--out", required=True, help="output folder")
+    parser.add_argument("--build", default="build", help="build folder that holds rtu/ and rtu_slice/")
+    parser.add_argument("--constraints", default="constraints/rtu", help="folder of the top's mode constraints")
+    parser.add_argument("--layout-tool", default=os.environ.get("PNR", ""),
+                        help="command of the layout tool, to which the session script is appended (default $PNR)")
+    parser.add_argument("--jobs", type=int, default=4, help="sessions at a time")
+    parser.add_argument("--threads", default=os.environ.get("THREADS", "2"), help="threads of each session")
+    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--vt-flavors", default=os.environ.get("VT_FLAVORS", "LVT RVT"))
+    parser.add_argument("--modes", type=lambda text: names(text, MODES), default=list(MODES))
+    parser.add_argument("--corners", type=lambda text: names(text, CORNERS), default=list(CORNERS))
+    parser.add_argument("--self-test", action="store_true", help="feed bad inputs and expect the check to fail")
+    arguments = parser.parse_args()
+
+    settings = {"THREADS": str(arguments.threads), "FLOW_HOME": arguments.flow_home,
+                "VT_FLAVORS": arguments.vt_flavors}
+    try:
+        if arguments.self_test:
+            return 0 if self_test(arguments, arguments.layout_tool, settings) else 1
+        out = Path(arguments.out).resolve()
+        failures = check(Path(arguments.build), Path(arguments.constraints), out, arguments.layout_tool, settings,
+                         arguments.modes, arguments.corners, arguments.jobs)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"flat: FAIL {error}")
+        print("FLAT TIMING FAIL")
+        return 1
+    if failures:
+        print("FLAT TIMING FAIL")
+        return 1
+    if set(arguments.modes) != set(MODES) or set(arguments.corners) != set(CORNERS):
+        print(f"flat: only {', '.join(arguments.modes)} at {', '.join(arguments.corners)}")
+    print("FLAT TIMING PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
