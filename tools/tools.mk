@@ -13,6 +13,11 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # The kit's cell models run without their timing blocks, which only hold zero delays and checks.
 SCAN_SIM = $(SIM) -nospecify --top scan_shift_tb -f
 
+# Gate-level workload runs for the IR-drop activity
+# The IR script fills in the file list, and for a run that records activity the scope and the window in ps.
+IR_SIM = $(SIM) -nospecify --threads $(THREADS) --top rtu_tb -f {files}
+IR_ACTIVITY = --activity {saif} --activity-scope {scope} --activity-from {begin_ps} -timeout {end_ps}
+
 # Layout checks stop at a constraint that matches nothing
 PNR_CHECK = laypnr -threads $(THREADS) -no_splash --no-guess -exit
 CHECK_HOOK = tools/check_hook.tcl
