@@ -231,6 +231,19 @@ flat-timing-self-test: $(FLAT_TIMING_INPUTS)
 	@echo "stage: flat timing self-test"
 	@$(FLAT_TIMING_RUN) --out $(FLAT_TIMING) --self-test
 
+# Static IR drop of both levels in the func and shift cases at 1.25 times peak power, with IR maps
+IR_INPUTS = $(foreach level,$(LEVELS),$(foreach file,final.odb final.v final_typical.spef,$(BUILD)/$(level)/$(file))) \
+    $(BUILD)/rtu/power_sources.toml $(BUILD)/rtu_slice/rtu_slice_typical.lib
+IR_DROP = FLOW_HOME=$(FLOW_HOME) VT_FLAVORS="$(VT_FLAVORS)" THREADS=$(THREADS) python3 scripts/ir_drop.py \
+    --build $(BUILD) --out $(BUILD)/ir --pnr "$(PNR)" --simulate "$(IR_SIM)" --activity="$(IR_ACTIVITY)" --kit $(ASAP7)
+
+ir-drop: $(IR_INPUTS)
+	@$(IR_DROP)
+
+# The same with the slice at ten times its power, which must fail
+ir-drop-self-test: $(foreach file,final.odb final.v final_typical.spef,$(BUILD)/rtu_slice/$(file))
+	@$(IR_DROP) --self-test
+
 # Targets that sign-off does not measure: result-to-bin latency, SLVT share, utilization and scan chains
 TARGETS_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.def \
     $(BUILD)/$(level)/scan_chains.tsv) $(BUILD)/rtu_slice/1_synth.v $(SLICE_VIEWS)
@@ -252,7 +265,7 @@ xcheck-self-test:
 	@BUILD_DIR=$(BUILD)/xcheck sh tests/xcheck/run.sh --self-test
 
 # Stages of LEVEL
-.PHONY: flat-timing flat-timing-self-test targets targets-self-test xcheck xcheck-self-test handoff ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
+.PHONY: ir-drop ir-drop-self-test flat-timing flat-timing-self-test targets targets-self-test xcheck xcheck-self-test handoff ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
 synth: $(BUILD)/$(LEVEL)/1_synth.v
 floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
 scan: $(BUILD)/$(LEVEL)/3_scan.odb
