@@ -122,7 +122,8 @@ report_clock_latency > $reports/cts_latency.rpt
 write_stage_summary cts_tree
 
 # Repair setup at the slow corner and hold at both
-repair_timing -setup_margin 10 -hold_margin 5
+repair_timing -setup_margin 10 -hold_margin [expr {5 + $hold_extra}]
+remove_loadless_buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -31,6 +31,7 @@ repair_design
 
 # Size up the cells of paths that the chains' extra loads slowed, back to the slack before stitching
 repair_timing -setup -sequence size -few_cells -setup_margin $slack_before
+remove_loadless_buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -9,6 +9,11 @@ if {![info exists ::env(ROUTE_STEPS)] || ![file exists $::env(ROUTE_STEPS)]} {
 }
 source $::env(ROUTE_STEPS)
 
+# Hold margin of the top's repairs beyond the slice's
+# Flat timing of the whole unit counts the top's port budgets from a mean clock arrival that the slices' registers
+# pull 15 to 20 ps earlier than the top's own at the fast corner, and so takes that much hold from the port registers.
+set hold_extra [expr {$level eq "rtu" ? 15 : 0}]
+
 # Open the checkpoint of the stage before at both corners, with the constraints of all modes
 # Behind the tree the port budgets count from the mean clock arrival at the registers, which the constraints find
 # once clock_tree_built is set.

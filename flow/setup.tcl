@@ -208,3 +208,37 @@ proc port_bits {prefix} {
     }
     lmap entry [lsort -index 0 [lsort -index 1 -integer $found]] { lindex $entry 2 }
 }
+
+# Remove buffers and inverters that drive nothing
+# Timing repair can leave a buffer behind once its loads have moved to another, and each removal may leave the
+# buffer before it without loads too.
+proc remove_loadless_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while 1 {
+        set loadless {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+                    lappend loadless $inst
+                }
+            }
+        }
+        if {![llength $loadless]} break
+        foreach inst $loadless {
+            set nets [lmap iterm [$inst getITerms] { $iterm getNet }]
+            odb::dbInst_destroy $inst
+            foreach net $nets {
+                if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            incr removed
+        }
+    }
+    puts "stage: removed $removed buffers and inverters that drove nothing"
+}
