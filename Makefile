@@ -256,6 +256,10 @@ targets: $(TARGETS_INPUTS)
 targets-self-test: $(TARGETS_INPUTS)
 	@$(TARGETS_RUN) --self-test
 
+# Result-to-bin latency alone, which needs only the RTL
+latency:
+	@$(TARGETS_RUN) --only latency
+
 # Four-state simulation of the top's RTL: no control output unknown after reset
 xcheck:
 	@BUILD_DIR=$(BUILD)/xcheck sh tests/xcheck/run.sh
@@ -265,7 +269,7 @@ xcheck-self-test:
 	@BUILD_DIR=$(BUILD)/xcheck sh tests/xcheck/run.sh --self-test
 
 # Stages of LEVEL
-.PHONY: ir-drop ir-drop-self-test flat-timing flat-timing-self-test targets targets-self-test xcheck xcheck-self-test handoff ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
+.PHONY: latency ir-drop ir-drop-self-test flat-timing flat-timing-self-test targets targets-self-test xcheck xcheck-self-test handoff ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
 synth: $(BUILD)/$(LEVEL)/1_synth.v
 floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
 scan: $(BUILD)/$(LEVEL)/3_scan.odb

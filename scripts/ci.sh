@@ -31,6 +31,11 @@ step "reference model self-test" python3 model/test_rtu_model.py
 step "sign-off function, slice" signoff run signoff/rtu_slice.toml --only lock,design,bench -j "$threads"
 step "sign-off function, top" signoff run signoff/rtu.toml --only lock,design,bench,coverage,mutants,goals -j "$threads"
 
+# Check the RTL in four states and the result-to-bin latency
+step "four-state run" make xcheck BUILD="$build"
+step "four-state self-test" make xcheck-self-test BUILD="$build"
+step "result-to-bin latency" make latency BUILD="$build"
+
 # Place the slice, check its constraints and prove its netlist
 step "slice flow through placement" make ci-flow THREADS="$threads"
 step "scan shift self-test, slice" make scan-sim-self-test LEVEL=rtu_slice THREADS="$threads"
