@@ -155,3 +155,4 @@ The records, one a run:
 * R6: both levels routed clean from a clean build
 * R7: first whole sign-off run of the slice
 * R8: first whole sign-off run of the top
+* R9: top sign-off with the wider mesh and the corrected stream
