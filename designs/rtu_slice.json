@@ -74,7 +74,9 @@
       "+test=core_reset",
       "+test=ring",
       "+test=bist",
-      "+test=traffic"
+      "+test=traffic",
+      "+test=tags",
+      "+test=rounds"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1143,15 +1143,29 @@ the synthetic BVH above. The slice is tested where it stands, through
    * - ``rtu_tb +test=traffic``
      - mixed traffic with random ready patterns and packets for other ring
        nodes
+   * - ``rtu_tb +test=tags``
+     - results held back until every slice has all 32 bundle tags busy, the
+       child base of each tag checked through the rays' next nodes
+   * - ``rtu_tb +test=rounds``
+     - partial bins left by age after releases of held results, at ``AGE`` 40
+       and 24 with ``WATERMARK`` 0, timed in sweeper rounds
    * - four-state reset simulation
      - no control output is unknown after reset
+   * - latency bench ``rtu_latency_tb``
+     - result-to-bin latency of each slice, into a new bin and into an
+       existing one, against 7 cycles
    * - scan shift simulation
-     - a random stream shifted through every chain of the placed netlist, 32
-       chains in the slice and 141 at the top
+     - a random stream shifted through every chain of the routed netlists, 32
+       chains in the slice and 141 in the unit
    * - flat timing and shift skew
-     - paths across the slice boundary, skew within each phase
-   * - IR run in shift
-     - the ``shift`` case, and the sum of the two levels' drops
+     - every mode at SS, TT and FF with the four routed slices in place, paths
+       across the slice boundary, skew within each phase
+   * - IR run
+     - the ``func`` and ``shift`` cases at 1.25 times peak power at both
+       levels, the sum of the two levels' drops, and an IR map of each
+   * - targets check
+     - SLVT share, utilization, chain lengths and phases traced through the
+       routed netlists
    * - floorplan check in CI
      - utilization, keep-outs, pin sides, macro orientation, chains,
        routing layers

@@ -24,6 +24,9 @@ FLAG_FLUSH = 1
 FLAG_POOLS = 2
 FLAG_ALL_FULL = 4
 FLAG_DRAIN = 8
+FLAG_HOLD = 16
+FLAG_ALL_TAGS = 32
+FLAG_ROUNDS = 64
 
 # Node cache hold modes of the L1 model
 HOLD_NONE = 0
@@ -616,6 +619,33 @@ def build_traffic():
     write_case("traffic", phases, "mixed coherent and incoherent traffic in three parts")
 
 
+# Results held back: every slice keeps all its bundle tags busy
+
+def build_tags():
+    stream = Stream(8)
+    # Node 2 has four children, so most rays push several and their inner beats need no retirement credit.
+    phase = Phase(root=2, age=2, watermark=8, flags=FLAG_HOLD | FLAG_ALL_TAGS | FLAG_DRAIN, lat=(8, 24))
+    for _ in range(192):
+        phase.add(make_ray(stream, find_words(stream, lambda w: len(path_of(w, 2)) >= 6)))
+    write_case("tags", [phase], "results held back until every slice has all its bundle tags busy")
+
+
+# Age eviction counted in sweeper rounds of all open bins
+
+def build_rounds():
+    stream = Stream(9)
+    phases = []
+    for age, count in ((40, 8), (24, 6)):
+        phase = Phase(root=2, age=age, watermark=0, flags=FLAG_HOLD | FLAG_ROUNDS | FLAG_POOLS | FLAG_DRAIN,
+                      lat=(8, 24))
+        for _ in range(count):
+            for slice_index in range(SLICES):
+                words = find_words(stream, lambda w: 5 <= len(path_of(w, 2)) <= 8)
+                phase.add(make_ray(stream, words), pool=slice_index)
+        phases.append(phase)
+    write_case("rounds", phases, "partial bins left by age after AGE rounds of every open bin")
+
+
 def main():
     build_workload()
     build_bins()
@@ -624,6 +654,8 @@ def main():
     build_backpressure()
     build_overflow()
     build_traffic()
+    build_tags()
+    build_rounds()
     return 0
 
 

@@ -27,6 +27,10 @@ module rtu_tb;
   // A March C- run takes fewer than 4000 cycles; DONE is polled over the ring about every 100
   localparam int BIST_LIMIT = 4200;
 
+  // Held results of a lane return once the lane has sent no beat for this many cycles
+  localparam int HOLD_QUIET = 32;
+  localparam int TAGS = 32;
+
   // Clocks, resets and test pins
   real          clk_period;
   real          ring_period;
@@ -302,6 +306,38 @@ module rtu_tb;
   logic [4:0]  bundle_tag [LANES];
   logic [23:0] bundle_node [LANES];
   int          bundle_size [LANES];
+
+  // Results held back beyond the 24 cycles, so that a slice runs out of bundle tags
+  typedef struct {
+    int          epoch;
+    logic [7:0]  slot;
+    logic [4:0]  tag;
+    logic [31:0] header;
+    result_t     result;
+  } held_t;
+  bit          hold_results;
+  bit          all_tags_check;
+  held_t       held [LANES][$];
+  int          release_left [LANES];
+  longint      last_beat_cycle [LANES];
+  int          open_tags [LANES];
+  int          max_open_tags [LANES];
+  int          releases;
+
+  // Rays that one release of held results rebins, each at the end of pipeline cycle 5. With no other ray in
+  // the slice, every node among them has an open bin, and none can close before AGE rounds of all of them.
+  bit          rounds_check;
+  bit          batch_open [LANES];
+  bit          batch_armed [LANES];
+  longint      batch_first [LANES];
+  longint      batch_last [LANES];
+  longint      batch_floor [LANES];
+  logic [23:0] batch_node [LANES][$];
+  int          batch_rays [LANES][$];
+  int          batch_bins [LANES];
+  int          rounds_batches;
+  int          rounds_bundles;
+  longint      rounds_margin;
 
   // Bundles as their broadcasts delimit them, and arrivals that may hold up a beat
   bit          broadcast_waiting [LANES][2];
@@ -656,6 +692,7 @@ module rtu_tb;
       stream_floor[lane][buffer] = age_floor;
       stream_floor_since[lane][buffer] = age_floor_since;
       stream_node[lane][buffer] = node;
+      check_rounds(lane, node);
     end else begin
       if (tag != stream_tag[lane][buffer])
         fail($sformatf("lane %0d slot %0d: beat under tag %0d inside the bundle of tag %0d", lane, slot, tag,
@@ -681,6 +718,95 @@ module rtu_tb;
     stream_beats[lane][buffer]++;
   endtask
 
+  // A bundle at a node of the last checked release left its bin, which had to stay open AGE rounds
+  task automatic check_rounds(input int lane, input logic [23:0] node);
+    longint margin;
+    if (!batch_armed[lane])
+      return;
+    for (int i = 0; i < batch_node[lane].size(); i++) begin
+      if (batch_node[lane][i] != node)
+        continue;
+      margin = cycle - batch_floor[lane];
+      if (rounds_bundles == 0 || margin < rounds_margin)
+        rounds_margin = margin;
+      rounds_bundles++;
+      if (margin < 0)
+        fail($sformatf("lane %0d: bundle at node %0d left %0d cycles after the last of %0d bins opened, before AGE = %0d rounds of them",
+                       lane, node, cycle - batch_last[lane], batch_bins[lane], age_floor));
+      batch_node[lane].delete(i);
+      batch_rays[lane].delete(i);
+      break;
+    end
+    if (batch_node[lane].size() == 0)
+      batch_armed[lane] = 1'b0;
+  endtask
+
+  // Whether every ray of the phase meant for this slice has been accepted
+  function automatic bit slice_sent(input int lane);
+    if (pools_mode)
+      return pool_head[lane] >= pool_tail[lane];
+    return phase_sent();
+  endfunction
+
+  // A release is checked when every ray of its slice waits for a held result, so that its bins are the only ones
+  task automatic start_batch(input int lane);
+    batch_open[lane] = 1'b0;
+    if (!rounds_check || age_floor == 0 || cycle < age_floor_since || !slice_sent(lane))
+      return;
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (id_active[{2'(lane), 8'(slot)}] && !beat_open[{2'(lane), 8'(slot)}])
+        return;
+    batch_open[lane] = 1'b1;
+    batch_armed[lane] = 1'b0;
+    batch_node[lane].delete();
+    batch_rays[lane].delete();
+    batch_first[lane] = -1;
+    batch_last[lane] = -1;
+  endtask
+
+  // Note the node that a released result sends its ray to
+  task automatic note_rebin(input int lane, input logic [9:0] id);
+    logic [23:0] node;
+    int index;
+    if (!batch_open[lane] || !id_active[id] || final_known[id] || depth[id] == 0)
+      return;
+    node = stack[id][depth[id] - 1];
+    index = -1;
+    foreach (batch_node[lane][i])
+      if (batch_node[lane][i] == node)
+        index = i;
+    if (index < 0) begin
+      batch_node[lane].push_back(node);
+      batch_rays[lane].push_back(1);
+    end else begin
+      batch_rays[lane][index]++;
+    end
+    if (batch_first[lane] < 0)
+      batch_first[lane] = cycle;
+    batch_last[lane] = cycle;
+  endtask
+
+  // The bins opened within the release window, so each has at most that many rounds of age when the last
+  // opens. From then on a round visits all of them, one a cycle, until the first leaves by age.
+  task automatic end_batch(input int lane);
+    int rounds;
+    if (!batch_open[lane])
+      return;
+    batch_open[lane] = 1'b0;
+    if (batch_node[lane].size() == 0)
+      return;
+    foreach (batch_rays[lane][i])
+      if (batch_rays[lane][i] >= FULL_BUNDLE)
+        return;
+    rounds = age_floor - int'(batch_last[lane] - batch_first[lane]) - 1;
+    if (rounds <= 0)
+      return;
+    batch_bins[lane] = batch_node[lane].size();
+    batch_floor[lane] = batch_last[lane] + longint'(rounds) * longint'(batch_bins[lane]);
+    batch_armed[lane] = 1'b1;
+    rounds_batches++;
+  endtask
+
   task automatic take_beat(input int lane);
     logic [7:0] slot;
     logic [4:0] tag;
@@ -701,6 +827,7 @@ module rtu_tb;
     id = {2'(lane), slot};
     beats++;
     beats_since_reset++;
+    last_beat_cycle[lane] = cycle;
     if (window_open)
       window_beats++;
 
@@ -741,6 +868,11 @@ module rtu_tb;
                      node, tag_open[lane][tag], tag_node[lane][tag]));
     tag_open[lane][tag]++;
     tag_node[lane][tag] = node;
+    if (tag_open[lane][tag] == 1) begin
+      open_tags[lane]++;
+      if (open_tags[lane] > max_open_tags[lane])
+        max_open_tags[lane] = open_tags[lane];
+    end
     if (bundle_size[lane] > 0 && (tag != bundle_tag[lane] || node != bundle_node[lane] || tag_open[lane][tag] == 1))
       close_bundle(lane, 1'b1);
     bundle_tag[lane] = tag;
@@ -750,8 +882,12 @@ module rtu_tb;
       fail($sformatf("lane %0d: %0d beats in a row under tag %0d at node %0d, more than a bin holds", lane,
                      bundle_size[lane], tag, node));
 
-    // result in 8 to 24 cycles, in a free return cycle
+    // result in 8 to 24 cycles, in a free return cycle, unless results are held
     result = node_test(ray_key(ray), record);
+    if (hold_results) begin
+      held[lane].push_back('{epoch: epoch, slot: slot, tag: tag, header: record[31:0], result: result});
+      return;
+    end
     delay = lat_min + $urandom_range(lat_max - lat_min);
     index = int'((cycle + longint'(delay)) % SCHEDULE);
     tries = 0;
@@ -820,6 +956,9 @@ module rtu_tb;
     logic [127:0] next_prim;
     logic [255:0] loaded;
     int index;
+    int pick;
+    held_t item;
+    bit released;
 
     if (power_reset) begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -828,6 +967,8 @@ module rtu_tb;
         buffer_valid[lane][0] = 1'b0;
         buffer_valid[lane][1] = 1'b0;
         old_pending[lane] = 0;
+        held[lane].delete();
+        release_left[lane] = 0;
       end
       res_valid <= '0;
     end else begin
@@ -850,7 +991,17 @@ module rtu_tb;
         broadcast_waiting[bnd_node_lane][bnd_node_buf] = 1'b1;
       end
 
-      // results that the unit samples at the next edge
+      // return the held results of a lane once it has gone quiet
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (release_left[lane] == 0 && held[lane].size() > 0 &&
+            (!hold_results || cycle - last_beat_cycle[lane] >= longint'(HOLD_QUIET))) begin
+          release_left[lane] = held[lane].size();
+          releases++;
+          start_batch(lane);
+        end
+      end
+
+      // results that the unit samples at the next edge, held ones one a cycle in any order
       next_valid = '0;
       next_slot = '0;
       next_tag = '0;
@@ -861,25 +1012,43 @@ module rtu_tb;
       next_prim = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         index = int'((cycle + 1) % SCHEDULE);
-        if (!sched_valid[lane][index])
+        released = 1'b0;
+        if (sched_valid[lane][index]) begin
+          sched_valid[lane][index] = 1'b0;
+          item = '{epoch: sched_epoch[lane][index], slot: sched_slot[lane][index], tag: sched_tag[lane][index],
+                   header: sched_header[lane][index], result: sched_result[lane][index]};
+        end else if (release_left[lane] > 0) begin
+          pick = $urandom_range(release_left[lane] - 1);
+          item = held[lane][pick];
+          held[lane].delete(pick);
+          release_left[lane]--;
+          released = 1'b1;
+        end else begin
           continue;
-        sched_valid[lane][index] = 1'b0;
+        end
         next_valid[lane] = 1'b1;
-        next_slot[8 * lane +: 8] = sched_slot[lane][index];
-        next_tag[5 * lane +: 5] = sched_tag[lane][index];
-        next_mask[4 * lane +: 4] = sched_result[lane][index].mask;
-        next_order[8 * lane +: 8] = sched_result[lane][index].order;
-        next_hit[lane] = sched_result[lane][index].hit;
-        next_t[32 * lane +: 32] = sched_result[lane][index].t;
-        next_prim[32 * lane +: 32] = sched_result[lane][index].prim;
-        if (sched_epoch[lane][index] == epoch) begin
-          if (tag_open[lane][sched_tag[lane][index]] > 0)
-            tag_open[lane][sched_tag[lane][index]]--;
-          apply_result({2'(lane), sched_slot[lane][index]}, sched_header[lane][index], sched_result[lane][index]);
+        next_slot[8 * lane +: 8] = item.slot;
+        next_tag[5 * lane +: 5] = item.tag;
+        next_mask[4 * lane +: 4] = item.result.mask;
+        next_order[8 * lane +: 8] = item.result.order;
+        next_hit[lane] = item.result.hit;
+        next_t[32 * lane +: 32] = item.result.t;
+        next_prim[32 * lane +: 32] = item.result.prim;
+        if (item.epoch == epoch) begin
+          if (tag_open[lane][item.tag] > 0) begin
+            tag_open[lane][item.tag]--;
+            if (tag_open[lane][item.tag] == 0)
+              open_tags[lane]--;
+          end
+          apply_result({2'(lane), item.slot}, item.header, item.result);
+          if (released)
+            note_rebin(lane, {2'(lane), item.slot});
         end else if (old_pending[lane] > 0) begin
           old_pending[lane]--;
           old_done_cycle[lane] = cycle + 1;
         end
+        if (released && release_left[lane] == 0)
+          end_batch(lane);
       end
       res_valid <= next_valid;
       res_slot <= next_slot;
@@ -979,8 +1148,12 @@ module rtu_tb;
       for (int i = 0; i < SCHEDULE; i++)
         if (sched_valid[lane][i])
           old_pending[lane]++;
+      old_pending[lane] += held[lane].size();
       for (int tag = 0; tag < 32; tag++)
         tag_open[lane][tag] = 0;
+      open_tags[lane] = 0;
+      batch_open[lane] = 1'b0;
+      batch_armed[lane] = 1'b0;
       close_bundle(lane, 1'b0);
       broadcast_waiting[lane] = '{1'b0, 1'b0};
       stream_open[lane] = '{1'b0, 1'b0};
@@ -1148,6 +1321,11 @@ module rtu_tb;
     gap_percent = int'(header[87:80]);
     ready_mode = int'(header[95:88]);
     all_full_check = (flags & FLAG_ALL_FULL) != 0;
+    hold_results = (flags & FLAG_HOLD) != 0;
+    all_tags_check = (flags & FLAG_ALL_TAGS) != 0;
+    rounds_check = (flags & FLAG_ROUNDS) != 0;
+    for (int lane = 0; lane < LANES; lane++)
+      max_open_tags[lane] = open_tags[lane];
     l1.hold_mode = int'(header[103:96]);
     l1.hold_target = header[127:104];
     l1.hold_count = int'(header[135:128]);
@@ -1205,6 +1383,11 @@ module rtu_tb;
     header = lines[phase_line[p]];
     if (int'(header[47:40]) & FLAG_DRAIN)
       wait_drain();
+    if (all_tags_check)
+      for (int lane = 0; lane < LANES; lane++)
+        if (max_open_tags[lane] < TAGS)
+          fail($sformatf("phase %0d: lane %0d had at most %0d bundles with results open at once, not all %0d tags",
+                         p, lane, max_open_tags[lane], TAGS));
     $display("phase %0d done at cycle %0d: %0d accepted, %0d retired, %0d lost, %0d in flight", p, cycle, accepted,
              retired, lost, in_flight);
   endtask
@@ -1380,6 +1563,24 @@ module rtu_tb;
   task automatic run_cache();
     run_case("cache");
     $display("cache: %0d L1 reads, %0d gathers of misses in one set", l1.reads, l1.gathers);
+    check_counters();
+  endtask
+
+  // Results held back until each slice has every bundle tag busy
+  task automatic run_tags();
+    run_case("tags");
+    $display("tags: %0d releases of held results, at most %0d %0d %0d %0d bundles with results open on lanes 0 to 3",
+             releases, max_open_tags[0], max_open_tags[1], max_open_tags[2], max_open_tags[3]);
+    check_counters();
+  endtask
+
+  // Partial bins leave by age only after AGE sweeper rounds of all the bins open in their slice
+  task automatic run_rounds();
+    run_case("rounds");
+    $display("rounds: %0d releases checked, %0d bundles, the closest left %0d cycles after its floor", rounds_batches,
+             rounds_bundles, rounds_margin);
+    if (rounds_bundles == 0)
+      fail("no bundle was checked against the sweeper rounds");
     check_counters();
   endtask
 
@@ -1689,6 +1890,13 @@ module rtu_tb;
     lat_min = 8;
     lat_max = 24;
     all_full_check = 1'b0;
+    hold_results = 1'b0;
+    all_tags_check = 1'b0;
+    rounds_check = 1'b0;
+    releases = 0;
+    rounds_batches = 0;
+    rounds_bundles = 0;
+    rounds_margin = 0;
     window_open = 1'b0;
 
     window_start_cycle = 0;
@@ -1728,6 +1936,16 @@ module rtu_tb;
       buffer_record[lane][1] = '0;
       old_pending[lane] = 0;
       old_done_cycle[lane] = 0;
+      release_left[lane] = 0;
+      last_beat_cycle[lane] = 0;
+      open_tags[lane] = 0;
+      max_open_tags[lane] = 0;
+      batch_open[lane] = 1'b0;
+      batch_armed[lane] = 1'b0;
+      batch_first[lane] = -1;
+      batch_last[lane] = -1;
+      batch_floor[lane] = 0;
+      batch_bins[lane] = 0;
       bundle_tag[lane] = '0;
       bundle_node[lane] = '0;
       bundle_size[lane] = 0;
@@ -1778,6 +1996,8 @@ module rtu_tb;
       "ring": run_ring();
       "bist": run_bist_traffic();
       "traffic": run_traffic();
+      "tags": run_tags();
+      "rounds": run_rounds();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -14,6 +14,9 @@ package rtu_tb_pkg;
   localparam int FLAG_POOLS = 2;
   localparam int FLAG_ALL_FULL = 4;
   localparam int FLAG_DRAIN = 8;
+  localparam int FLAG_HOLD = 16;
+  localparam int FLAG_ALL_TAGS = 32;
+  localparam int FLAG_ROUNDS = 64;
 
   // L1 hold modes and release orders
   localparam int HOLD_NONE = 0;
