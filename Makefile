@@ -182,11 +182,11 @@ $(TOP_VIEWS) &: $(BUILD)/rtu/abstract.stamp
 $(TOP_CORNER_VIEWS): $(BUILD)/rtu/rtu_%.lib: $(BUILD)/rtu/abstract.stamp
 	$(call run_stage,rtu,abstract_$*,CORNER=$* SDC_FILE=$(LAYOUT_SDC_rtu) $(PNR) flow/abstract.tcl)
 
-# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, parasitics and constraints
+# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, parasitics and constraints, and the IR maps
 HANDOFF = $(BUILD)/handoff
 
 handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.v) \
-    $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS) $(TOP_VIEWS) $(TOP_CORNER_VIEWS)
+    $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS) $(TOP_VIEWS) $(TOP_CORNER_VIEWS) ir-drop
 	@for level in $(LEVELS); do \
 	    rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level/sdc && \
 	    cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
@@ -196,6 +196,8 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)
 	    cp $(CONSTRAINTS)/$$level/*.sdc $(HANDOFF)/$$level/sdc/ && \
 	    echo "handoff: $$level views in $(HANDOFF)/$$level" || exit 1; \
 	done
+	@rm -rf $(HANDOFF)/ir && mkdir -p $(HANDOFF)/ir && cp $(BUILD)/ir/maps/*.png $(BUILD)/ir/ir_drop.txt $(HANDOFF)/ir/
+	@echo "handoff: IR maps of both levels and cases in $(HANDOFF)/ir"
 
 # Scan shift simulation of the placed (SCAN_STAGE=6_place) or routed (SCAN_STAGE=final) netlist of LEVEL
 # The top's run takes the slice's netlist and chains as well.

@@ -173,4 +173,8 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
        the bumps that the unit asks of the chip.
      - medium
      - One 50 um array over the unit, shared by VDD and VSS in alternation.
-     - top sign-off IR with sources at the shared array, IR run in shift
+       With half the bumps the top's 1.6 um M8 and M9 straps dropped 2.96%
+       on VSS, so the mesh now runs 2 um straps at 6.25 um, two under each
+       pad.
+     - top sign-off IR with sources at the shared array (0.81%, run R9), IR
+       run in both cases

@@ -684,6 +684,26 @@ brings the cells to about 4,860 um2. The core then needs (4,860 + 5,009) /
 during layout and raise the utilization. At RTL freeze the outline is
 recomputed in the same way from the synthesized cell area and frozen.
 
+RTL freeze
+----------
+
+The RTL is frozen. The runs of the first full pass through sign-off at both
+levels, the flat timing, the IR run, the scan shift simulation and the
+targets check called for no further change to it. At freeze the slice
+synthesizes to 28,274 cells with 9,351 flops, 5,409 um2 of standard cells
+counted as scan flops and 5,009 um2 of macros, so 54% gives a core of about
+19,300 um2. The frozen slice outline is 149.04 x 129.60 um (19,316 um2, 53.9%
+at sizing), and the top outline it leads to is 415.584 x 319.680 um (1.30:1),
+with 8.64 um channels between stacked slices and a center column of
+117.5 um. The top synthesizes to 13,339 cells with 3,968 flops, and the unit
+to 126,435 cells at synthesis (4 x 28,274 + 13,339). After routing the slice
+holds 35,833 cells and the top 34,123, most of the difference in hold
+buffers, clock trees and the repeaters on the long lane nets.
+
+From now on a change to the function is made as an ECO on the frozen
+design's database, with its RTL and test changes as patches that the build
+applies to a copy.
+
 The slice's lane and result pins are on its south edge. All other pins are on
 the edge that faces the center column, in the half nearest the middle of the
 die, so that slices 1 and 3 reach the logic below the node SRAMs. That edge
@@ -911,7 +931,7 @@ synthesis timing estimate at 1,176 ps:
      - 9,351
    * - top, slices as their timing view
      -
-     - 13,342
+     - 13,339
      - 3,968
 
 Cells and area
@@ -948,10 +968,12 @@ corrected and nothing is padded or cut.
      - about 4,186 um2 before scan and layout (9,195 um2 with macros)
    * - slice outline
      - 155 x 132 um
-     - about 146 x 125 um, derived under Floorplan and frozen at RTL freeze
+     - about 146 x 125 um, derived under Floorplan; frozen at 149.04 x
+       129.60 um
    * - top outline
      - 420 x 320 um
-     - about 410 x 315 um, derived under Floorplan and frozen at RTL freeze
+     - about 410 x 315 um, derived under Floorplan; frozen at 415.584 x
+       319.680 um
 
 Timing
 ------

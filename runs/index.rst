@@ -141,6 +141,37 @@ follows the table.
      - 32,883
      - 87,563
 
+   * - R9
+     - rtu
+     - detailed route, GDS, sign-off
+     - +17.7
+     - 0
+     - +10.2
+     - none
+     - 0
+     - 31,428
+     -
+   * - R10
+     - rtu_slice
+     - detailed route, GDS
+     - +56.9
+     - 0
+     - +8.0
+     - none
+     - 0
+     - 35,833
+     - 11,061
+   * - R10
+     - rtu
+     - detailed route, GDS
+     - +9.3
+     - 0
+     - +23.0
+     - none
+     - 0
+     - 34,123
+     - 87,428
+
 Cells count standard cells without taps and macros; area is cell and macro
 area (the top counts the four slices as macros). Overflow and DRC are filled in
 once a run reaches global and detailed routing.
@@ -156,3 +187,4 @@ The records, one a run:
 * R7: first whole sign-off run of the slice
 * R8: first whole sign-off run of the top
 * R9: top sign-off with the wider mesh and the corrected stream
+* R10: both levels rebuilt without loadless buffers, the top with more hold
