@@ -296,11 +296,12 @@ model:
 	python3 model/rtu_model.py
 	python3 model/test_rtu_model.py
 
-# Sign-off of every level, slice first
+# Sign-off of every level, slice first, with the project's own checks of the routed design
 signoff:
 	$(MAKE) final abstract scan-sim LEVEL=rtu_slice SCAN_STAGE=final
 	$(MAKE) final scan-sim LEVEL=rtu SCAN_STAGE=final
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml &&) true
+	$(MAKE) xcheck targets flat-timing ir-drop
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(THREADS) &&) true
 
 clean:
 	rm -rf $(BUILD)/rtu_slice $(BUILD)/rtu $(PICTURES)
