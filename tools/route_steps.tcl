@@ -1,8 +1,8 @@
 # Steps of the layout tool after placement
 
 # Build the clock trees from the given buffers within a skew limit, in ps
-proc build_clock_trees {buffers max_skew} {
-    clock_tree_synthesis -buf_list $buffers -max_skew $max_skew
+proc build_clock_trees {buffers max_skew max_slew} {
+    clock_tree_synthesis -buf_list $buffers -max_skew $max_skew -max_slew $max_slew
 }
 
 # Even out the standing trees, after cells were hung on them by hand
