@@ -30,7 +30,12 @@ set tag [string map {VT ""} [lindex $flavors 0]]
 set tree_buffers [lmap size {4 6f 8 12f 16f 24} { string cat BUFx $size _ASAP7_75t_ $tag }]
 set max_skew 40
 estimate_parasitics -placement
-build_clock_trees $tree_buffers $max_skew
+
+# Bound the slew at the clock pins
+# A leaf buffer of the slice's R10 tree reached three registers 14 um from the rest of its cluster, whose clock
+# pins then saw 142 ps of slew at SS and 124 ps at TT, against the 60 ps that sign-off allows at TT.
+set max_slew 60
+build_clock_trees $tree_buffers $max_skew $max_slew
 report_cts -out_file $reports/cts_tree.rpt
 
 # Hang each SRAM on the register tree it came from, by a buffer beside the nearest leaf buffer
