@@ -188,3 +188,4 @@ The records, one a run:
 * R8: first whole sign-off run of the top
 * R9: top sign-off with the wider mesh and the corrected stream
 * R10: both levels rebuilt without loadless buffers, the top with more hold
+* R11: slice sign-off on the rebuild, failing on clock slew

@@ -52,8 +52,9 @@ The checks on R10, each with its target:
   +8.0 ps, as in the slice alone. The skew within each phase is at most
   59.3 ps nominal. With the 5% derates applied to each arrival the spread
   reaches 129.2 ps in phase 0 at SS. The check judges the nominal spread.
-* ``make ir-drop``: see the table in the README. The sum of the two levels'
-  drops is at most 0.72% (func, VSS) and 0.26% (shift, VSS) against 3%.
+* ``make ir-drop``: passes. At 1.25 times peak power the sum of the two
+  levels' drops is at most 0.70% in func (VSS: slice 0.27%, top 0.43%) and
+  0.26% in shift (VSS: slice 0.09%, top 0.18%) against 3%.
 * ``make targets``: the result reaches its bin in 6 cycles in every slice
   (limit 7), no SLVT cell at either level, the slice sized at 53.9%, 173
   chains of at most 322 flops each on one shift clock.
