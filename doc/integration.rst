@@ -289,8 +289,11 @@ Power
 =====
 
 The block takes its supply from one bump array of 50 um pitch over its whole
-area, in which VDD and VSS bumps alternate, about 48 bumps in all. Its top grid
-runs on M7 to M9 and the bumps land on M9. The slices' grids stop at M6.
+area, in which VDD and VSS bumps alternate, 48 bumps in all (8 x 6, centered
+on the die). Its top grid runs on M7 to M9 and the bumps land on M9, where
+each 16 um bump pad must join the two 2 um straps of its own net that lie
+under it. The M8 and M9 straps run in VDD and VSS pairs at 6.25 um, offset a
+quarter of that pitch from the bump columns. The slices' grids stop at M6.
 
 Static IR drop inside the block is held to 3% per rail at 1.25 times peak
 power, shared as 2.5% in the top and 0.5% in the slices. The block's analysis
@@ -317,7 +320,8 @@ runs the whole flow first if the routed databases are missing.
    * - LEF
      - the abstract of each level, with its pins and obstructions
    * - Liberty
-     - a timing view of each level at the slow and fast corners
+     - a timing view of each level at the slow, typical and fast corners,
+       each written in a session of its own
    * - netlist
      - the final Verilog netlist of each level, with the scan chains
    * - SPEF
@@ -326,6 +330,12 @@ runs the whole flow first if the routed databases are missing.
      - the constraints of each level in each mode (``func``, ``capture``,
        ``mbist``, ``shift``)
 
-The views land under ``build/handoff/rtu`` and ``build/handoff/rtu_slice``.
+   * - IR maps
+     - the static drop of each level in the ``func`` and ``shift`` cases at
+       1.25 times peak power, per rail, with the drops of both levels and
+       their sums
+
+The views land under ``build/handoff/rtu`` and ``build/handoff/rtu_slice``,
+and the IR maps under ``build/handoff/ir``.
 Figures that depend on the SRAM macros rest on their typical-only timing
 views and abstract layouts, and are estimates.
