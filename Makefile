@@ -199,6 +199,12 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)
 	@rm -rf $(HANDOFF)/ir && mkdir -p $(HANDOFF)/ir && cp $(BUILD)/ir/maps/*.png $(BUILD)/ir/ir_drop.txt $(HANDOFF)/ir/
 	@echo "handoff: IR maps of both levels and cases in $(HANDOFF)/ir"
 
+# Pictures of the README: both routed levels, scaled down, and the IR maps
+doc-images: $(PICTURES)/rtu_routed.png $(PICTURES)/rtu_slice_routed.png ir-drop
+	convert $(PICTURES)/rtu_routed.png -resize 1000x doc/images/rtu_routed.png
+	convert $(PICTURES)/rtu_slice_routed.png -resize 700x doc/images/rtu_slice_routed.png
+	cp $(BUILD)/ir/maps/ir_*.png doc/images/
+
 # Scan shift simulation of the placed (SCAN_STAGE=6_place) or routed (SCAN_STAGE=final) netlist of LEVEL
 # The top's run takes the slice's netlist and chains as well.
 SCAN_STAGE ?= 6_place
@@ -271,7 +277,7 @@ xcheck-self-test:
 	@BUILD_DIR=$(BUILD)/xcheck sh tests/xcheck/run.sh --self-test
 
 # Stages of LEVEL
-.PHONY: latency ir-drop ir-drop-self-test flat-timing flat-timing-self-test targets targets-self-test xcheck xcheck-self-test handoff ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
+.PHONY: doc-images latency ir-drop ir-drop-self-test flat-timing flat-timing-self-test targets targets-self-test xcheck xcheck-self-test handoff ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
 synth: $(BUILD)/$(LEVEL)/1_synth.v
 floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
 scan: $(BUILD)/$(LEVEL)/3_scan.odb
