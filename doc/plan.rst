@@ -697,7 +697,7 @@ at sizing), and the top outline it leads to is 415.584 x 319.680 um (1.30:1),
 with 8.64 um channels between stacked slices and a center column of
 117.5 um. The top synthesizes to 13,339 cells with 3,968 flops, and the unit
 to 126,435 cells at synthesis (4 x 28,274 + 13,339). After routing the slice
-holds 35,833 cells and the top 34,123, most of the difference in hold
+holds 35,804 cells and the top 33,040, most of the difference in hold
 buffers, clock trees and the repeaters on the long lane nets.
 
 From now on a change to the function is made as an ECO on the frozen

@@ -172,6 +172,27 @@ follows the table.
      - 34,123
      - 87,428
 
+   * - R12
+     - rtu_slice
+     - detailed route, GDS, sign-off
+     - +38.1
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 35,804
+     - 11,044
+   * - R12
+     - rtu
+     - detailed route, GDS, sign-off
+     - +10.4
+     - 0
+     - +23.5
+     - none
+     - 0
+     - 33,040
+     - 87,317
+
 Cells count standard cells without taps and macros; area is cell and macro
 area (the top counts the four slices as macros). Overflow and DRC are filled in
 once a run reaches global and detailed routing.
@@ -189,3 +210,8 @@ The records, one a run:
 * R9: top sign-off with the wider mesh and the corrected stream
 * R10: both levels rebuilt without loadless buffers, the top with more hold
 * R11: slice sign-off on the rebuild, failing on clock slew
+* R12: both levels with the clock slew target, signed off by the command
+
+``signoff.csv`` holds the main figures of run R12 of both levels, as the
+sign-off command wrote them with ``--record``; later runs compare their
+figures with it.
