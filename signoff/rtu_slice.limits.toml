@@ -26,3 +26,8 @@ uncertainty_ns = [0.010, 0.035]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.035]
+
+# Outline fixed at RTL freeze by 54% utilization: 149.04 x 129.60 um
+[[goal]]
+figure = "die_area_um2"
+max = 19316
