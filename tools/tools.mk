@@ -18,6 +18,12 @@ SCAN_SIM = $(SIM) -nospecify --top scan_shift_tb -f
 IR_SIM = $(SIM) -nospecify --threads $(THREADS) --top rtu_tb -f {files}
 IR_ACTIVITY = --activity {saif} --activity-scope {scope} --activity-from {begin_ps} -timeout {end_ps}
 
+# Memory BIST run of the routed unit
+# The script fills in its run folder, which holds the probe include, the top or configuration and the file list.
+# For a planted fault it appends BIST_FAULT, which compiles the faulty model copy into a library of its own.
+BIST_SIM = $(SIM) -nospecify --threads $(THREADS) +incdir+{work} --top {top} -f {files}
+BIST_FAULT = -work {library} {model}
+
 # Layout checks stop at a constraint that matches nothing
 PNR_CHECK = laypnr -threads $(THREADS) -no_splash --no-guess -exit
 CHECK_HOOK = tools/check_hook.tcl
