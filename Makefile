@@ -49,6 +49,13 @@ sdc_files = $(wildcard $(CONSTRAINTS)/$(1)/*.sdc) $(SDC_$(1))
 SLICE_VIEWS = $(BUILD)/rtu_slice/rtu_slice.lef $(BUILD)/rtu_slice/rtu_slice_slow.lib
 SLICE_CORNER_VIEWS = $(BUILD)/rtu_slice/rtu_slice_typical.lib $(BUILD)/rtu_slice/rtu_slice_fast.lib
 
+# Views of the slice in one mode each, which the top's check in that mode reads at the slow corner
+# A mode's constraints hold the clock multiplexer select and the test inputs, so its view has only the arcs
+# that are live in the mode and none on a pin that the top holds there.
+slice_mode_views = $(foreach corner,$(2),$(BUILD)/rtu_slice/rtu_slice_$(1)_$(corner).lib)
+SLICE_MODE_VIEWS = $(foreach mode,$(MODES),$(call slice_mode_views,$(mode),slow typical fast))
+CHECK_VIEWS_rtu = $(foreach mode,$(MODES),$(call slice_mode_views,$(mode),slow))
+
 # Timing views of the hardened blocks that a level's synthesis reads
 BLOCK_VIEWS_rtu = $(BUILD)/rtu_slice/rtu_slice_slow.lib
 
@@ -130,7 +137,7 @@ $(PICTURES)/$(1)_placed.png: $$(B_$(1))/picture.stamp
 	@mkdir -p $(PICTURES)
 	$$(call run_stage,$(1),picture,QT_QPA_PLATFORM=offscreen PICTURE=$$@ openroad -no_splash -exit flow/picture.tcl)
 
-$$(B_$(1))/check.stamp: $$(B_$(1))/6_place.odb $$(SETUP_$(1)) FORCE
+$$(B_$(1))/check.stamp: $$(B_$(1))/6_place.odb $$(SETUP_$(1)) $$(CHECK_VIEWS_$(1)) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) flow/check.tcl $(CHECK_HOOK) $$(foreach mode,$(MODES),$(CONSTRAINTS)/$(1)/$$(mode).sdc) $$(call sdc_files,$(1)))
 
 $$(B_$(1))/check.ok: $$(B_$(1))/check.stamp
@@ -167,6 +174,14 @@ $(SLICE_VIEWS) &: $(BUILD)/rtu_slice/abstract.stamp
 
 $(SLICE_CORNER_VIEWS): $(BUILD)/rtu_slice/rtu_slice_%.lib: $(BUILD)/rtu_slice/abstract.stamp
 	$(call run_stage,rtu_slice,abstract_$*,CORNER=$* SDC_FILE=$(LAYOUT_SDC_rtu_slice) $(PNR) flow/abstract.tcl)
+
+# Views of each mode, from that mode's constraints
+define slice_mode_view_rule
+$(call slice_mode_views,$(1),slow typical fast): $(BUILD)/rtu_slice/rtu_slice_$(1)_%.lib: $(BUILD)/rtu_slice/abstract.stamp
+	$$(call run_stage,rtu_slice,abstract_$(1)_$$*,MODE=$(1) CORNER=$$* SDC_FILE=$(CONSTRAINTS)/rtu_slice/$(1).sdc $(PNR) flow/abstract.tcl)
+endef
+
+$(foreach mode,$(MODES),$(eval $(call slice_mode_view_rule,$(mode))))
 
 # Abstract of the routed top for chip integration, one corner a session
 TOP_FINAL = $(BUILD)/rtu/final.odb $(foreach corner,slow typical fast,$(BUILD)/rtu/final_$(corner).spef)
@@ -285,7 +300,7 @@ pins: $(BUILD)/$(LEVEL)/4_pins.odb
 pdn: $(BUILD)/$(LEVEL)/5_pdn.odb
 place: $(BUILD)/$(LEVEL)/6_place.odb
 picture: $(PICTURES)/$(LEVEL)_placed.png
-abstract: $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS)
+abstract: $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS) $(SLICE_MODE_VIEWS)
 check: $(BUILD)/$(LEVEL)/check.ok
 equiv: $(BUILD)/$(LEVEL)/equiv.ok
 

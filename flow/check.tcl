@@ -4,8 +4,12 @@ source flow/setup.tcl
 if {[info exists ::env(CHECK_HOOK)] && $::env(CHECK_HOOK) ne ""} {
     source $::env(CHECK_HOOK)
 }
-open_stage 6_place
 set mode $::env(MODE)
+
+# Read the slice's view of this mode at the top
+# The view of all modes at once has arcs on pins that each mode of the top holds constant.
+set slice_mode $mode
+open_stage 6_place
 read_sdc $::env(SDC_FILE)
 set failures {}
 

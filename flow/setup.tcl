@@ -10,9 +10,10 @@ file mkdir $build
 
 # Read the libraries of one or more corners: slow (SS), typical (TT) or fast (FF)
 # Several corners each become a timing corner of their own. The SRAMs have one view for every corner, and the
-# slice's view is that of the same corner.
+# slice's view is that of the same corner, for all modes at once unless slice_mode names one.
+set slice_mode ""
 proc read_libraries {corners} {
-    global platform flavors sram_masters build
+    global platform flavors sram_masters build slice_mode
     if {[llength $corners] > 1} {
         define_corners {*}$corners
     }
@@ -30,7 +31,7 @@ proc read_libraries {corners} {
             read_liberty {*}$scene $platform/lib/NLDM/$master.lib
         }
         if {$::level eq "rtu"} {
-            read_liberty {*}$scene $build/../rtu_slice/rtu_slice_${corner}.lib
+            read_liberty {*}$scene $build/../rtu_slice/[join [concat rtu_slice $slice_mode $corner] _].lib
         }
     }
 }
