@@ -235,6 +235,21 @@ scan-sim-self-test: $(SCAN_SIM_INPUTS)
 	@echo "stage: $(LEVEL) scan shift simulation self-test on $(SCAN_STAGE).v"
 	@python3 scripts/scan_shift.py $(LEVEL) --build $(BUILD) --stage $(SCAN_STAGE) --simulate "$(SCAN_SIM)" --kit $(ASAP7) --self-test
 
+# Memory BIST of all 39 macros through the register ring, on the routed top with the four routed slices
+# The netlists are not prerequisites, so that the run never starts the layout stages. A missing netlist fails it.
+BIST_RUN = python3 scripts/bist_sim.py --build $(BUILD) --simulate "$(BIST_SIM)" --fault-files "$(BIST_FAULT)" --kit $(ASAP7)
+
+bist-sim bist-sim-self-test: private THREADS = 2
+
+bist-sim:
+	@echo "stage: memory BIST simulation of the routed unit"
+	@$(BIST_RUN)
+
+# The same with a stuck data bit in the model of one macro, which must fail there and nowhere else
+bist-sim-self-test:
+	@echo "stage: memory BIST simulation self-test"
+	@$(BIST_RUN) --self-test
+
 # Flat timing of the unit, the top with the four routed slices in place, in every mode and corner
 # Four sessions run side by side at two threads each.
 FLAT_TIMING = $(BUILD)/flat_timing
