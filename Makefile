@@ -264,10 +264,32 @@ flat-timing: $(FLAT_TIMING_INPUTS)
 	@echo "stage: flat timing of the unit"
 	@$(FLAT_TIMING_RUN) --out $(FLAT_TIMING)
 
-# The same with a cut clock period, a late leaf of a shift tree, an unknown port and missing parasitics, each of which must fail
+# The same with a cut clock period, a worst path report cut short, a late leaf of a shift tree, an unknown port and
+# missing parasitics, each of which must fail
 flat-timing-self-test: $(FLAT_TIMING_INPUTS)
 	@echo "stage: flat timing self-test"
 	@$(FLAT_TIMING_RUN) --out $(FLAT_TIMING) --self-test
+
+# Cells that layout added to each level by class and step, the ends that its hold buffers protect, and the worst
+# paths of each level's sign-off
+# The inputs are not prerequisites, so that the run never starts the layout stages. A missing input fails it.
+RECORDS ?= $(BUILD)/records
+CELL_GROWTH_RUN = python3 scripts/cell_growth.py --build $(BUILD) --out $(RECORDS) --kit $(ASAP7) \
+    --signoff $(BUILD)/signoff --layout-tool "$(PNR)" --threads $(THREADS) --flow-home $(FLOW_HOME) \
+    --vt-flavors "$(VT_FLAVORS)"
+
+.PHONY: cell-growth cell-growth-self-test
+cell-growth cell-growth-self-test: private THREADS = 2
+
+cell-growth:
+	@echo "stage: cell growth of both levels"
+	@$(CELL_GROWTH_RUN)
+
+# The same fed a cell of no known origin, a netlist short of a cell, no layout tool and a cut sign-off report,
+# each of which must fail
+cell-growth-self-test:
+	@echo "stage: cell growth self-test"
+	@$(CELL_GROWTH_RUN) --self-test
 
 # Static IR drop of both levels in the func and shift cases at 1.25 times peak power, with IR maps
 IR_INPUTS = $(foreach level,$(LEVELS),$(foreach file,final.odb final.v final_typical.spef,$(BUILD)/$(level)/$(file))) \

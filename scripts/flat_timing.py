@@ -13,6 +13,8 @@ import sys
 import time
 from pathlib import Path
 
+from timing_paths import PathError, describe, worst_path
+
 ROOT = Path(__file__).resolve().parent.parent
 SESSION_SCRIPT = "flow/flat_timing.tcl"
 MODES = ("func", "shift", "capture", "mbist")
@@ -36,6 +38,10 @@ PHASES = {
 # Two ways of finding the worst slack must agree within this, in ps
 AGREEMENT_PS = 0.01
 
+# Corner of the worst path that the report gives for each check
+PATH_CORNERS = {"setup": "slow", "hold": "fast"}
+CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
+
 SESSION_KEYS = ("cells", "unbound_cells", "unannotated_loaded", "endpoints", "complete")
 CHECK_KEYS = ("worst", "tns", "violations", "boundary", "ends_worst")
 WARNING = re.compile(r"^\[(WARNING|ERROR) [A-Z]+-\d+\]|^Error")
@@ -51,6 +57,7 @@ class Session:
         self.faults = []
         self.sdc_messages = []
         self.other_messages = {}
+        self.paths = {}
         self.seconds = 0.0
 
     @property
@@ -153,6 +160,23 @@ def judge_session(session):
             session.faults.append(f"{check}: the worst end found ({found}) is not the timer's worst ({worst})")
 
 
+def read_paths(session):
+    """Worst setup path at the slow corner and worst hold path at the fast corner, against the summary's slack."""
+    for check, corner in PATH_CORNERS.items():
+        if session.corner != corner or f"{check}.worst" not in session.values:
+            continue
+        try:
+            path = worst_path((session.folder / f"{check}.rpt").read_text(), 1.0)
+        except (OSError, PathError) as error:
+            session.faults.append(f"worst {check} path unreadable: {error}")
+            continue
+        worst = session.number(f"{check}.worst")
+        if abs(path["slack"] - worst) > 10 * AGREEMENT_PS:
+            session.faults.append(f"worst {check} path has a slack of {path['slack']:.2f} ps, the summary {worst:.2f}")
+            continue
+        session.paths[check] = path
+
+
 def judge_slack(session):
     failures = []
     for check, corners in (("setup", SETUP_CORNERS), ("hold", HOLD_CORNERS)):
@@ -231,8 +255,20 @@ def write_tables(sessions, out):
         partition_rows.append((session.mode, session.corner) + tuple(
             cell(session.values, f"{check}.worst.{part}", 2) for check in ("setup", "hold") for part in partitions))
 
+    path_keys = ("slack", "launch_latency", "input_delay", "data", "capture_latency", "uncertainty", "pessimism",
+                 "check")
+    path_rows = [("mode", "check", "corner", "startpoint", "endpoint") + tuple(f"{key}_ps" for key in path_keys)
+                 + ("check_term",)]
+    path_lines = []
+    for session in sessions:
+        for check, path in session.paths.items():
+            path_rows.append((session.mode, check, session.corner, path["start"], path["end_pin"])
+                             + tuple(f"{path[key]:.1f}" for key in path_keys) + (path["check_name"],))
+            path_lines += [f"{session.mode}, worst {check} at {CORNER_NAMES[session.corner]}:"]
+            path_lines += [f"  {line}" for line in describe(path)]
+
     for name, rows in (("flat_slack.tsv", slack_rows), ("flat_skew.tsv", skew_rows),
-                       ("flat_partitions.tsv", partition_rows)):
+                       ("flat_partitions.tsv", partition_rows), ("flat_paths.tsv", path_rows)):
         (out / name).write_text("".join("\t".join(map(str, row)) + "\n" for row in rows))
 
     lines = ["", "Slack in ps (setup judged at slow, hold at slow and fast)", ""]
@@ -241,6 +277,9 @@ def write_tables(sessions, out):
     lines += format_rows(skew_rows)
     lines += ["", "Worst slack in ps at the ends of each partition", ""]
     lines += format_rows(partition_rows)
+    if path_lines:
+        lines += ["", "Worst setup path at SS and worst hold path at FF of each mode", ""]
+        lines += path_lines
     return lines
 
 
@@ -281,6 +320,9 @@ def check(build, constraints, out, tool, settings, modes, corners, jobs):
             print(f"flat: {session.name} {state} in {session.seconds:.0f} s", flush=True)
     elapsed = time.monotonic() - start
 
+    for session in sessions:
+        read_paths(session)
+
     failures = []
     for session in sessions:
         failures += [f"{session.name}: {fault}" for fault in session.faults]
@@ -308,7 +350,7 @@ def check(build, constraints, out, tool, settings, modes, corners, jobs):
 
 
 def self_test(arguments, tool, settings):
-    """Feeds the check inputs that must fail in four ways and expects each to be caught."""
+    """Feeds the check inputs that must fail in five ways and expects each to be caught."""
     work = Path(arguments.out).resolve() / "self_test"
     if work.exists():
         shutil.rmtree(work)
@@ -337,6 +379,17 @@ def self_test(arguments, tool, settings):
         (short / "func.sdc").write_text(text)
         failures = check(build, short, work / "short_period", tool, settings, ["func"], ["slow"], arguments.jobs)
         expect("a 600 ps core clock", failures, r"^func slow: setup worst -")
+
+        # Cut the worst setup path of that session before its slack, which leaves it unreadable
+        session = Session("func", "slow", short / "func.sdc", work / "short_period" / "func_slow")
+        report = session.folder / "setup.rpt"
+        if report.exists():
+            text = report.read_text()
+            report.write_text(text[:text.find("slack (")])
+        read_session(session, session.folder / "session.log")
+        read_paths(session)
+        expect("a worst path report cut short", [f"{session.name}: {fault}" for fault in session.faults],
+               r"^func slow: worst setup path unreadable")
 
     # Delay one leaf buffer of slice 1's tree by 300 ps, which spreads phase 1 past its limit
     late = work / "late_leaf" / "constraints"
@@ -382,7 +435,8 @@ def names(text, allowed):
 
 def main():
     parser = argparse.ArgumentParser(description="Times the top with the four routed slices in place, "
-                                                 "in every mode and corner, and measures the shift skew.")
+                                                 "in every mode and corner, measures the shift skew and gives the "
+                                                 "worst paths.")
     parser.add_argument("--out", required=True, help="output folder")
     parser.add_argument("--build", default="build", help="build folder that holds rtu/ and rtu_slice/")
     parser.add_argument("--constraints", default="constraints/rtu", help="folder of the top's mode constraints")
