@@ -329,7 +329,7 @@ xcheck-self-test:
 	@BUILD_DIR=$(BUILD)/xcheck sh tests/xcheck/run.sh --self-test
 
 # Stages of LEVEL
-.PHONY: doc-images latency ir-drop ir-drop-self-test flat-timing flat-timing-self-test targets targets-self-test xcheck xcheck-self-test handoff ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
+.PHONY: bist-sim bist-sim-self-test doc-images latency ir-drop ir-drop-self-test flat-timing flat-timing-self-test targets targets-self-test xcheck xcheck-self-test handoff handoff-self-test handoff-check handoff-check-self-test ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
 synth: $(BUILD)/$(LEVEL)/1_synth.v
 floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
 scan: $(BUILD)/$(LEVEL)/3_scan.odb
@@ -354,12 +354,14 @@ model:
 	python3 model/rtu_model.py
 	python3 model/test_rtu_model.py
 
-# Sign-off of every level, slice first, with the project's own checks of the routed design
+# Sign-off of every level: the slice to GDS and its sign-off, the top to GDS and its sign-off beside it, and the
+# project's own checks of the routed unit meanwhile (placement checks, chains, four states, targets, flat timing,
+# IR drop, memory BIST, cell growth)
+# SIGNOFF_FLAGS=--release applies the release bars. Every run records its figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff:
-	$(MAKE) final abstract scan-sim LEVEL=rtu_slice SCAN_STAGE=final
-	$(MAKE) final scan-sim LEVEL=rtu SCAN_STAGE=final
-	$(MAKE) xcheck targets flat-timing ir-drop
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(THREADS) &&) true
+	THREADS=$(THREADS) BUILD=$(BUILD) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/rtu_slice $(BUILD)/rtu $(PICTURES)

@@ -1,0 +1,79 @@
+#!/bin/bash
+# Sign-off run of both levels
+
+set -uo pipefail
+build=${BUILD:-build}
+threads=${THREADS:-8}
+flags=${SIGNOFF_FLAGS:-}
+logs=$build/signoff_logs
+mkdir -p "$logs"
+start=$(date +%s)
+failed=()
+
+# Report a finished part of the run
+finish() {
+    local name=$1 status=$2
+    if [ "$status" -eq 0 ]; then
+        echo "signoff: $name passed after $(( ($(date +%s) - start) / 60 )) min"
+    else
+        echo "signoff: $name FAILED after $(( ($(date +%s) - start) / 60 )) min"
+        failed+=("$name")
+    fi
+}
+
+# Run the sign-off command on one level in the background, at its own core count
+run_level() {
+    local level=$1 jobs=$2
+    echo "signoff: sign-off command on $level with $jobs cores, log in $logs/$level.log"
+    signoff run "signoff/$level.toml" -j "$jobs" --record $flags > "$logs/$level.log" 2>&1 &
+}
+
+# Build the slice to GDS with its views, check its placement and shift its chains
+make final check abstract scan-sim LEVEL=rtu_slice SCAN_STAGE=final THREADS="$threads" BUILD="$build"
+finish "slice layout" $?
+[ ${#failed[@]} -eq 0 ] || exit 1
+
+# Start the slice's sign-off, which the top's check of levels reads at its end
+run_level rtu_slice 6
+slice_run=$!
+
+# Build the top to GDS meanwhile
+make final check scan-sim LEVEL=rtu SCAN_STAGE=final THREADS="$threads" BUILD="$build"
+finish "top layout" $?
+if [ ${#failed[@]} -ne 0 ]; then
+    wait $slice_run
+    exit 1
+fi
+run_level rtu 7
+top_run=$!
+
+# Run the project's own checks of the routed unit beside both sign-off runs
+for check in xcheck targets flat-timing ir-drop bist-sim bist-sim-self-test; do
+    make "$check" BUILD="$build" > "$logs/$check.log" 2>&1
+    status=$?
+    tail -n 3 "$logs/$check.log"
+    finish "$check" $status
+done
+
+# Wait for both sign-off runs, whose verdict must be SIGNOFF PASS
+# The command ends with status 0 on an open verdict too, so its last line decides.
+wait $slice_run
+wait $top_run
+for level in rtu_slice rtu; do
+    verdict=$(tail -n 1 "$logs/$level.log")
+    echo "signoff: $level: $verdict"
+    [[ $verdict == "SIGNOFF PASS"* ]]
+    finish "sign-off of $level" $?
+done
+
+# Count the cells that layout added and take the worst paths from both sign-off reports
+make cell-growth BUILD="$build" > "$logs/cell-growth.log" 2>&1
+status=$?
+tail -n 3 "$logs/cell-growth.log"
+finish "cell-growth" $status
+
+echo "signoff: finished in $(( ($(date +%s) - start) / 60 )) min"
+if [ ${#failed[@]} -ne 0 ]; then
+    echo "signoff: failed: ${failed[*]}"
+    exit 1
+fi
