@@ -4,47 +4,72 @@
 set -uo pipefail
 threads=${THREADS:-4}
 build=${BUILD:-build}
-passed=0
-failed=0
+logs=$build/ci
+mkdir -p "$logs"
+start_all=$(date +%s)
 
-# Run one step and count it
+# Run one step, log it to its own file, and leave its result in a status file
 step() {
     local name=$1
     shift
-    echo "ci: $name"
+    local file=$logs/$(echo "$name" | tr -c 'a-z0-9\n' '_')
     local start=$(date +%s)
-    if "$@"; then
-        passed=$((passed + 1))
+    echo "ci: $name started"
+    if "$@" > "$file.log" 2>&1; then
         echo "ci: $name passed in $(( $(date +%s) - start )) s"
+        echo pass > "$file.status"
     else
-        failed=$((failed + 1))
-        echo "ci: $name FAILED after $(( $(date +%s) - start )) s"
+        tail -n 40 "$file.log" | sed "s/^/ci: $name: /"
+        echo "ci: $name FAILED after $(( $(date +%s) - start )) s, see $file.log"
+        echo fail > "$file.status"
+        return 1
     fi
 }
 
+rm -f "$logs"/*.status
+
 # Check the sources and the project's own checks
-step "design files" python3 scripts/check_design_files.py
-step "floorplan check self-test" python3 scripts/check_floorplan.py --self-test
-step "reference model self-test" python3 model/test_rtu_model.py
+quick_checks() {
+    step "design files" python3 scripts/check_design_files.py
+    step "floorplan check self-test" python3 scripts/check_floorplan.py --self-test
+    step "reference model self-test" python3 model/test_rtu_model.py
+    step "four-state run" make xcheck BUILD="$build"
+    step "four-state self-test" make xcheck-self-test BUILD="$build"
+    step "result-to-bin latency" make latency BUILD="$build"
+    step "sign-off function, slice" signoff run signoff/rtu_slice.toml --only lock,design,bench -j 2 \
+        --out "$build/signoff/ci_slice_function"
+}
 
-# Run the testbench on the RTL of both levels, with coverage, mutants and the throughput goal at the top
-step "sign-off function, slice" signoff run signoff/rtu_slice.toml --only lock,design,bench -j "$threads"
-step "sign-off function, top" signoff run signoff/rtu.toml --only lock,design,bench,coverage,mutants,goals -j "$threads"
+# Run the testbench on the top's RTL with coverage, mutants and the throughput goal
+top_function() {
+    step "sign-off function, top" signoff run signoff/rtu.toml --only lock,design,bench,coverage,mutants,goals \
+        -j "$threads" --out "$build/signoff/ci_top_function"
+}
 
-# Check the RTL in four states and the result-to-bin latency
-step "four-state run" make xcheck BUILD="$build"
-step "four-state self-test" make xcheck-self-test BUILD="$build"
-step "result-to-bin latency" make latency BUILD="$build"
+# Place the slice, check its constraints and prove its netlist, then hold both levels' constraints to the limits
+# The top's synthesis reads the slice's timing view, so the top's early run follows the slice's flow.
+layout() {
+    step "slice flow through placement" make ci-flow THREADS="$threads" || return 1
+    step "scan shift self-test, slice" make scan-sim-self-test LEVEL=rtu_slice THREADS="$threads"
+    step "slice floorplan check" python3 scripts/check_floorplan.py rtu_slice "$build/rtu_slice/6_place.def" --flow flow
+    step "early sign-off, slice" signoff run signoff/rtu_slice.toml --early "$build/rtu_slice/6_place.def" \
+        -j "$threads" --out "$build/signoff/ci_slice_early" &
+    local slice_early=$!
+    step "top synthesis" make synth LEVEL=rtu THREADS="$threads" \
+        && step "early sign-off, top" signoff run signoff/rtu.toml --early "$build/rtu/1_synth.v" \
+            -j "$threads" --out "$build/signoff/ci_top_early"
+    wait $slice_early
+}
 
-# Place the slice, check its constraints and prove its netlist
-step "slice flow through placement" make ci-flow THREADS="$threads"
-step "scan shift self-test, slice" make scan-sim-self-test LEVEL=rtu_slice THREADS="$threads"
-step "top synthesis" make synth LEVEL=rtu THREADS="$threads"
-step "slice floorplan check" python3 scripts/check_floorplan.py rtu_slice "$build/rtu_slice/6_place.def" --flow flow
+# Run the three groups side by side, each at its own thread count
+quick_checks &
+top_function &
+layout &
+wait
 
-# Hold both levels' constraints to the limits
-step "early sign-off, slice" signoff run signoff/rtu_slice.toml --early "$build/rtu_slice/6_place.def" -j "$threads"
-step "early sign-off, top" signoff run signoff/rtu.toml --early "$build/rtu/1_synth.v" -j "$threads"
+passed=$(grep -l pass "$logs"/*.status 2>/dev/null | wc -l)
+failed=$(grep -l fail "$logs"/*.status 2>/dev/null | wc -l)
+echo "ci: $passed passed, $failed failed in $(( $(date +%s) - start_all )) s"
 
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+# Count every step, so that one skipped after a failure also fails the run
+[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
