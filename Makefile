@@ -197,22 +197,36 @@ $(TOP_VIEWS) &: $(BUILD)/rtu/abstract.stamp
 $(TOP_CORNER_VIEWS): $(BUILD)/rtu/rtu_%.lib: $(BUILD)/rtu/abstract.stamp
 	$(call run_stage,rtu,abstract_$*,CORNER=$* SDC_FILE=$(LAYOUT_SDC_rtu) $(PNR) flow/abstract.tcl)
 
-# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, parasitics and constraints, and the IR maps
+# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, scan chains, parasitics and constraints,
+# and the IR maps, with a manifest that names the run (RUN=Rnn) and the commit
+# Views that already exist are taken as they are and never rebuilt here, so that the hand-off holds exactly what
+# sign-off saw. Only missing ones are made first, and the script refuses a view older than the stage it comes from.
 HANDOFF = $(BUILD)/handoff
+RUN ?=
+HANDOFF_VIEWS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.v \
+    $(BUILD)/$(level)/scan_chains.tsv $(foreach corner,slow typical fast,$(BUILD)/$(level)/final_$(corner).spef)) \
+    $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS) $(SLICE_MODE_VIEWS) $(TOP_VIEWS) $(TOP_CORNER_VIEWS)
 
-handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.v) \
-    $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS) $(TOP_VIEWS) $(TOP_CORNER_VIEWS) ir-drop
-	@for level in $(LEVELS); do \
-	    rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level/sdc && \
-	    cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
-	    cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
-	    cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/ && \
-	    for corner in slow typical fast; do cp $(BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done && \
-	    cp $(CONSTRAINTS)/$$level/*.sdc $(HANDOFF)/$$level/sdc/ && \
-	    echo "handoff: $$level views in $(HANDOFF)/$$level" || exit 1; \
-	done
-	@rm -rf $(HANDOFF)/ir && mkdir -p $(HANDOFF)/ir && cp $(BUILD)/ir/maps/*.png $(BUILD)/ir/ir_drop.txt $(HANDOFF)/ir/
-	@echo "handoff: IR maps of both levels and cases in $(HANDOFF)/ir"
+handoff: $(filter-out $(wildcard $(HANDOFF_VIEWS)),$(HANDOFF_VIEWS)) $(if $(wildcard $(BUILD)/ir/ir_drop.txt),,ir-drop)
+	@python3 scripts/handoff.py --build $(BUILD) --constraints $(CONSTRAINTS) --out $(HANDOFF) --run "$(RUN)"
+
+# The same on linked copies of the build with no run name, a stale view, a missing IR map or a missing SDC, each refused
+handoff-self-test:
+	@python3 scripts/handoff.py --build $(BUILD) --constraints $(CONSTRAINTS) --out $(BUILD)/handoff_self_test --self-test
+
+# Read every hand-off view back: GDS in KLayout, LEF and Liberty in OpenROAD, the chains against the netlists, and
+# each mode's timing at SS in OpenSTA
+PYTHON_EXE ?= python3
+HANDOFF_CHECK = $(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF) --out $(BUILD)/handoff_check \
+    --kit $(ASAP7) --vt-flavors "$(VT_FLAVORS)" --jobs 2
+
+handoff-check:
+	@$(HANDOFF_CHECK)
+
+# The same on damaged copies, each of which must fail: a truncated GDS, a missing or edited SDC, a cut clock period,
+# a cut Liberty, a LEF short of a pin and a chain through a flop that is not there
+handoff-check-self-test:
+	@$(HANDOFF_CHECK) --self-test
 
 # Pictures of the README: both routed levels, scaled down, and the IR maps
 doc-images: $(PICTURES)/rtu_routed.png $(PICTURES)/rtu_slice_routed.png ir-drop
@@ -329,6 +343,8 @@ xcheck-self-test:
 	@BUILD_DIR=$(BUILD)/xcheck sh tests/xcheck/run.sh --self-test
 
 # Stages of LEVEL
+ABSTRACT_rtu_slice = $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS) $(SLICE_MODE_VIEWS)
+ABSTRACT_rtu = $(TOP_VIEWS) $(TOP_CORNER_VIEWS)
 .PHONY: bist-sim bist-sim-self-test doc-images latency ir-drop ir-drop-self-test flat-timing flat-timing-self-test targets targets-self-test xcheck xcheck-self-test handoff handoff-self-test handoff-check handoff-check-self-test ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
 synth: $(BUILD)/$(LEVEL)/1_synth.v
 floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
@@ -337,7 +353,7 @@ pins: $(BUILD)/$(LEVEL)/4_pins.odb
 pdn: $(BUILD)/$(LEVEL)/5_pdn.odb
 place: $(BUILD)/$(LEVEL)/6_place.odb
 picture: $(PICTURES)/$(LEVEL)_placed.png
-abstract: $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS) $(SLICE_MODE_VIEWS)
+abstract: $(ABSTRACT_$(LEVEL))
 check: $(BUILD)/$(LEVEL)/check.ok
 equiv: $(BUILD)/$(LEVEL)/equiv.ok
 

@@ -37,8 +37,8 @@ finish "slice layout" $?
 run_level rtu_slice 6
 slice_run=$!
 
-# Build the top to GDS meanwhile
-make final check scan-sim LEVEL=rtu SCAN_STAGE=final THREADS="$threads" BUILD="$build"
+# Build the top to GDS with its views meanwhile
+make final check abstract scan-sim LEVEL=rtu SCAN_STAGE=final THREADS="$threads" BUILD="$build"
 finish "top layout" $?
 if [ ${#failed[@]} -ne 0 ]; then
     wait $slice_run
