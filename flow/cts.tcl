@@ -126,6 +126,10 @@ report_clock_skew -hold >> $reports/cts_skew.rpt
 report_clock_latency > $reports/cts_latency.rpt
 write_stage_summary cts_tree
 
+# Order the scan chains by clock leaf, now that the leaves are known
+# A scan link between flops of two leaves sees the skew between them, which hold repair pays for with delay cells.
+source flow/scan_restitch.tcl
+
 # Repair setup at the slow corner and hold at both
 repair_timing -setup_margin 10 -hold_margin [expr {5 + $hold_extra}]
 remove_loadless_buffers

@@ -30,7 +30,7 @@ endef
 # Stage rules of one level
 define route_rules
 $$(B_$(1))/7_cts.stamp: $$(B_$(1))/6_place.odb $$(ROUTE_INPUTS_$(1)) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) flow/cts.tcl $(ROUTE_SCRIPTS) $$(call sdc_files,$(1)))
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/cts.tcl flow/scan_restitch.tcl $(ROUTE_SCRIPTS) $$(call sdc_files,$(1)))
 
 $$(B_$(1))/7_cts.odb: $$(B_$(1))/7_cts.stamp
 	$$(call run_route_stage,$(1),7_cts,$(PNR) flow/cts.tcl)
