@@ -128,6 +128,7 @@ $$(B_$(1))/6_place.stamp: $$(B_$(1))/5_pdn.odb $$(SETUP_$(1)) FORCE
 $$(B_$(1))/6_place.odb: $$(B_$(1))/6_place.stamp
 	$$(call run_stage,$(1),6_place,SDC_FILE=$$(LAYOUT_SDC_$(1)) PLACE_REPORT_HOOK=$(PLACE_REPORT_HOOK) $(PNR) flow/place.tcl)
 
+# Placement writes the chains, and the clock tree stage reorders them in place by clock leaf
 $$(B_$(1))/6_place.def $$(B_$(1))/6_place.v $$(B_$(1))/scan_chains.tsv: $$(B_$(1))/6_place.odb
 
 $$(B_$(1))/picture.stamp: $$(B_$(1))/6_place.def $$(SETUP_$(1)) FORCE

@@ -55,6 +55,7 @@ ADDED_NAMES = (
     (r"^max_length\d+$", "repair", "wire length repair"),
     (r"^remap\d+$", "rebuilt", "logic rebuilt by setup repair"),
     (r"^scan_link_buffer_\d+$", "scan", "scan link buffers"),
+    (r"^scan_leaf_link_buffer_\d+$", "scan", "scan link buffers of the leaf order"),
     (r"^scan_out_buffer_\d+$", "scan", "scan output buffers"),
     (r"_q_inv$", "scan", "inverters behind scan flops"),
 )

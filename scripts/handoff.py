@@ -111,7 +111,7 @@ def check_sources(build, found):
         if source.suffix == ".sdc":
             continue
         age = source.stat().st_mtime
-        # The placement stage writes the chains, and the routing stages keep them.
+        # The placement stage writes the chains, and the tree stage reorders them by clock leaf.
         stage = "6_place" if source.name == "scan_chains.tsv" else "final"
         if level == "ir" and age < max(started["rtu_slice", "final"], started["rtu", "final"]):
             faults.append(f"{source} predates the final stage of a level, rerun make ir-drop")
