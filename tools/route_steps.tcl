@@ -26,16 +26,9 @@ proc keep_repairs_to_limits {} {
     set_signoff_parts -noise_cures 0
 }
 
-# Repair setup and hold, and with missed_only set, hold only at the ends that miss the margin
-# Left to itself the hold repair also pads ends that already meet the margin: at the top's global routing it took
-# a slice-to-lane path from 27 ps short of its margin to 61 ps past it, and -hold_missed_only halved its buffers.
-proc repair_setup_and_hold {setup_margin hold_margin missed_only} {
-    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[expr {$missed_only ? "-hold_missed_only" : ""}]
-}
-
 # Repair setup and hold on the extracted wires of the routed design, and route what changed on M2 to top_layer
-proc repair_on_routes {rules top_layer setup_margin hold_margin missed_only} {
+proc repair_on_routes {rules top_layer setup_margin hold_margin} {
     repair_routed_timing -extract_args [list -ext_model_file $rules] \
         -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer] \
-        -hold_args [expr {$missed_only ? "-hold_missed_only" : ""}] -setup_margin $setup_margin -hold_margin $hold_margin
+        -setup_margin $setup_margin -hold_margin $hold_margin
 }
