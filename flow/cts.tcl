@@ -131,7 +131,7 @@ write_stage_summary cts_tree
 source flow/scan_restitch.tcl
 
 # Repair setup at the slow corner and hold at both
-repair_setup_and_hold 10 [expr {5 + $hold_extra}] $hold_missed_only
+repair_timing -setup_margin 10 -hold_margin [expr {5 + $hold_extra}]
 remove_loadless_buffers
 detailed_placement
 check_placement -verbose

@@ -15,7 +15,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
 
 # Repair on the extracted wires and route the changes
 # Hold was last repaired on the global routes, and fast-corner hold moves by up to 20 ps from them once extracted.
-repair_on_routes $platform/rcx_patterns.rules $top_layer 5 [expr {5 + $hold_extra}] $hold_missed_only
+repair_on_routes $platform/rcx_patterns.rules $top_layer 5 [expr {5 + $hold_extra}]
 
 # Count what the router left
 set violations [count_route_violations $reports/droute_drc.rpt]

@@ -19,7 +19,7 @@ write_stage_summary groute_first
 # Repair on the routed wires and update the routes of what changed
 global_route -start_incremental
 repair_design
-repair_setup_and_hold 5 [expr {10 + $hold_extra}] $hold_missed_only
+repair_timing -setup_margin 5 -hold_margin [expr {10 + $hold_extra}]
 detailed_placement
 global_route -end_incremental -guide_file $build/route.guide -congestion_report_file $reports/groute_congestion.rpt
 estimate_parasitics -global_routing

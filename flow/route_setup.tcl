@@ -14,11 +14,6 @@ source $::env(ROUTE_STEPS)
 # pull 15 to 20 ps earlier than the top's own at the fast corner, and so takes that much hold from the port registers.
 set hold_extra [expr {$level eq "rtu" ? 15 : 0}]
 
-# Whether hold repair stops at the margin, or also pads the ends that meet it
-# At the top, repair that stopped at the margin let global routing's setup repair move the top's tree 30 to 60 ps
-# later than the slices' registers at the fast corner, and flat hold at the top's ports then missed by 20 ps.
-set hold_missed_only [expr {$level eq "rtu" ? 0 : 1}]
-
 # Open the checkpoint of the stage before at both corners, with the constraints of all modes
 # Behind the tree the port budgets count from the mean clock arrival at the registers, which the constraints find
 # once clock_tree_built is set.
