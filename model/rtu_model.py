@@ -27,6 +27,7 @@ FLAG_DRAIN = 8
 FLAG_HOLD = 16
 FLAG_ALL_TAGS = 32
 FLAG_ROUNDS = 64
+FLAG_SPAN = 128
 
 # Node cache hold modes of the L1 model
 HOLD_NONE = 0
@@ -78,6 +79,10 @@ def child_base(node):
 
 def node_header(node):
     return (int(is_leaf(node)) << 28) | (child_mask(node) << 24) | child_base(node)
+
+
+def directory_set(node):
+    return (node ^ (node >> 6) ^ (node >> 12) ^ (node >> 18)) & 0x3F
 
 
 def node_record(node):
@@ -472,7 +477,17 @@ def build_age():
     for _ in range(8):
         drain.add(make_ray(stream, group_words(stream)))
     phases.append(drain)
-    write_case("age", phases, "age limit 1 under coherent traffic, then a high limit with most bins open")
+
+    # A leaf root, whose rays retire after one test, misses after a flush and its fill takes over 200 cycles.
+    # Meanwhile each slice skips its ready bins of the root, which stay in the ready set, so each new bin of the
+    # root opens above them as the only open bin of its slice.
+    lone = Phase(root=LEAF_START + 500, age=16, watermark=0, flags=FLAG_FLUSH | FLAG_DRAIN | FLAG_SPAN, lat=(8, 24),
+                 fill_lat=(220, 240))
+    for _ in range(240):
+        lone.add(make_ray(stream, group_words(stream)))
+    phases.append(lone)
+    write_case("age", phases, "age limit 1 under coherent traffic, then a high limit with most bins open, "
+               "then lone root bins above a full ready set")
 
 
 # Node cache: slices missing on one node and on one set
@@ -619,6 +634,35 @@ def build_traffic():
     write_case("traffic", phases, "mixed coherent and incoherent traffic in three parts")
 
 
+# Directory after BIST
+
+def build_bist():
+    stream = Stream(10)
+    # two leaves of one directory set, and a leaf of another set
+    leaves = range(LEAF_START, 4 * LEAF_START + 1)
+    first, second = [n for n in leaves if directory_set(n) == 42][:2]
+    other = next(n for n in leaves if directory_set(n) != 42)
+    phases = []
+
+    # BIST leaves every directory word at zero, which names bin 0 with generation bit 0. One full bin at another
+    # leaf takes bin 0 once, so that the first root below takes it again with generation bit 0.
+    warm = Phase(root=other, age=0, watermark=0, flags=FLAG_POOLS | FLAG_ALL_FULL | FLAG_DRAIN)
+    for _ in range(BIN_SLOTS):
+        for slice_index in range(SLICES):
+            warm.add(make_ray(stream, group_words(stream)), pool=slice_index)
+    phases.append(warm)
+
+    # Half a bin at the first root, a full bin at the second root of the same set while the first is open, then
+    # the rest of the first. The second root takes the way that was never written, and every bin fills.
+    for root, count, flags in ((first, 8, 0), (second, 16, 0), (first, 8, FLAG_DRAIN)):
+        phase = Phase(root=root, age=0, watermark=0, flags=FLAG_POOLS | FLAG_ALL_FULL | flags)
+        for _ in range(count):
+            for slice_index in range(SLICES):
+                phase.add(make_ray(stream, group_words(stream)), pool=slice_index)
+        phases.append(phase)
+    write_case("bist", phases, "two roots of one directory set after BIST, every bin full")
+
+
 # Results held back: every slice keeps all its bundle tags busy
 
 def build_tags():
@@ -654,6 +698,7 @@ def main():
     build_backpressure()
     build_overflow()
     build_traffic()
+    build_bist()
     build_tags()
     build_rounds()
     return 0

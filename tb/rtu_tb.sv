@@ -31,6 +31,18 @@ module rtu_tb;
   localparam int HOLD_QUIET = 32;
   localparam int TAGS = 32;
 
+  // Earliest port timing of a bundle: its first beat after its broadcast, and a broadcast after the last beat of
+  // the bundle before it in the same buffer
+  localparam int FIRST_BEAT_EARLIEST = 4;
+  localparam int REFILL_EARLIEST = 1;
+
+  // Cycles that binning may add to the spread of a bundle's rays beyond AGE rounds of one cycle: the sweep's
+  // visit after the last round, the eviction and the arrival path
+  localparam int SPAN_SLACK = 8;
+
+  // Cycles between pulses of the test pins in the traffic run, fixed so that they draw no random numbers
+  localparam int TEST_PULSE_SPACING = 250;
+
   // Clocks, resets and test pins
   real          clk_period;
   real          ring_period;
@@ -204,7 +216,10 @@ module rtu_tb;
     .nf_rdata        (nf_rdata),
     .nf_rid          (nf_rid),
     .nf_rresp        (nf_rresp),
-    .nf_rlast        (nf_rlast)
+    .nf_rlast        (nf_rlast),
+    .bnd_node_valid  (bnd_node_valid),
+    .bnd_node_lane   (bnd_node_lane),
+    .bnd_node_data   (bnd_node_data)
   );
 
   rtu_tb_ring ring (
@@ -356,6 +371,28 @@ module rtu_tb;
   int          aged_bundles;
   longint      aged_margin;
 
+  // Earliest issue timing at the port, per lane and buffer
+  longint      broadcast_cycle [LANES][2];
+  bit          buffer_used [LANES][2];
+  longint      first_beat_min [LANES][2];
+  longint      refill_min [LANES][2];
+  int          first_beat_fast [LANES][2];
+  int          refill_fast [LANES][2];
+
+  // Test pins pulsed while the clocks are low
+  int          test_pulses;
+
+  // Until the first result of a lane in a span phase, every ray of the slice waits at the root, whose bin is then
+  // the only open one. A round visits it every cycle, so a partial bin at the root takes rays for AGE cycles.
+  bit          span_check;
+  longint      span_start;
+  longint      age_since;
+  longint      span_first_result [LANES];
+  bit          stream_span [LANES][2];
+  longint      stream_latest [LANES][2];
+  int          span_bundles;
+  longint      span_widest;
+
   // Register shadow
   bit          config_known;
   logic [23:0] current_root;
@@ -407,6 +444,14 @@ module rtu_tb;
     if (aged_bundles > 0)
       $display("age limit: %0d partial bundles checked, the closest left %0d cycles after AGE", aged_bundles,
                aged_margin);
+    if (span_bundles > 0)
+      $display("lone bins: %0d partial bundles checked, the widest held rays binned over %0d cycles", span_bundles,
+               span_widest);
+    $display("issue: %0d %0d %0d %0d %0d %0d %0d %0d first beats %0d cycles after their broadcast, %0d %0d %0d %0d %0d %0d %0d %0d broadcasts in the cycle after the last beat of their buffer (lanes 0 to 3, buffers 0 and 1)",
+             first_beat_fast[0][0], first_beat_fast[0][1], first_beat_fast[1][0], first_beat_fast[1][1],
+             first_beat_fast[2][0], first_beat_fast[2][1], first_beat_fast[3][0], first_beat_fast[3][1],
+             FIRST_BEAT_EARLIEST, refill_fast[0][0], refill_fast[0][1], refill_fast[1][0], refill_fast[1][1],
+             refill_fast[2][0], refill_fast[2][1], refill_fast[3][0], refill_fast[3][1]);
     $display("FIGURE cycles %0d", cycle);
     if (total_errors() == 0 && accepted > 0) begin
       $display("BENCH PASS");
@@ -660,6 +705,7 @@ module rtu_tb;
     if (!stream_open[lane][buffer])
       return;
     stream_open[lane][buffer] = 1'b0;
+    check_span(lane, buffer);
     waited = stream_first[lane][buffer] - stream_earliest[lane][buffer];
     if (stream_floor[lane][buffer] == 0 || stream_beats[lane][buffer] >= FULL_BUNDLE ||
         stream_earliest[lane][buffer] < stream_floor_since[lane][buffer])
@@ -670,6 +716,25 @@ module rtu_tb;
     if (waited < longint'(stream_floor[lane][buffer]))
       fail($sformatf("lane %0d: bundle of %0d rays at node %0d left %0d cycles after its first ray could be binned, before AGE = %0d rounds",
                      lane, stream_beats[lane][buffer], stream_node[lane][buffer], waited, stream_floor[lane][buffer]));
+  endtask
+
+  // A partial bundle at the only open bin of its slice holds the rays binned within AGE rounds of one cycle. Its
+  // bin left by age before the lane's first result if its last ray came AGE + SPAN_SLACK cycles before that.
+  task automatic check_span(input int lane, input logic buffer);
+    longint span;
+    if (!stream_span[lane][buffer] || current_age == 8'd0 || stream_beats[lane][buffer] >= FULL_BUNDLE ||
+        stream_earliest[lane][buffer] < age_since || stream_earliest[lane][buffer] < span_start)
+      return;
+    if (span_first_result[lane] >= span_start &&
+        stream_latest[lane][buffer] + longint'(current_age) + SPAN_SLACK >= span_first_result[lane])
+      return;
+    span = stream_latest[lane][buffer] - stream_earliest[lane][buffer];
+    span_bundles++;
+    if (span > span_widest)
+      span_widest = span;
+    if (span > longint'(current_age) + SPAN_SLACK)
+      fail($sformatf("lane %0d: partial bundle of %0d rays at node %0d, the only open bin of its slice, holds rays binned over %0d cycles, more than AGE = %0d rounds of one cycle",
+                     lane, stream_beats[lane][buffer], stream_node[lane][buffer], span, current_age));
   endtask
 
   // A bundle streams one beat a cycle. A beat may only wait for a retirement credit, when its result can retire
@@ -692,6 +757,9 @@ module rtu_tb;
       stream_floor[lane][buffer] = age_floor;
       stream_floor_since[lane][buffer] = age_floor_since;
       stream_node[lane][buffer] = node;
+      stream_span[lane][buffer] = span_check;
+      stream_latest[lane][buffer] = ready;
+      note_first_beat(lane, buffer);
       check_rounds(lane, node);
     end else begin
       if (tag != stream_tag[lane][buffer])
@@ -714,8 +782,51 @@ module rtu_tb;
     end
     if (ready < stream_earliest[lane][buffer])
       stream_earliest[lane][buffer] = ready;
+    if (ready > stream_latest[lane][buffer])
+      stream_latest[lane][buffer] = ready;
     stream_last[lane][buffer] = cycle;
     stream_beats[lane][buffer]++;
+  endtask
+
+  // The slice may ask for the next node of a buffer once the last beat that names it has started, and a hit
+  // answers three cycles after the request, so a broadcast can come in the cycle after that beat. A first beat
+  // that was prefetched before its header leaves the port four cycles after its broadcast.
+  task automatic note_broadcast(input int lane, input logic buffer);
+    longint gap;
+    gap = cycle - stream_last[lane][buffer];
+    if (buffer_used[lane][buffer] && gap < REFILL_EARLIEST)
+      fail($sformatf("lane %0d: broadcast into buffer %0d in the cycle of a beat that names it", lane, buffer));
+    if (buffer_used[lane][buffer] && gap < refill_min[lane][buffer])
+      refill_min[lane][buffer] = gap;
+    if (buffer_used[lane][buffer] && gap == REFILL_EARLIEST)
+      refill_fast[lane][buffer]++;
+    broadcast_cycle[lane][buffer] = cycle;
+  endtask
+
+  task automatic note_first_beat(input int lane, input logic buffer);
+    longint delay;
+    delay = cycle - broadcast_cycle[lane][buffer];
+    if (delay < FIRST_BEAT_EARLIEST)
+      fail($sformatf("lane %0d: first beat of a bundle in buffer %0d left %0d cycles after its broadcast, before the earliest %0d",
+                     lane, buffer, delay, FIRST_BEAT_EARLIEST));
+    if (delay < first_beat_min[lane][buffer])
+      first_beat_min[lane][buffer] = delay;
+    if (delay == FIRST_BEAT_EARLIEST)
+      first_beat_fast[lane][buffer]++;
+    buffer_used[lane][buffer] = 1'b1;
+  endtask
+
+  // Every lane and buffer must reach both earliest timings in a run with hits and queued bins
+  task automatic check_issue_timing();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (first_beat_min[lane][buffer] != FIRST_BEAT_EARLIEST)
+          fail($sformatf("lane %0d buffer %0d: no first beat left %0d cycles after its broadcast, the soonest took %0d",
+                         lane, buffer, FIRST_BEAT_EARLIEST, first_beat_min[lane][buffer]));
+        if (refill_min[lane][buffer] != REFILL_EARLIEST)
+          fail($sformatf("lane %0d buffer %0d: no broadcast came in the cycle after the last beat of the buffer, the soonest took %0d",
+                         lane, buffer, refill_min[lane][buffer]));
+      end
   endtask
 
   // A bundle at a node of the last checked release left its bin, which had to stay open AGE rounds
@@ -912,6 +1023,8 @@ module rtu_tb;
     if (!id_active[id] || !beat_open[id])
       return;
     beat_open[id] = 1'b0;
+    if (span_check && span_first_result[int'(id[9:8])] < span_start)
+      span_first_result[int'(id[9:8])] = cycle;
     depth[id]--;
     if (header[28]) begin
       if (result.hit) begin
@@ -987,6 +1100,7 @@ module rtu_tb;
                          bnd_node_lane, bnd_node_buf, loaded[31:0], loaded[55:32]));
         buffer_valid[bnd_node_lane][bnd_node_buf] = 1'b1;
         buffer_record[bnd_node_lane][bnd_node_buf] = loaded;
+        note_broadcast(int'(bnd_node_lane), bnd_node_buf);
         end_stream(int'(bnd_node_lane), bnd_node_buf);
         broadcast_waiting[bnd_node_lane][bnd_node_buf] = 1'b1;
       end
@@ -1292,8 +1406,10 @@ module rtu_tb;
   task automatic set_config(input logic [23:0] root, input logic [7:0] age, input logic [6:0] watermark);
     if (!config_known || root != current_root)
       reg_write(REG_ROOT, {8'd0, root});
-    if (!config_known || age != current_age)
+    if (!config_known || age != current_age) begin
       reg_write(REG_AGE, {24'd0, age});
+      age_since = cycle + CONFIG_SETTLE;
+    end
     if (!config_known || watermark != current_watermark)
       reg_write(REG_WATERMARK, {25'd0, watermark});
     config_known = 1'b1;
@@ -1324,6 +1440,8 @@ module rtu_tb;
     hold_results = (flags & FLAG_HOLD) != 0;
     all_tags_check = (flags & FLAG_ALL_TAGS) != 0;
     rounds_check = (flags & FLAG_ROUNDS) != 0;
+    span_check = (flags & FLAG_SPAN) != 0;
+    span_start = cycle;
     for (int lane = 0; lane < LANES; lane++)
       max_open_tags[lane] = open_tags[lane];
     l1.hold_mode = int'(header[103:96]);
@@ -1462,6 +1580,7 @@ module rtu_tb;
                beats, cycle, real'(window_beats) / real'(window_bundles > 0 ? window_bundles : 1),
                l1.reads - window_reads);
     end
+    check_issue_timing();
     check_counters();
   endtask
 
@@ -1539,6 +1658,7 @@ module rtu_tb;
   task automatic run_bins();
     run_case("bins");
     $display("bins: %0d bundles, %0d of one ray", bundles, one_ray_bundles);
+    check_issue_timing();
     check_counters();
   endtask
 
@@ -1584,9 +1704,36 @@ module rtu_tb;
     check_counters();
   endtask
 
+  // Raise and drop the test pins within a low phase of both clocks. The clock multiplexers must not make an
+  // edge of it, since a mode changes only while the clocks are stopped.
+  task automatic pulse_test_pins();
+    @(negedge ring_clk);
+    @(negedge clk);
+    #(clk_period * 0.1 * 1ns);
+    test_mode = 1'b1;
+    #(clk_period * 0.05 * 1ns);
+    scan_en = 1'b1;
+    #(clk_period * 0.1 * 1ns);
+    scan_en = 1'b0;
+    #(clk_period * 0.05 * 1ns);
+    test_mode = 1'b0;
+    test_pulses++;
+  endtask
+
   task automatic run_traffic();
     ring.foreign_percent = 20;
+    fork
+      while (1) begin
+        repeat (TEST_PULSE_SPACING) @(posedge clk);
+        if (drive_on && in_flight > 0)
+          pulse_test_pins();
+      end
+    join_none
     run_case("traffic");
+    disable fork;
+    $display("traffic: %0d pulses of the test pins during traffic", test_pulses);
+    if (test_pulses == 0)
+      fail("the test pins were never pulsed during traffic");
     check_counters();
   endtask
 
@@ -1788,6 +1935,11 @@ module rtu_tb;
     int reads_before;
     reg_expect(REG_BIST_STATUS, 32'd0, 32'd3);
     run_bist(BIST_LIMIT);
+
+    // full bins at two roots of one directory set, in the ways that BIST left at zero
+    run_case("bist");
+    check_counters();
+
     load_case("traffic");
     run_phase(0);
     reads_before = l1.node_reads.exists(24'd0) ? l1.node_reads[24'd0] : 0;
@@ -1898,6 +2050,12 @@ module rtu_tb;
     rounds_bundles = 0;
     rounds_margin = 0;
     window_open = 1'b0;
+    test_pulses = 0;
+    span_check = 1'b0;
+    span_start = 0;
+    age_since = 0;
+    span_bundles = 0;
+    span_widest = 0;
 
     window_start_cycle = 0;
     window_end_cycle = 0;
@@ -1959,6 +2117,15 @@ module rtu_tb;
       stream_floor[lane] = '{0, 0};
       stream_floor_since[lane] = '{0, 0};
       stream_node[lane] = '{24'd0, 24'd0};
+      broadcast_cycle[lane] = '{0, 0};
+      buffer_used[lane] = '{1'b0, 1'b0};
+      first_beat_min[lane] = '{1000000, 1000000};
+      refill_min[lane] = '{1000000, 1000000};
+      first_beat_fast[lane] = '{0, 0};
+      span_first_result[lane] = 0;
+      stream_span[lane] = '{1'b0, 1'b0};
+      stream_latest[lane] = '{0, 0};
+      refill_fast[lane] = '{0, 0};
       for (int i = 0; i < SCHEDULE; i++) begin
         sched_valid[lane][i] = 1'b0;
         sched_epoch[lane][i] = 0;
@@ -1987,6 +2154,7 @@ module rtu_tb;
       "bins": run_bins();
       "age": begin
         run_case("age");
+        check_issue_timing();
         check_counters();
       end
       "cache": run_cache();

@@ -17,6 +17,7 @@ package rtu_tb_pkg;
   localparam int FLAG_HOLD = 16;
   localparam int FLAG_ALL_TAGS = 32;
   localparam int FLAG_ROUNDS = 64;
+  localparam int FLAG_SPAN = 128;
 
   // L1 hold modes and release orders
   localparam int HOLD_NONE = 0;
