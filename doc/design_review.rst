@@ -6,7 +6,9 @@ Before design work, the plan was reviewed against the requirements alone.
 Each finding below is a concrete case that fails in the plan as it stood,
 with the fix now in the specification and the run that covers it. Findings
 DR-15 to DR-18 come from a second review of the fixed plan. Runs named
-``+test=...`` are runs of the testbench ``rtu_tb``.
+``+test=...`` are runs of the testbench ``rtu_tb``. A named fault brings the
+case back in a copy of the RTL (``tests/faults/NAME.patch``), and sign-off
+requires the first run of its row to fail with it.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,7 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
      - Only cycle 5 takes bins from the free map. Cycle 4 passes a
        candidate or a miss, and a ray in cycle 4 with the node of the ray in
        cycle 5 takes the bin that ray ends with.
-     - ``+test=bins``
+     - ``+test=bins``, fault ``dr1_free_bin_taken_twice``
    * - DR-2
      - Bin 5 is freed and reopened for node C, but a directory way still maps
        node A to bin 5, and a ray of A joins C's bundle. The same happens after
@@ -34,7 +36,8 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
      - The 128 directory valid bits are registers, cleared by the core reset
        and at the end of BIST. A hit counts only if its bin is open and
        holds the ray's node.
-     - ``+test=bins``, ``+test=bist``, four-state reset simulation
+     - ``+test=bins``, ``+test=bist``, four-state reset simulation, fault
+       ``dr2_hit_without_node``
    * - DR-3
      - Two slices miss two nodes of one set, and each fill writes back the
        tag row that it read before the other fill, which leaves one way with
@@ -42,7 +45,7 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
      - critical
      - A fill reads the tag row and writes it back with only its own way
        changed, and lookups to the set wait meanwhile.
-     - ``+test=cache``
+     - ``+test=cache``, fault ``dr3_fill_drops_other_tag``
    * - DR-4
      - A lookup merges with a miss register in the cycle in which its fill is
        written. The register is freed with the fill, nothing replays the
@@ -51,7 +54,7 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
      - No lookup reads the SRAMs while a fill holds them, so every merge is
        recorded before the fill's write cycle, and the write sends all merged
        requesters back to lookup.
-     - ``+test=cache``
+     - ``+test=cache``, fault ``dr4_merge_in_fill_cycle``
    * - DR-5
      - A bin with 15 rays reaches its age limit in the cycle in which the 16th
        ray closes it. It is queued twice, and each of its rays gets two
@@ -60,14 +63,14 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
      - Closed bins enter a ready set of one bit per bin, which takes a close
        and an eviction in one cycle, and an eviction never takes the bin that
        cycle 5 holds.
-     - ``+test=age`` (age limit 1)
+     - ``+test=age`` (age limit 1), fault ``dr5_close_lost_to_eviction``
    * - DR-6
      - A slot freed when its ray retires inside the slice is dealt to a new
        ray while the retirement still waits for ``ret_ready``, so the old
        hit leaves under the new ray's ID.
      - high
      - A slot stays in use until its retirement is taken at the port.
-     - ``+test=backpressure``
+     - ``+test=backpressure``, fault ``dr6_slot_freed_at_pop``
    * - DR-7
      - A fill open at a core reset returns after it and is taken as the
        answer to a new read with the same ARID. Results of old beats are
@@ -77,7 +80,7 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
      - The fill and result counts and the AR handshake are cleared only when
        both resets are asserted. After a core reset, fills and results are
        dropped until the counts reach zero, and nothing new is sent before.
-     - ``+test=core_reset``
+     - ``+test=core_reset``, fault ``dr7_fill_count_core_reset``
    * - DR-8
      - A core reset clears the acknowledge of a ring write around the cycle in
        which the ring samples it. The write is then reported done though
@@ -88,7 +91,8 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
        synchronizer of its own from the raw ``rst_n``, ends every access to a
        core register at once with an error. The core side acts on a request
        only after seeing it low since its reset.
-     - ``+test=ring``, ``+test=core_reset``
+     - ``+test=ring``, ``+test=core_reset``, fault
+       ``dr8_access_kept_through_core_reset``
    * - DR-9
      - The plan's registers come to about 10,600 flops per slice (3,900 um2
        as scan flops), while 140 x 120 um at 54% with 5,009 um2 of macros
@@ -152,7 +156,8 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
      - Each fill answers the requester that issued its read directly from
        the fill data. Merged requesters go back to lookup, and a replay that
        misses becomes a fresh miss.
-     - ``+test=cache`` (three and four misses on one set)
+     - ``+test=cache`` (three and four misses on one set), fault
+       ``dr15_fill_replays_owner``
    * - DR-16
      - An asynchronous reset assertion reaches the inputs of the counts that
        survive a core reset with no setup time, so a count can be corrupted
@@ -160,14 +165,16 @@ DR-15 to DR-18 come from a second review of the fixed plan. Runs named
      - high
      - Two plain flops follow each reset synchronizer, and all synchronous
        resets come from the second. Assertion then also falls on a clock edge.
-     - ``+test=core_reset``, sign-off timing and crossings
+     - ``+test=core_reset``, sign-off timing and crossings, fault
+       ``dr16_reset_asserts_off_edge``
    * - DR-17
      - After BIST, the node cache valid bits still mark rows that the March
        patterns wrote, so a lookup can hit a pattern and return it as a node.
      - high
      - The node cache valid bits are cleared at the end of BIST, as the
        directories' are.
-     - ``+test=bist`` (traffic, BIST, traffic)
+     - ``+test=bist`` (traffic, BIST, traffic), fault
+       ``dr17_cache_valid_after_bist``
    * - DR-18
      - The power plan gave each rail its own 50 um bump array, which doubles
        the bumps that the unit asks of the chip.

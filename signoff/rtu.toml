@@ -265,3 +265,36 @@ sources.VSS = [
   ["M9", 381.230, 227.840], ["M9", 381.230, 231.340], ["M9", 381.230, 234.840], ["M9", 381.230, 238.340], ["M9", 381.230, 241.840],
   ["M9", 387.480, 227.840], ["M9", 387.480, 231.340], ["M9", 387.480, 234.840], ["M9", 387.480, 238.340], ["M9", 387.480, 241.840],
 ]
+
+# Design review cases brought back in the top
+[[fault]]
+patch = "tests/faults/dr3_fill_drops_other_tag.patch"
+fails = "bench:run/test=cache"
+
+[[fault]]
+patch = "tests/faults/dr4_merge_in_fill_cycle.patch"
+fails = "bench:run/test=cache"
+
+[[fault]]
+patch = "tests/faults/dr6_slot_freed_at_pop.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/dr7_fill_count_core_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/dr8_access_kept_through_core_reset.patch"
+fails = "bench:run/test=ring"
+
+[[fault]]
+patch = "tests/faults/dr15_fill_replays_owner.patch"
+fails = "bench:run/test=cache"
+
+[[fault]]
+patch = "tests/faults/dr16_reset_asserts_off_edge.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/dr17_cache_valid_after_bist.patch"
+fails = "bench:run/test=bist"

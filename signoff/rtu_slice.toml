@@ -96,3 +96,16 @@ workload = "test=workload"
 from_ns = "full_bins_start_ns"
 to_ns = "full_bins_end_ns"
 macro_mw = { fakeram_256x128 = 2.0, fakeram7_256x32 = 0.6, fakeregfile_64x64 = 0.7, fakeregfile_128x64 = 1.0 }
+
+# Design review cases brought back in the slice
+[[fault]]
+patch = "tests/faults/dr1_free_bin_taken_twice.patch"
+fails = "bench:run/test=bins"
+
+[[fault]]
+patch = "tests/faults/dr2_hit_without_node.patch"
+fails = "bench:run/test=bins"
+
+[[fault]]
+patch = "tests/faults/dr5_close_lost_to_eviction.patch"
+fails = "bench:run/test=age"

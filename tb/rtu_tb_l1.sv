@@ -18,8 +18,15 @@ module rtu_tb_l1
   output logic [255:0] nf_rdata,
   output logic [1:0]   nf_rid,
   output logic [1:0]   nf_rresp,
-  output logic         nf_rlast
+  output logic         nf_rlast,
+
+  input  logic         bnd_node_valid,
+  input  logic [1:0]   bnd_node_lane,
+  input  logic [255:0] bnd_node_data
 );
+
+  // The unit broadcasts a fill's record from the fill data three cycles after taking the beat
+  localparam int ANSWER_LIMIT = 4;
 
   typedef struct {
     logic [1:0]  id;
@@ -29,6 +36,12 @@ module rtu_tb_l1
     logic [1:0]  resp;
     bit          held;
   } fill_t;
+
+  typedef struct {
+    logic [1:0]  lane;
+    logic [23:0] node;
+    longint      taken;
+  } answer_t;
 
   // settings from the test
   logic [31:0] base;
@@ -51,6 +64,7 @@ module rtu_tb_l1
   int          node_reads [logic [23:0]];
 
   fill_t       fills [$];
+  answer_t     answers [$];
   fill_t       current;
   bit          busy;
   int          epoch;
@@ -185,6 +199,7 @@ module rtu_tb_l1
 
     if (power_reset) begin
       fills.delete();
+      answers.delete();
       busy = 1'b0;
       ar_waiting = 1'b0;
       gather_done = 1'b0;
@@ -200,9 +215,32 @@ module rtu_tb_l1
       if (checks_on && in_reset_window && nf_rready)
         fail("nf_rready high during the core reset");
 
-      // read data accepted
-      if (busy && nf_rvalid && nf_rready)
+      // A core reset cancels the answers that are still due
+      if (core_reset)
+        answers.delete();
+
+      // match broadcasts to the fills that owe them
+      if (bnd_node_valid) begin
+        index = -1;
+        foreach (answers[i])
+          if (index < 0 && answers[i].lane == bnd_node_lane && answers[i].node == bnd_node_data[55:32])
+            index = i;
+        if (index >= 0)
+          answers.delete(index);
+      end
+      if (answers.size() > 0 && cycle - answers[0].taken > ANSWER_LIMIT) begin
+        if (checks_on)
+          fail($sformatf("fill of node %0d for slice %0d not broadcast to lane %0d within %0d cycles of its beat",
+                         answers[0].node, answers[0].lane, answers[0].lane, ANSWER_LIMIT));
+        answers.delete(0);
+      end
+
+      // read data accepted, owing a broadcast unless it was read before a core reset
+      if (busy && nf_rvalid && nf_rready) begin
         busy = 1'b0;
+        if (current.epoch == epoch)
+          answers.push_back('{lane: current.id, node: current.node, taken: cycle});
+      end
 
       // address channel rules
       if (checks_on && ar_waiting) begin
