@@ -374,7 +374,8 @@ model:
 # Sign-off of every level: the slice to GDS and its sign-off, the top to GDS and its sign-off beside it, and the
 # project's own checks of the routed unit meanwhile (placement checks, chains, four states, targets, flat timing,
 # IR drop, memory BIST, cell growth)
-# SIGNOFF_FLAGS=--release applies the release bars. Every run records its figures in runs/signoff.csv.
+# SIGNOFF_FLAGS=--release applies the release bars, and compares the figures with runs/signoff.csv, which every
+# other run writes.
 SIGNOFF_FLAGS ?=
 
 signoff:

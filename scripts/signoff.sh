@@ -5,6 +5,12 @@ set -uo pipefail
 build=${BUILD:-build}
 threads=${THREADS:-8}
 flags=${SIGNOFF_FLAGS:-}
+
+# Record the figures in an everyday run only
+# A release run compares its figures with runs/signoff.csv, and the command refuses to record in it.
+if [[ " $flags " != *" --release "* ]]; then
+    flags="$flags --record"
+fi
 logs=$build/signoff_logs
 mkdir -p "$logs"
 start=$(date +%s)
@@ -25,7 +31,7 @@ finish() {
 run_level() {
     local level=$1 jobs=$2
     echo "signoff: sign-off command on $level with $jobs cores, log in $logs/$level.log"
-    signoff run "signoff/$level.toml" -j "$jobs" --record $flags > "$logs/$level.log" 2>&1 &
+    signoff run "signoff/$level.toml" -j "$jobs" $flags > "$logs/$level.log" 2>&1 &
 }
 
 # Build the slice to GDS with its views, check its placement and shift its chains
