@@ -716,21 +716,20 @@ Known limits
   empty, so a chip-level DRC or LVS run has no layout for them.
 - The layout flow extracts with the kit's one set of RC rules, so the slow,
   typical and fast SPEF files hold the same parasitics.
-- The slice's ``func`` drop on VDD at 1.25 times peak power misses its 0.5%
-  share in run R12, although both levels together stay far within the 3%. A
-  slice with a denser M5 grid cured it in a trial build that has not been
-  through sign-off. This item stands in the pending list of the sign-off
-  configuration.
 - The LEF gives the supply pins only where the straps meet the outline. Place
   the bumps from the rule under Power, not from the LEF.
 - The SDC files source the sign-off command's SDC helper, which places each
   port budget at the mean clock arrival of the routed registers. A tool that
   reads them needs that helper and the block's parasitics. At chip level,
   time the block through its Liberty view.
-- Timed with the slice's Liberty view in OpenSTA, the top counts the slices'
-  input pins as unconstrained endpoints, and the read-back reports them
-  without judging them. The flat timing times the paths across the slice
-  boundary through the slices' netlists.
+- Time the top in each mode with the slice's view of that mode
+  (``rtu_slice_MODE_CORNER.lib``). The view of all modes has arcs on
+  ``clk``, ``scan_clk`` and ``bist_mode``, which each mode holds in part, and
+  a timer then counts every slice input as unconstrained.
+- In ``shift`` mode OpenSTA carries only the falling edge of ``scan_clk0``
+  to the top's flops, as it does behind a clock gate whose enable a mode
+  holds at 1, so it leaves the top's scan flops and the slice inputs that
+  they drive untimed. The sign-off command and the layout tool time them.
 - The read-back times with the kit's Liberty files as they are, so its SS
   slacks differ from sign-off's by some picoseconds (compare the two rows in
   Figures of run R12).

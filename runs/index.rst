@@ -211,6 +211,10 @@ The records, one a run:
 * R10: both levels rebuilt without loadless buffers, the top with more hold
 * R11: slice sign-off on the rebuild, failing on clock slew
 * R12: both levels with the clock slew target, signed off by the command
+* R13: closure trials: M5 grid, chains in leaf order, hold repair at the margin
+* R14: first closing run with the release bars, stopped by the command
+* R15: everyday closing run, cut off by a machine stop before sign-off ended;
+  it left no figures
 
 ``signoff.csv`` holds the main figures of run R12 of both levels, as the
 sign-off command wrote them with ``--record``; later runs compare their
