@@ -371,9 +371,9 @@ model:
 	python3 model/rtu_model.py
 	python3 model/test_rtu_model.py
 
-# Sign-off of every level: the slice to GDS and its sign-off, the top to GDS and its sign-off beside it, and the
-# project's own checks of the routed unit meanwhile (placement checks, chains, four states, targets, flat timing,
-# IR drop, memory BIST, cell growth)
+# Sign-off of every level: the slice to GDS and its sign-off, the top to GDS and the project's own checks of the
+# routed unit beside it (placement checks, chains, four states, targets, flat timing, IR drop, memory BIST), then the
+# top's sign-off, whose check of levels needs the slice's verdict when it starts, and the cell growth record
 # SIGNOFF_FLAGS=--release applies the release bars, and compares the figures with runs/signoff.csv, which every
 # other run writes.
 SIGNOFF_FLAGS ?=

@@ -53,6 +53,7 @@ ADDED_NAMES = (
     (r"^rebuffer\d+$", "repair", "rebuffering"),
     (r"^load_slew\d+$", "repair", "slew and load repair"),
     (r"^max_length\d+$", "repair", "wire length repair"),
+    (r"^wire\d+$", "repair", "buffers that the repairs name after a wire"),
     (r"^remap\d+$", "rebuilt", "logic rebuilt by setup repair"),
     (r"^scan_link_buffer_\d+$", "scan", "scan link buffers"),
     (r"^scan_leaf_link_buffer_\d+$", "scan", "scan link buffers of the leaf order"),

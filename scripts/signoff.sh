@@ -39,8 +39,8 @@ make final check abstract scan-sim LEVEL=rtu_slice SCAN_STAGE=final THREADS="$th
 finish "slice layout" $?
 [ ${#failed[@]} -eq 0 ] || exit 1
 
-# Start the slice's sign-off, which the top's check of levels reads at its end
-run_level rtu_slice 6
+# Start the slice's sign-off beside the top's layout and the own checks
+run_level rtu_slice 8
 slice_run=$!
 
 # Build the top to GDS with its views meanwhile
@@ -50,10 +50,8 @@ if [ ${#failed[@]} -ne 0 ]; then
     wait $slice_run
     exit 1
 fi
-run_level rtu 7
-top_run=$!
 
-# Run the project's own checks of the routed unit beside both sign-off runs
+# Run the project's own checks of the routed unit beside the slice's sign-off
 for check in xcheck targets flat-timing ir-drop bist-sim bist-sim-self-test; do
     make "$check" BUILD="$build" > "$logs/$check.log" 2>&1
     status=$?
@@ -61,16 +59,27 @@ for check in xcheck targets flat-timing ir-drop bist-sim bist-sim-self-test; do
     finish "$check" $status
 done
 
-# Wait for both sign-off runs, whose verdict must be SIGNOFF PASS
-# The command ends with status 0 on an open verdict too, so its last line decides.
-wait $slice_run
-wait $top_run
-for level in rtu_slice rtu; do
-    verdict=$(tail -n 1 "$logs/$level.log")
-    echo "signoff: $level: $verdict"
-    [[ $verdict == "SIGNOFF PASS"* ]]
+# Take a level's verdict from the last line of its log, which must be SIGNOFF PASS
+# The command ends with status 0 on an open verdict too.
+verdict() {
+    local level=$1 line
+    line=$(tail -n 1 "$logs/$level.log")
+    echo "signoff: $level: $line"
+    [[ $line == "SIGNOFF PASS"* ]]
     finish "sign-off of $level" $?
-done
+}
+
+# Wait for the slice's verdict, which the top's check of levels takes when the top's run starts
+# A top run started beside the slice's failed that check, so the top's sign-off follows, on all but one core.
+wait $slice_run
+verdict rtu_slice
+if [ ${#failed[@]} -ne 0 ]; then
+    echo "signoff: failed: ${failed[*]}, so the top's sign-off is not started"
+    exit 1
+fi
+run_level rtu 14
+wait $!
+verdict rtu
 
 # Count the cells that layout added and take the worst paths from both sign-off reports
 make cell-growth BUILD="$build" > "$logs/cell-growth.log" 2>&1
