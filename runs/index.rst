@@ -215,7 +215,10 @@ The records, one a run:
 * R14: first closing run with the release bars, stopped by the command
 * R15: everyday closing run, cut off by a machine stop before sign-off ended;
   it left no figures
+* R16: closing run of both levels from a clean checkout; the slice signed off,
+  the top failed only its check of levels; the figures of the record
 
-``signoff.csv`` holds the main figures of run R12 of both levels, as the
-sign-off command wrote them with ``--record``; later runs compare their
-figures with it.
+``signoff.csv`` holds the main figures of run R16 of both levels, as the
+sign-off command wrote them with ``--record`` (the top's power from a run of
+levels and power alone on the same build); later runs compare their figures
+with it.
