@@ -11,7 +11,7 @@ behavior at each port, and *Frauenfeld-RTU specification* gives the budgets
 behind the figures below.
 
 Figures that a layout run measured are collected in one table, under Figures
-of run R12. All other numbers are properties of the design and its
+of run R17. All other numbers are properties of the design and its
 constraints.
 
 Placement and pins
@@ -222,7 +222,7 @@ still reaches the slices' multiplexers.
 Register banks of eight or more bits are gated by ``ICGx1_ASAP7_75t_R`` clock
 gates whose test enable is ``scan_en``, so every gate is open in shift. The
 clock insertion delay of the block is carried in its Liberty view. The shift
-clocks' arrivals at the scan flops are in Figures of run R12.
+clocks' arrivals at the scan flops are in Figures of run R17.
 
 Resets
 ======
@@ -346,7 +346,7 @@ package and the bumps are outside that 3% and the chip must budget them
 separately. The peak is the coherent workload's window in which the bins are
 full. The IR maps of both cases, functional operation (``func``) and shift,
 come with the hand-off for each level and rail, and the drops and the power
-are in Figures of run R12.
+are in Figures of run R17.
 
 Node fill tie-offs
 ==================
@@ -467,7 +467,7 @@ The block has 141 scan chains, each running from one ``scan_in`` bit to the
 
 Every register of the block is on a chain, except the eight asynchronous flops
 of the four reset synchronizers, which the patterns cannot load. The chain
-lengths are in Figures of run R12. The scan flops have only an inverting
+lengths are in Figures of run R17. The scan flops have only an inverting
 output, so a chain inverts its data at some flops. The chain file of each
 level in the hand-off gives the order and polarity of every chain, one line a
 chain position (chain, position, instance, and whether the bit there is the
@@ -626,15 +626,14 @@ handoff-check-self-test`` feeds it damaged copies, each of which must fail,
 and ``make handoff-self-test`` does the same for ``make handoff`` with a stale
 or missing view and a run without a name.
 
-Figures of run R12
+Figures of run R17
 ==================
 
-The figures below come from the layout of run R12 (commit ``3af8779``), its
-sign-off runs, the project's own checks on the same layout and the read-back
-of its hand-off. They will be replaced by those of the final run. The build of
-R12 held the top's typical and fast Liberty views of the run before, which
-``make handoff`` refused, so for its hand-off they were written again from
-R12's routed top with the flow's own abstract script.
+The figures below come from run R17, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``5e455e1``: its
+layout, the sign-off command's runs of both levels, the project's own checks
+on the same layout and the read-back of the hand-off that ``make handoff
+RUN=R17`` gathered from its build.
 
 .. list-table::
    :header-rows: 1
@@ -645,56 +644,60 @@ R12's routed top with the flow's own abstract script.
      - Top or unit
      - Source
    * - setup / hold slack, all modes at SS, TT and FF
-     - +41.4 / +6.0 ps
-     - top +29.1 / +22.6 ps
+     - +79.9 / +7.0 ps
+     - top +23.5 / +22.0 ps
      - sign-off
    * - setup at SS / hold at FF, unit flat, all modes
      -
-     - +34.5 / +7.4 ps
+     - +12.2 / +8.1 ps
      - ``make flat-timing``
    * - setup / hold at SS, worst mode, hand-off views
-     - +38.4 / +25.9 ps
-     - top +23.4 / +55.1 ps
+     - +68.3 / +31.8 ps
+     - top +10.5 / +58.9 ps
      - ``make handoff-check``
    * - unconstrained endpoints, ``func`` / ``shift``, hand-off views
      - 0 / 12,226
-     - top 1,868 / 6,376, all ``func`` ones at slice input pins
+     - top 0 / 6,184
      - ``make handoff-check``
    * - shift clock arrival at the scan flops, SS
-     - phases 1 to 3 between 328 and 401 ps, 44.5 ps spread each
-     - phase 0 (top and slice 0) 409 to 464 ps, 54.8 ps spread
+     - phases 1 to 3 between 346 and 414 ps, 32.2 ps spread each
+     - phase 0 (top and slice 0) 459 to 501 ps, 42.2 ps spread
      - ``make flat-timing``
    * - shift clock spread with the 5% derates on each arrival, SS
-     - phases 1 to 3 98.1 to 102.4 ps
-     - phase 0 116.9 ps
+     - phases 1 to 3 86.6 to 91.9 ps
+     - phase 0 107.9 ps
+     - ``make flat-timing``
+   * - shift clock spread at FF, nominal / derated
+     - phases 1 to 3 17.6 ps / 47.5 to 51.9 ps
+     - phase 0 35.8 / 75.6 ps
      - ``make flat-timing``
    * - scan chains
      - 32 of 292 to 293 flops, 9,351 flops
      - top core 12 of 321 to 322, ring 1 of 99, 3,960 flops
      - ``scan_chains.tsv``
-   * - cells after routing
-     - 35,804
-     - top 33,040, unit 176,256
+   * - standard cells after routing
+     - 33,985
+     - top 31,471, unit 167,411
      - ``make targets``
    * - power over the full-bins window
-     - 44.8 mW, 37.9 mW of it in the SRAMs
-     - unit 202.7 mW
+     - 45.1 mW, 37.9 mW of it in the SRAMs
+     - unit 204.0 mW
      - sign-off
    * - power of the IR run at 1.25 times peak, ``func`` / ``shift``
-     - 20.2 / 10.1 mW
-     - unit 101.1 / 49.3 mW
+     - 20.6 / 10.3 mW
+     - unit 102.7 / 50.0 mW
      - ``make ir-drop``
    * - IR drop at 1.25 times peak, ``func``, VDD / VSS
-     - 0.504% (misses 0.5%) / 0.460%
-     - top 0.376% / 0.429%, sum 0.880% / 0.889%
+     - 0.161% / 0.157% (share 0.5%)
+     - top 0.364% / 0.430%, sum 0.526% / 0.587%
      - ``make ir-drop``
    * - IR drop at 1.25 times peak, ``shift``, VDD / VSS
-     - 0.140% / 0.123%
-     - top 0.160% / 0.189%, sum 0.300% / 0.312%
+     - 0.075% / 0.085%
+     - top 0.164% / 0.163%, sum 0.240% / 0.248%
      - ``make ir-drop``
    * - IR drop at measured power, VDD / VSS
-     - 0.390% / 0.381% (limit 0.4%)
-     - top 0.730% / 0.800% (limit 2.0%)
+     - 0.264% / 0.248% (limit 0.4%)
+     - top 0.735% / 0.806% (limit 2.0%)
      - sign-off
    * - DRC, LVS
      - pass
@@ -732,7 +735,8 @@ Known limits
   they drive untimed. The sign-off command and the layout tool time them.
 - The read-back times with the kit's Liberty files as they are, so its SS
   slacks differ from sign-off's by some picoseconds (compare the two rows in
-  Figures of run R12).
+  Figures of run R17).
 - The flat timing judges the nominal spread of each shift clock's arrival
   against the 100 ps that the specification allows. With the 5% derates on
-  each arrival added, phase 0 and two of the other phases spread past it.
+  each arrival added, phase 0 spreads past it (107.9 ps at SS), and the
+  other phases stay within it.

@@ -217,6 +217,8 @@ The records, one a run:
   it left no figures
 * R16: closing run of both levels from a clean checkout; the slice signed off,
   the top failed only its check of levels; the figures of the record
+* R17: release run from a clean checkout, SIGNOFF PASS at both levels with the
+  release bars; release 1.0
 
 ``signoff.csv`` holds the main figures of run R16 of both levels, as the
 sign-off command wrote them with ``--record`` (the top's power from a run of
