@@ -10,85 +10,143 @@ ray dealer, the retirement merge, the register ring node and the memory BIST
 controller, with 39 SRAM macros in all. It is built in ASAP7 for an 850 MHz
 core clock with full scan on four shift clocks a quarter period apart.
 
-![Top level after detailed routing](doc/images/rtu_routed.png)
+<img src="doc/images/rtu_routed.png" width="520" alt="Top level after detailed routing">
 
-The picture (from `make doc-images`) shows the top level after detailed
-routing (run R10): the four slices as blocks, the node data and tag SRAMs at
-the north end of the center column, and the south band of port registers
-under the wide ports.
+The routed top level of run R17 (`make doc-images`): the four slices as
+blocks, the node data and tag SRAMs at the north end of the center column,
+and the south band of port registers under the wide ports.
 
 ## Status
 
-Both levels are signed off by the sign-off command: the whole runs R12 of the
-slice and of the top end in SIGNOFF PASS, in every mode at SS, TT and FF,
-with DRC, LVS and IR drop clean. The design is not yet signed off as a whole,
-because one of the project's own checks misses a limit. The IR run at 1.25
-times peak power reads the slice's functional drop on VDD at 0.504% against
-the slice's 0.5% share, although the two levels together stay within 0.89%
-against the 3% that the specification allows. A slice with a denser M5 grid
-cured it in a trial build that has not been through sign-off. This item
-stands in `signoff/pending`. Every other own check passes on the same
-layout: flat timing across the hierarchy, the scan shift simulation of the
-routed netlists, the four-state simulation and the targets check.
+Release 1.0 is signed off (see Release 1.0 below). In run R17 the sign-off
+command ends in SIGNOFF PASS for `rtu_slice` and for `rtu` with the release
+bars: every mode at SS, TT and FF, DRC, LVS, IR drop, the design review's
+faults and the comparison with the recorded figures. Every own check of the
+routed unit passes in the same run: flat timing across the hierarchy, static
+IR drop of both levels at 1.25 times peak power, the targets check, the
+four-state simulation, the scan shift simulation of both routed netlists, the
+layout tool's placement check of both levels in all four modes, and memory
+BIST of all 39 macros on the routed netlists. `signoff/pending` is empty.
+What stays open is listed under Open items and known limits: five surviving
+mutants, one of them for want of a test, the derated shift skew of phase 0, and the top's
+hold buffers on slice outputs.
 
 The RTL is frozen. The slice outline is 149.04 x 129.60 um, sized at 54% from
-the frozen RTL's synthesis, and the top outline is 415.584 x 319.680 um. The
-figures below come from commit `3af8779`, the layout of run R12 and its
-sign-off runs, unless a row names another run.
+the frozen RTL's synthesis, and the top outline is 415.584 x 319.680 um.
 
-| target (specification) | limit | measured | run |
-| --- | --- | --- | --- |
-| core clock, setup in every mode | no negative slack at SS, 1.176 ns | slice +41.4 ps, top +29.1 ps (sign-off); unit flat +34.5 ps | R12 |
-| hold in every mode | no negative slack at SS and FF | slice +6.0 ps, top +22.6 ps (sign-off); unit flat +7.4 ps at FF | R12 |
-| throughput, coherent workload | at least 3.4 tests a cycle | 3.558 | bench run `+test=workload` |
-| memory BIST on the final netlist | passes | passes at both levels, with every other bench run, from four start states | R12 (gate simulation) |
-| result to bin | at most 7 cycles | 6 cycles in every slice, into a new and an existing bin | `make targets`, R12 |
-| slice cells (estimate) | about 25,000 | 28,274 at synthesis (64 bins, macros aside), 35,804 after routing | R12 |
-| top cells (estimate) | about 14,000 | 13,339 at synthesis, 33,040 after routing (repeaters on the long lane nets and hold buffers) | R12 |
-| unit cells (estimate) | about 114,000 | 126,435 at synthesis, 176,256 after routing | R12 |
-| slice utilization | 54% | 53.9% at sizing, 57.9% after routing (cells, taps and macros over the core) | R12 |
-| top outline | about 1.3:1 | 415.6 x 319.7 um (1.30:1) | R12 |
-| channels between slices | at most 12 um | 8.64 um | floorplan |
-| SLVT share | at most 35% | 0% at both levels and in the unit | `make targets`, R12 |
-| scan chains | at most 500 flops, one phase each | slice 292 to 293, top core 321 to 322, ring 99, 173 chains each on one shift clock | `make targets`, R12 |
-| shift skew within a phase | at most 100 ps | 54.8 ps at SS in phase 0, 44.5 ps in phases 1 to 3, flat (116.9 ps in phase 0 if the 5% derates are added to each arrival) | `make flat-timing`, R12 |
-| static IR drop, func, sum of levels | at most 3% at 1.25 times peak | 0.89% (VSS: slice 0.46%, top 0.43%) | `make ir-drop`, R12 |
-| static IR drop, func, slice's share | 0.5% at 1.25 times peak | 0.504% on VDD (**misses**) | `make ir-drop`, R12 |
-| static IR drop, shift, sum of levels | at most 3% at 1.25 times peak | 0.31% (VSS: slice 0.12%, top 0.19%) | `make ir-drop`, R12 |
-| static IR drop at measured power | slice 0.4%, top 2.0% | slice 0.39%, top 0.80% | R12 |
-| power, full-bins window | | slice 44.8 mW, unit 202.7 mW | R12 |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 26 and 18, top 27 and 19 | R12 |
-| coverage | 90% of lines and branches | slice 98.6% and 98.8%, top 98.6% and 98.7% | R12 |
+Unless a row names another source, every figure below comes from run R17:
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of commit `5e455e1` with an empty build
+folder. It rebuilt both levels from the RTL to GDS, ran the project's own
+checks of the routed unit and then the sign-off command on the slice and on
+the top. Its record is `runs/r17_release.rst`, and the command's lines are in
+`runs/excerpts/`. Every run at eight threads repeats the same layout cell for
+cell, so run R16, which wrote `runs/signoff.csv` with `--record`, had the
+same layout and figures.
+
+| target (specification) | limit | measured |
+| --- | --- | --- |
+| core clock, setup in every mode, SS, TT and FF | no negative slack at 1.176 ns | slice +79.9 ps, top +23.5 ps (sign-off); unit flat +12.2 ps at SS (`make flat-timing`) |
+| hold in every mode, SS, TT and FF | no negative slack | slice +7.0 ps, top +22.0 ps at FF (sign-off); unit flat +8.1 ps at FF |
+| clock slew at the registers | at most 60 ps at TT | slice 43.9 ps, top 38.4 ps |
+| throughput, coherent workload | at least 3.4 tests a cycle | 3.558 (bench run `+test=workload`) |
+| result to bin | at most 7 cycles | 6 cycles in every slice, into a new and an existing bin (`make targets`) |
+| memory BIST on the final netlist | passes | all 39 macros pass on the routed netlists of both levels, and a fault planted in the slice 2 directory's model fails that macro alone (`make bist-sim`, `make bist-sim-self-test`); the gate-level bench runs pass at both levels (sign-off) |
+| slice cells (estimate) | about 25,000 | 28,265 standard cells at synthesis, 33,985 routed |
+| top cells (estimate) | about 14,000 | 13,331 standard cells at synthesis, 31,471 routed |
+| unit cells (estimate) | about 114,000 | 126,391 standard cells at synthesis, 167,411 routed (four slices and the top) |
+| slice utilization | 54% | 53.9% at sizing; 57.4% as cells and macros over the core after routing |
+| top outline | about 1.3:1 | 415.6 x 319.7 um (1.30:1) |
+| channels between slices | at most 12 um | 8.64 um (floorplan) |
+| SLVT share | at most 35% | 0% at both levels (`make targets`) |
+| scan chains | at most 500 flops, one phase each | 141 chains: slice 292 to 293 flops, top core 321 to 322, ring 99, each on one shift clock (`make targets`) |
+| shift skew within a phase | at most 100 ps | 42.2 ps at SS in phase 0, 32.2 ps in phases 1 to 3, nominal, flat; 107.9 ps in phase 0 with the 5% derates on each arrival (`make flat-timing`) |
+| static IR drop, func, sum of levels | at most 3% at 1.25 times peak | 0.526% on VDD, 0.587% on VSS (`make ir-drop`) |
+| static IR drop, func, slice's share | 0.5% at 1.25 times peak | 0.161% on VDD, 0.157% on VSS |
+| static IR drop, func, top's share | 2.5% at 1.25 times peak | 0.364% on VDD, 0.430% on VSS |
+| static IR drop, shift, sum of levels | at most 3% at 1.25 times peak | 0.240% on VDD, 0.248% on VSS |
+| static IR drop at measured power | slice 0.4%, top 2.0% | slice 0.264% / 0.248%, top 0.735% / 0.806% (sign-off) |
+| power, full-bins window | | slice 45.1 mW, unit 204.0 mW (sign-off) |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 29 and 20, top 27 and 19 |
+| coverage | 90% of lines and branches | slice 98.6% and 98.8%, top 98.6% and 98.7% |
+| DRC, LVS | clean | clean at both levels (sign-off) |
+
+The cell counts are standard cells on one basis: the synthesized netlist
+without its macros, and the routed netlist without taps and fillers. Layout
+adds hold buffers (slice 1,632, top 7,286), repeaters and repair buffers
+(3,120 and 10,414), clock tree cells (599 and 332) and scan link buffers (459
+and 112); `runs/excerpts/r16_cell_growth.txt` splits them by class, step,
+end and net group.
 
 IR maps at 1.25 times peak power of the worse rail in each case (func above,
-shift below; top left, slice right), written by `make ir-drop` on run R12 and
-copied by `make doc-images`. The slice's hot spot in func is a leaf clock
-buffer in the pin channel between the two bin SRAMs, whose short rows reach
-one M5 strap each:
+shift below; top left, slice right), written by `make ir-drop` on run R17
+and copied by `make doc-images`:
 
 ![IR map, top, func](doc/images/ir_rtu_func_VSS.png) ![IR map, slice, func](doc/images/ir_rtu_slice_func_VDD.png)
 
 ![IR map, top, shift](doc/images/ir_rtu_shift_VSS.png) ![IR map, slice, shift](doc/images/ir_rtu_slice_shift_VDD.png)
 
-Known limits of the project's own checks:
+### Open items and known limits
 
-- The IR run's solver and the sign-off command's attach a block's current
-  differently. On run R10's slice the IR run read 25% less than sign-off for
-  the same power; on run R12 its slice figure of 0.504% at 1.25 times peak
-  corresponds to 0.40% at measured power, where sign-off read 0.39%.
-- The flat timing judges the nominal spread of each shift clock's arrival.
-  With the 5% derates on each arrival, phase 0 spreads over 116.9 ps at SS.
-- The layout tool's own check of the placed top (`make check LEVEL=rtu`)
-  stops on its message STA-3793 about the slice's timing model with tied
-  pins, and then counts the slices' input pins as unconstrained. The sign-off
-  command's constrained check passes at the top.
+- Mutants that the bench does not catch, from the sign-off command's draws
+  (the slice's 30 and 20, the top's 30 and 20 over the whole unit):
+  - Slice 11: the directory wrapper's BIST read enable also on BIST write
+    cycles (`rtl/common/rtu_rf_64x64.sv`). It changes no port's value or
+    cycle. The BIST engine raises its check only in the cycle after a read
+    (`check <= ce & ~we` in `rtu_bist_engine.sv`), so the fail flag sees the
+    same pending read, and the extra reads change only the macro's read data
+    during BIST, which the lookup stage uses only in the cycle after a read of
+    its own. This is argued from the RTL; no formal proof was run.
+  - Top 17: the clock at the clock gate of bin 62's node and round stamp in
+    slice 1 inverted. It changes no port's value or cycle in the RTL: the
+    stamp takes the same values half a cycle earlier, in a cycle in which the
+    bin is neither open nor ready and nothing reads it. In a netlist it would
+    be a half-cycle path, which only timing sees. Argued from the RTL.
+  - Top 25: one bit of the round-robin pick among a slice's ready bins stuck
+    at 1. The specification fixes that issue picks among the ready bins
+    round-robin, and the bench does not check the order in which ready bins
+    issue. This is a missing test.
+  - Top 8: the condition that alternates the spare directory way inverted.
+    Only which way a node takes when both ways are busy changes, so rays may
+    share bundles differently; the specification leaves that choice free, and
+    no test demands one.
+  - Top 99 (control): the wait counter of a node request counts wrongly, so a
+    request is taken as slow earlier. The counter only steers which ready bin
+    and prefetch go first, which the specification leaves free; no test.
+- The top's hold repair pads 2,741 paths from slice outputs to top registers
+  to a median slack of 103.6 ps at FF. Repair that stops at the margin halved
+  the top's hold buffers in run R13, but moved the top's clock tree 30 to
+  60 ps late against the slices' registers and broke flat hold, so it was
+  taken back (`runs/r13_closure_trials.rst`).
+- The shift skew limit is judged on the nominal spread of each shift clock's
+  arrival. With the 5% derates on each arrival, phase 0 spreads over
+  107.9 ps at SS, and the sign-off command does not measure skew across the
+  hierarchy.
+- The SRAMs have only typical timing views, so every path through them is an
+  estimate at SS and FF; the sign-off command says so in its notes.
 - The layout flow extracts with the kit's one set of RC rules, so its slow,
   typical and fast SPEF files hold the same parasitics.
-- Slice mutants left alive: a directory valid bit stuck at 1 (the design
-  already treats such an entry as live), one idle cycle in the eviction
-  sweep's search, a directory read during BIST writes whose data is never
-  used, the slice's test clock inverted (scan shift is not simulated on the
-  RTL), and two enables that only cost performance.
+- The sign-off configuration's cell ceilings are twice each level's estimate.
+  The table above compares the counts with the specification's estimates:
+  the unit is 47% over its estimate after routing, and 11% over at synthesis.
+- CI took 19 minutes on commit `912875d`, just within its aim of 20. Its
+  longest group is the top's bench with coverage and mutants (14 minutes at
+  four threads).
+
+## Release 1.0
+
+Release 1.0 is commit `5e455e1` (tag `v1.0`). Run R17, `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` on a clean checkout of it with an empty build folder,
+ended in SIGNOFF PASS for `rtu_slice` and for `rtu` with the release bars, and
+every own check passed. The hand-off views come from that run's build (`make
+handoff RUN=R17`, read back by `make handoff-check`): for each level the GDS,
+LEF, Liberty at SS, TT and FF (the slice also one view a mode), the final
+netlist, its scan chains, SPEF at three corners, the SDC of every mode, and the
+IR maps of both cases for each rail, with a manifest of run, commit and
+checksums (`runs/excerpts/r17_handoff_manifest.txt`). The slow and fast
+Liberty views rest on the SRAMs' typical-only timing and are marked as
+estimates. `doc/integration.rst` tells chip integration how to place, power,
+time and test the block. Commits after the release change only documents and
+records.
 
 ## Using the repository
 
@@ -98,8 +156,10 @@ sign-off command (with coverage, mutants and the throughput goal at the top),
 the four-state check and the latency check, the slice through placement with
 its equivalence proof and scan shift simulation, the top's synthesis, the
 floorplan and scan check and the early sign-off of both levels, and ends with
-a count of passed and failed steps. A clean checkout of this state passed it
-in 29 minutes.
+a count of passed and failed steps. It runs its three groups of steps side by
+side (`scripts/ci.sh`) at the thread count that `.ci/run` pins (`THREADS=4`).
+A clean checkout of commit `912875d` passed it in 19 minutes (1,148 s, 14
+of 14 steps), beside a 7-minute IR run that shared the machine.
 
 Other targets:
 
@@ -108,14 +168,18 @@ Other targets:
 | `make model` | rewrites the test inputs in `tests/cases/` from the reference model and runs its self-test |
 | `make place LEVEL=rtu_slice` | synthesis, floorplan, scan flop swap, pins, power grid and placement with scan stitching |
 | `make final LEVEL=rtu_slice` | clock tree, global and detailed routing, final database, SPEF, GDS and picture |
-| `make abstract` | the slice's LEF and its slow, typical and fast timing views for the top |
-| `make handoff` | gathers each level's GDS, netlist, LEF, Liberty, SPEF and SDC and the IR maps under `build/handoff` |
+| `make abstract LEVEL=...` | the level's LEF and its slow, typical and fast timing views, each written in a session of its own; for the slice also one view a mode |
+| `make check LEVEL=...` | the layout tool's check of the placed level in each mode, the top against the slice's view of that mode |
+| `make handoff RUN=Rnn` | gathers each level's GDS, netlist, LEF, Liberty, SPEF, scan chains and SDC and the IR maps under `build/handoff`, with a manifest that names the run and commit |
+| `make handoff-check` | reads every hand-off view back: GDS in KLayout, LEF and Liberty in OpenROAD, chains against the netlists, each mode's timing at SS in OpenSTA |
 | `make scan-sim LEVEL=... [SCAN_STAGE=final]` | shifts a random stream through every scan chain of the placed (or routed) netlist |
 | `make flat-timing` | times the unit flat, the top with the four routed slices in place, in every mode at SS, TT and FF, with the shift skew of each phase |
 | `make ir-drop` | static IR drop of both levels in the func and shift cases at 1.25 times peak power, their sums and the IR maps |
 | `make targets` | result-to-bin latency, SLVT share, utilization and scan chains of the routed design |
 | `make xcheck` | the short four-state simulation in which no control output may be unknown after reset |
-| `make signoff` | rebuilds every level, runs the project's own checks above and then the sign-off command on the slice and the top |
+| `make bist-sim` | memory BIST of all 39 macros through the register ring on the routed netlists of the unit |
+| `make cell-growth` | the cells that layout added to each level, by class, step, end and net group, and the worst paths of each level's sign-off |
+| `make signoff [SIGNOFF_FLAGS=--release]` | rebuilds every level, runs the project's own checks above beside the slice's sign-off, then the top's sign-off and the cell-growth record; it passes only on SIGNOFF PASS at both levels (`scripts/signoff.sh`) |
 
 Each of the project's own checks has a `-self-test` target (for example
 `make flat-timing-self-test`) that feeds it bad inputs, which must fail.
@@ -143,5 +207,6 @@ Each of the project's own checks has a `-self-test` target (for example
 | `constraints/` | SDC of each level and mode |
 | `flow/`, `tools/`, `Makefile` | the layout flow, one script a stage, and the tool layer |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `tests/faults/` | the design review's cases brought back as deliberate faults, each of which a named bench run must catch |
 | `designs/` | the design descriptions that the sign-off command reads |
 | `runs/` | the table of runs and a record of each run that decided something |
