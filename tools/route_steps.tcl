@@ -27,8 +27,31 @@ proc keep_repairs_to_limits {} {
 }
 
 # Repair setup and hold on the extracted wires of the routed design, and route what changed on M2 to top_layer
-proc repair_on_routes {rules top_layer setup_margin hold_margin} {
+# With to_margin set, hold repair pads only the ends that miss the margin, and those only up to it.
+proc repair_on_routes {rules top_layer setup_margin hold_margin {to_margin 0}} {
+    set hold_args [expr {$to_margin ? [list -hold_args -hold_missed_only] : {}}]
     repair_routed_timing -extract_args [list -ext_model_file $rules] \
         -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer] \
-        -setup_margin $setup_margin -hold_margin $hold_margin
+        -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_args
+}
+
+# Repair hold up to the margin, at the ends that miss it alone
+# Left to itself, hold repair also pads ends that meet the margin: on the top's global routes that took 3,601 hold
+# buffers where the ends that missed it needed 1,376.
+proc repair_hold_to_margin {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# Have estimates foretell extraction by the given rules
+proc estimate_from_rules {rules} {
+    set_extraction_rules_file $rules
+    set_estimate_model forecast
+}
+
+# Try an edit and keep it or take it back, wires and all
+proc begin_try {} {
+    begin_trial
+}
+proc end_try {keep} {
+    end_trial [expr {$keep ? "-keep" : "-undo"}]
 }
