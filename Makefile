@@ -123,10 +123,10 @@ $$(B_$(1))/5_pdn.odb: $$(B_$(1))/5_pdn.stamp
 	$$(call run_stage,$(1),5_pdn,$(PNR) flow/$(1)/pdn.tcl)
 
 $$(B_$(1))/6_place.stamp: $$(B_$(1))/5_pdn.odb $$(SETUP_$(1)) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) flow/place.tcl flow/scan_stitch.tcl $$(call sdc_files,$(1)) $(PLACE_REPORT_HOOK))
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/place.tcl flow/scan_stitch.tcl $$(call sdc_files,$(1)) $(PLACE_REPORT_HOOK) $(ROUTE_STEPS))
 
 $$(B_$(1))/6_place.odb: $$(B_$(1))/6_place.stamp
-	$$(call run_stage,$(1),6_place,SDC_FILE=$$(LAYOUT_SDC_$(1)) PLACE_REPORT_HOOK=$(PLACE_REPORT_HOOK) $(PNR) flow/place.tcl)
+	$$(call run_stage,$(1),6_place,SDC_FILE=$$(LAYOUT_SDC_$(1)) PLACE_REPORT_HOOK=$(PLACE_REPORT_HOOK) ROUTE_STEPS=$(ROUTE_STEPS) $(PNR) flow/place.tcl)
 
 # Placement writes the chains, and the clock tree stage reorders them in place by clock leaf
 $$(B_$(1))/6_place.def $$(B_$(1))/6_place.v $$(B_$(1))/scan_chains.tsv: $$(B_$(1))/6_place.odb

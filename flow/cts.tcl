@@ -117,10 +117,83 @@ foreach entry $sram_clocks {
 global_connect
 detailed_placement
 
-# Time the built tree, even it out with the SRAMs on it and report it before repair
+# Time the built tree and even it out with the SRAMs on it
 time_built_clocks
-estimate_parasitics -placement
+estimate_wires placement
 even_clock_trees $max_skew
+
+# Clock each slice with the top's registers
+# A slice's view times its pins from its clock pin, and its registers stand behind that pin by their own mean
+# insertion, which the slice's final summary gives at each corner. R17's tree clocked slices 0 and 2 about 20 ps ahead
+# of the top's registers at SS and FF, and hold repair paid for that on every path out of them. A buffer at the pin
+# of such a slice, of the size that leaves the least error at both corners, closes the gap where that gains 3 ps or
+# more. A buffer adds delay at both corners in proportion, so a gap that differs much between them stays. A slice
+# that is clocked late is reported and left as it is.
+proc block_insertion {clock corner} {
+    set file [open $::build/../rtu_slice/reports/final_summary.rpt]
+    set text [read $file]
+    close $file
+    if {![regexp "clock $clock +$corner +\\d+ registers, insertion (\[0-9.\]+) ps" $text -> value]} {
+        error "cts: the slice's final summary gives no insertion of $clock at $corner"
+    }
+    return $value
+}
+
+proc block_clock_gap {pin top_clock block_clock} {
+    set gap {}
+    foreach corner {slow fast} {
+        lassign [clock_arrivals $top_clock $corner] count least mean most
+        set arrival [dict get [pin_clock_arrivals [get_pins $pin] $corner] $top_clock]
+        dict set gap $corner [expr {$mean - [block_insertion $block_clock $corner] - $arrival}]
+    }
+    return $gap
+}
+
+if {$balance_blocks} {
+    set balance_cells [lmap size {2 3 4 6f 8} { string cat BUFx $size _ASAP7_75t_ $tag }]
+    set block_pins [list u_slice0/scan_clk scan_clk0 scan_clk]
+    foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+        lappend block_pins $slice/clk clk clk
+    }
+    foreach {pin top_clock block_clock} $block_pins {
+        set gap [block_clock_gap $pin $top_clock $block_clock]
+        set error [tcl::mathfunc::max {*}[lmap value [dict values $gap] { expr {abs($value)} }]]
+        puts [format "cts: %s %.1f ps early at SS, %.1f ps at FF against the top's %s registers" $pin \
+            [dict get $gap slow] [dict get $gap fast] $top_clock]
+        if {max([dict get $gap slow], [dict get $gap fast]) < 5} continue
+
+        # Try each buffer size and keep the best
+        set iterm [[ord::get_db_block] findITerm $pin]
+        set box [$iterm getBBox]
+        set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        set best ""
+        foreach cell $balance_cells {
+            begin_try
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name clkbuf_block -net_name clknet_block \
+                -location $location
+            estimate_parasitics -placement
+            set after [block_clock_gap $pin $top_clock $block_clock]
+            set left [tcl::mathfunc::max {*}[lmap value [dict values $after] { expr {abs($value)} }]]
+            end_try 0
+            puts [format "cts: %s behind %s would be %.1f ps early at SS, %.1f ps at FF" $pin $cell \
+                [dict get $after slow] [dict get $after fast]]
+            if {$left < $error - 3} {
+                set best $cell
+                set error $left
+            }
+        }
+        if {$best ne ""} {
+            insert_buffer -buffer_cell $best -load_pins [get_pins $pin] -buffer_name clkbuf_block -net_name clknet_block \
+                -location $location
+            estimate_parasitics -placement
+            set after [block_clock_gap $pin $top_clock $block_clock]
+            puts [format "cts: %s behind %s, now %.1f ps early at SS, %.1f ps at FF" $pin $best \
+                [dict get $after slow] [dict get $after fast]]
+        }
+    }
+    detailed_placement
+    estimate_wires placement
+}
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_skew -hold >> $reports/cts_skew.rpt
 report_clock_latency > $reports/cts_latency.rpt
@@ -130,12 +203,16 @@ write_stage_summary cts_tree
 # A scan link between flops of two leaves sees the skew between them, which hold repair pays for with delay cells.
 source flow/scan_restitch.tcl
 
-# Repair setup at the slow corner and hold at both
-repair_timing -setup_margin 10 -hold_margin [expr {5 + $hold_extra}]
+# Repair setup at the slow corner, and hold at both where the level repairs it at the tree
+if {[dict get $hold_margins cts] eq "none"} {
+    repair_timing -setup -setup_margin 10
+} else {
+    repair_timing -setup_margin 10 -hold_margin [dict get $hold_margins cts]
+}
 remove_loadless_buffers
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+estimate_wires placement
 
 save_stage 7_cts
 

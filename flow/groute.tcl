@@ -13,16 +13,21 @@ if {$level eq "rtu"} {
 
 # Route
 global_route -guide_file $build/route.guide -congestion_report_file $reports/groute_congestion.rpt -verbose
-estimate_parasitics -global_routing
+estimate_wires global_routing
 write_stage_summary groute_first
 
 # Repair on the routed wires and update the routes of what changed
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin 5 -hold_margin [expr {10 + $hold_extra}]
+if {$hold_to_margin} {
+    repair_timing -setup -setup_margin 5
+    repair_hold [dict get $hold_margins groute]
+} else {
+    repair_timing -setup_margin 5 -hold_margin [dict get $hold_margins groute]
+}
 detailed_placement
 global_route -end_incremental -guide_file $build/route.guide -congestion_report_file $reports/groute_congestion.rpt
-estimate_parasitics -global_routing
+estimate_wires global_routing
 
 # Repair antennas with metal bridges, since the kit has no diode cell
 set antennas [check_antennas -report_file $reports/groute_antennas.rpt]

@@ -1,6 +1,7 @@
 # Placement
 
 source flow/setup.tcl
+source_layout_steps
 open_stage 5_pdn
 
 # Read the constraints of all modes at once, so that the paths of the test modes weigh in placement too

@@ -2,7 +2,8 @@
 
 # Views that the stages read besides the checkpoint: the fast corner comes in here, and at the top the slice's
 ROUTE_INPUTS_rtu_slice = flow/setup.tcl
-ROUTE_INPUTS_rtu = flow/setup.tcl $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS)
+# The top's tree also takes the slice's own clock insertion from its final summary.
+ROUTE_INPUTS_rtu = flow/setup.tcl $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS) $(BUILD)/rtu_slice/reports/final_summary.rpt
 ROUTE_SCRIPTS = flow/route_setup.tcl $(ROUTE_STEPS)
 
 # Layouts and views that the final stream takes in
@@ -53,8 +54,8 @@ $$(B_$(1))/final.stamp: $$(B_$(1))/9_droute.odb $$(ROUTE_INPUTS_$(1)) FORCE
 $$(B_$(1))/final.odb: $$(B_$(1))/final.stamp
 	$$(call run_route_stage,$(1),final,$(PNR) flow/finish.tcl)
 
-$$(B_$(1))/final.def $$(B_$(1))/final.v $$(foreach corner,slow typical fast,$$(B_$(1))/final_$$(corner).spef): \
-    $$(B_$(1))/final.odb
+$$(B_$(1))/final.def $$(B_$(1))/final.v $$(foreach corner,slow typical fast,$$(B_$(1))/final_$$(corner).spef) \
+    $$(B_$(1))/reports/final_summary.rpt: $$(B_$(1))/final.odb
 
 $$(B_$(1))/stream.stamp: $$(B_$(1))/final.def FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $$(STREAM_LEFS_$(1)) $$(STREAM_GDS_$(1)) $(KLAYOUT_TECH) flow/merge_gds.py,$(STREAM_EMPTY))

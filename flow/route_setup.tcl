@@ -3,16 +3,24 @@
 set reports $build/reports
 file mkdir $reports
 
-# Steps that the layout tool does in its own way
-if {![info exists ::env(ROUTE_STEPS)] || ![file exists $::env(ROUTE_STEPS)]} {
-    error "stage: ROUTE_STEPS must name the layout tool's steps after placement"
-}
-source $::env(ROUTE_STEPS)
+source_layout_steps
 
-# Hold margin of the top's repairs beyond the slice's
-# Flat timing of the whole unit counts the top's port budgets from a mean clock arrival that the slices' registers
-# pull 15 to 20 ps earlier than the top's own at the fast corner, and so takes that much hold from the port registers.
-set hold_extra [expr {$level eq "rtu" ? 15 : 0}]
+# Settings of each level after placement
+# The slice keeps the settings of its release 1.0 layout, from which the top's views come. At the top, delay cells
+# serve hold repair alone, the slices' clock pins are balanced against the top's registers, hold is repaired to the
+# margin and no further, and the margins are those that the plan derives: none at the tree, where the data wires are
+# not yet known, 15 ps on global routes and 10 ps on extracted wires.
+if {$level eq "rtu"} {
+    set delay_cells_for_setup 0
+    set hold_to_margin 1
+    set balance_blocks 1
+    set hold_margins {cts none groute 15 droute 10}
+} else {
+    set delay_cells_for_setup 1
+    set hold_to_margin 0
+    set balance_blocks 0
+    set hold_margins {cts 5 groute 10 droute 5}
+}
 
 # Open the checkpoint of the stage before at both corners, with the constraints of all modes
 # Behind the tree the port budgets count from the mean clock arrival at the registers, which the constraints find
@@ -28,13 +36,43 @@ proc open_stage_corners {name {clocks_built 1}} {
     }
     set_wire_models
     bar_cells
-
-    # Free the delay cells for hold repair
-    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    if {$::delay_cells_for_setup} {
+        free_delay_cells
+    }
     if {$level eq "rtu"} {
         set_routing_layers -signal M2-M7 -clock M4-M7
     } else {
         set_routing_layers -signal M2-M6 -clock M4-M6
+    }
+}
+
+# Free the delay cells, or bar them again
+proc free_delay_cells {} {
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+proc bar_delay_cells {} {
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+
+# Repair hold alone, to the margin and no further, with the delay cells free for it
+# Setup repair that may take them sizes slow repeaters down to delay cells on paths that meet, which pads hold far
+# past any margin: 3,206 of the top's repeaters and port buffers became delay cells in run R17's tree stage.
+proc repair_hold {margin} {
+    free_delay_cells
+    repair_hold_to_margin $margin
+    if {!$::delay_cells_for_setup} {
+        bar_delay_cells
+    }
+}
+
+# Estimate the wires and time the port budgets on them
+# The budgets count from the register nearest the mean clock arrival, which the constraints pick when they are read,
+# so they are read again once the wires are estimated, and the estimate is made again for the loads they set.
+proc estimate_wires {kind} {
+    estimate_parasitics -$kind
+    if {$::estimate_by_rules && $::clock_tree_built} {
+        time_built_clocks
+        estimate_parasitics -$kind
     }
 }
 

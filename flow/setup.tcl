@@ -72,11 +72,28 @@ proc save_stage {name} {
     puts "stage: wrote $build/$name.odb"
 }
 
+# Steps that the layout tool does in its own way
+proc source_layout_steps {} {
+    if {![info exists ::env(ROUTE_STEPS)] || ![file exists $::env(ROUTE_STEPS)]} {
+        error "stage: ROUTE_STEPS must name the layout tool's own steps"
+    }
+    uplevel #0 [list source $::env(ROUTE_STEPS)]
+}
+
+# Estimates of the top follow the extraction rules, those of the slice the kit's values as in release 1.0
+set estimate_by_rules [expr {$level eq "rtu"}]
+
 # Wire models of the kit, with the tree's clock wires on M5
+# Where the level asks for it, estimates follow the extraction rules instead. The kit's values, fitted to other
+# designs, put the top's registers 42 ps late at FF on global routes and its slice clock pins 29 ps late, against
+# 2 and 0 ps with the rules, and they price every long wire as the lower layers' average.
 proc set_wire_models {} {
     global platform
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
+    if {$::estimate_by_rules} {
+        estimate_from_rules $platform/rcx_patterns.rules
+    }
 }
 
 # Barred cells
