@@ -306,6 +306,20 @@ cell-growth-self-test:
 	@echo "stage: cell growth self-test"
 	@$(CELL_GROWTH_RUN) --self-test
 
+# Clock arrivals and end slacks of one stage of LEVEL on the wires that WIRES names (kit_placement, kit_global,
+# rules_placement, rules_global or spef), which scripts/estimate_compare.py compares with those of the extracted wires
+STAGE ?= final
+WIRES ?= spef
+ESTIMATES = $(BUILD)/estimates
+
+.PHONY: estimate-check
+estimate-check:
+	@mkdir -p $(ESTIMATES)
+	@$(call stage_env,$(LEVEL)) SDC_FILE=$(LAYOUT_SDC_$(LEVEL)) ROUTE_STEPS=$(ROUTE_STEPS) STAGE=$(STAGE) WIRES=$(WIRES) \
+	    OUT=$(ESTIMATES)/$(LEVEL)_$(STAGE)_$(WIRES) $(PNR) flow/estimate_check.tcl > $(ESTIMATES)/$(LEVEL)_$(STAGE)_$(WIRES).log 2>&1 \
+	    || { tail -n 20 $(ESTIMATES)/$(LEVEL)_$(STAGE)_$(WIRES).log; exit 1; }
+	@grep -E '^estimate check: ' $(ESTIMATES)/$(LEVEL)_$(STAGE)_$(WIRES).log
+
 # Static IR drop of both levels in the func and shift cases at 1.25 times peak power, with IR maps
 IR_INPUTS = $(foreach level,$(LEVELS),$(foreach file,final.odb final.v final_typical.spef,$(BUILD)/$(level)/$(file))) \
     $(BUILD)/rtu/power_sources.toml $(BUILD)/rtu_slice/rtu_slice_typical.lib

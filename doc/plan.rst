@@ -984,6 +984,43 @@ a register-to-register path has 1,141 ps after the setup uncertainty. After
 global placement the worst slow-corner slack must be no worse than -59 ps (5%
 of the period), since the tree and repair still have to recover it.
 
+Hold margins
+------------
+
+Hold is repaired to a margin above zero, because the repair works on estimated
+wires or on the flow's own extraction, and sign-off and the flat unit time the
+layout in other ways. Every level and the flat unit must keep at least 5 ps of
+hold slack at FF after sign-off. That is the margin of the plan, and it covers
+the slice's views and the mean clock arrival of the flat unit, as follows.
+
+* The slice's views are pessimistic at the boundary. On the ends out of the
+  slices the flat unit finds about 10 ps more hold slack than the top's
+  sign-off, which reads the slice through its view (18.5 ps against 8.1 ps at
+  FF in run R18), so the views need no margin of their own. Inside a slice the
+  flat unit and the slice's own sign-off agree within 1 ps.
+* The flat unit counts the port budgets from the mean clock arrival over all
+  registers, the slices' among them, and from a reference register that shares
+  little of the tree with the top's port registers. Its port ends therefore
+  lose up to about 2 ps against the top alone at the margin (8.0 ps flat
+  against 10 ps at the top's last repair).
+
+The top's repairs add what the repair itself cannot see:
+
+* On extracted wires the flow's extraction and timing differ from sign-off's
+  by up to 5 ps (R17: 1.4 ps at the worst end; R18: 8.1 ps at sign-off where
+  the flow had at least 10 ps), so the last repair aims at 10 ps.
+* On global routes, estimates from the extraction rules put the registers'
+  clock arrivals within 2 ps of extraction at FF (at most 5 ps), and 99% of the
+  ends that start at a register within 5 ps, so that repair aims at 15 ps.
+* Before global routing the data wires are not known closely enough, and the
+  top repairs no hold at the clock tree.
+
+At the top, hold repair pads only the ends that miss the margin, and only up
+to it. The slice keeps the repair of its release 1.0 layout, with margins of
+5 ps at the tree, 10 ps on global routes and 5 ps on extracted wires, and its
+sign-off shows 7.0 ps. Setup is repaired to 10 ps at the tree and 5 ps after
+it at both levels.
+
 Port budgets and modes
 ----------------------
 
