@@ -123,30 +123,46 @@ estimate_wires placement
 even_clock_trees $max_skew
 
 # Clock each slice with the top's registers
-# A slice's view times its pins from its clock pin, and its registers stand behind that pin by their own mean
-# insertion, which the slice's final summary gives at each corner. R17's tree clocked slices 0 and 2 about 20 ps ahead
-# of the top's registers at SS and FF, and hold repair paid for that on every path out of them. A buffer at the pin
-# of such a slice, of the size that leaves the least error at both corners, closes the gap where that gains 3 ps or
-# more. A buffer adds delay at both corners in proportion, so a gap that differs much between them stays. A slice
-# that is clocked late is reported and left as it is.
+# A slice's view times its pins from its clock pin, and its registers stand behind that pin by their own insertion,
+# which the slice's final summary gives at each corner. R17's tree clocked slices 0 and 2 about 20 ps ahead of the
+# top's registers at SS and FF, and hold repair paid for that on every path out of them. A buffer at the pin of such
+# a slice, of the size that leaves the least error at both corners, closes the gap where that gains 3 ps or more.
+# The functional clock pins aim at the top's mean arrival. Slice 0's shift clock shares phase 0 with the top, so
+# its pin aims at the least spread of that phase, the top's registers and the slice's together. A buffer adds delay
+# at both corners in proportion, so a gap that differs much between them stays, and a slice that is clocked late is
+# reported and left as it is.
 proc block_insertion {clock corner} {
     set file [open $::build/../rtu_slice/reports/final_summary.rpt]
     set text [read $file]
     close $file
-    if {![regexp "clock $clock +$corner +\\d+ registers, insertion (\[0-9.\]+) ps" $text -> value]} {
+    set number {([0-9.]+)}
+    if {![regexp "clock $clock +$corner +\\d+ registers, insertion $number ps \\($number to $number\\)" $text -> \
+        mean least most]} {
         error "cts: the slice's final summary gives no insertion of $clock at $corner"
     }
-    return $value
+    list $mean $least $most
 }
 
-proc block_clock_gap {pin top_clock block_clock} {
-    set gap {}
+# Error of a slice's clock pin at each corner: how early the slice's mean stands against the top's mean, or for a
+# shift pin how far the phase spreads beyond the top's own registers
+proc block_clock_error {pin top_clock block_clock} {
+    set errors {}
     foreach corner {slow fast} {
         lassign [clock_arrivals $top_clock $corner] count least mean most
         set arrival [dict get [pin_clock_arrivals [get_pins $pin] $corner] $top_clock]
-        dict set gap $corner [expr {$mean - [block_insertion $block_clock $corner] - $arrival}]
+        lassign [block_insertion $block_clock $corner] block_mean block_least block_most
+        if {$top_clock eq "clk"} {
+            dict set errors $corner [expr {$mean - $block_mean - $arrival}]
+        } else {
+            set union [expr {max($most, $arrival + $block_most) - min($least, $arrival + $block_least)}]
+            dict set errors $corner [expr {$union - ($most - $least)}]
+        }
     }
-    return $gap
+    return $errors
+}
+
+proc largest_error {errors} {
+    tcl::mathfunc::max {*}[lmap value [dict values $errors] { expr {abs($value)} }]
 }
 
 if {$balance_blocks} {
@@ -156,11 +172,11 @@ if {$balance_blocks} {
         lappend block_pins $slice/clk clk clk
     }
     foreach {pin top_clock block_clock} $block_pins {
-        set gap [block_clock_gap $pin $top_clock $block_clock]
-        set error [tcl::mathfunc::max {*}[lmap value [dict values $gap] { expr {abs($value)} }]]
-        puts [format "cts: %s %.1f ps early at SS, %.1f ps at FF against the top's %s registers" $pin \
-            [dict get $gap slow] [dict get $gap fast] $top_clock]
-        if {max([dict get $gap slow], [dict get $gap fast]) < 5} continue
+        set errors [block_clock_error $pin $top_clock $block_clock]
+        set error [largest_error $errors]
+        puts [format "cts: %s %.1f ps off at SS, %.1f ps at FF against the top's %s registers" $pin \
+            [dict get $errors slow] [dict get $errors fast] $top_clock]
+        if {max([dict get $errors slow], [dict get $errors fast]) < 5} continue
 
         # Try each buffer size and keep the best
         set iterm [[ord::get_db_block] findITerm $pin]
@@ -172,22 +188,21 @@ if {$balance_blocks} {
             insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name clkbuf_block -net_name clknet_block \
                 -location $location
             estimate_parasitics -placement
-            set after [block_clock_gap $pin $top_clock $block_clock]
-            set left [tcl::mathfunc::max {*}[lmap value [dict values $after] { expr {abs($value)} }]]
+            set after [block_clock_error $pin $top_clock $block_clock]
             end_try 0
-            puts [format "cts: %s behind %s would be %.1f ps early at SS, %.1f ps at FF" $pin $cell \
+            puts [format "cts: %s behind %s would be %.1f ps off at SS, %.1f ps at FF" $pin $cell \
                 [dict get $after slow] [dict get $after fast]]
-            if {$left < $error - 3} {
+            if {[largest_error $after] < $error - 3} {
                 set best $cell
-                set error $left
+                set error [largest_error $after]
             }
         }
         if {$best ne ""} {
             insert_buffer -buffer_cell $best -load_pins [get_pins $pin] -buffer_name clkbuf_block -net_name clknet_block \
                 -location $location
             estimate_parasitics -placement
-            set after [block_clock_gap $pin $top_clock $block_clock]
-            puts [format "cts: %s behind %s, now %.1f ps early at SS, %.1f ps at FF" $pin $best \
+            set after [block_clock_error $pin $top_clock $block_clock]
+            puts [format "cts: %s behind %s, now %.1f ps off at SS, %.1f ps at FF" $pin $best \
                 [dict get $after slow] [dict get $after fast]]
         }
     }
