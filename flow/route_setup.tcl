@@ -9,17 +9,30 @@ source_layout_steps
 # The slice keeps the settings of its release 1.0 layout, from which the top's views come. At the top, delay cells
 # serve hold repair alone, the slices' clock pins are balanced against the top's registers, hold is repaired to the
 # margin and no further, and the margins are those that the plan derives: none at the tree, where the data wires are
-# not yet known, 15 ps on global routes and 10 ps on extracted wires.
+# not yet known, 15 ps on global routes and 10 ps on extracted wires, with 20 ps more at the functional inputs.
 if {$level eq "rtu"} {
     set delay_cells_for_setup 0
     set hold_to_margin 1
     set balance_blocks 1
     set hold_margins {cts none groute 15 droute 10}
+    set port_hold_allowance 20
 } else {
     set delay_cells_for_setup 1
     set hold_to_margin 0
     set balance_blocks 0
     set hold_margins {cts 5 groute 10 droute 5}
+    set port_hold_allowance 0
+}
+
+# Time hold at the functional inputs as the flat unit does
+# The flat unit counts the port budgets from the mean clock arrival over all registers, nine in ten of them in the
+# slices, and from a register that shares little of the tree with the top's port registers. Its input ends then keep
+# 14 ps (at most 18 ps) less hold slack than the top alone at FF (R18, trial 3), so the stages give those inputs an
+# earlier minimum arrival than the constraints do. Sign-off reads the constraints as they are.
+proc allow_for_flat_ports {} {
+    if {!$::port_hold_allowance} return
+    set inputs [get_ports {res_* nf_arready nf_rvalid nf_rdata* nf_rid* nf_rresp* nf_rlast ray_valid ray_data* ret_ready ring_in_*}]
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::port_hold_allowance}] -add_delay $inputs
 }
 
 # Open the checkpoint of the stage before at both corners, with the constraints of all modes
@@ -33,6 +46,7 @@ proc open_stage_corners {name {clocks_built 1}} {
     read_sdc $::env(SDC_FILE)
     if {$clocks_built} {
         set_propagated_clock [all_clocks]
+        allow_for_flat_ports
     }
     set_wire_models
     bar_cells
@@ -85,6 +99,7 @@ proc time_built_clocks {} {
     unset_output_delay [all_outputs]
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
+    allow_for_flat_ports
 }
 
 # Clock arrival at the rising-edge registers of one clock at one corner: {count least mean most} in ps
