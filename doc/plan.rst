@@ -999,10 +999,13 @@ the slice's views and the mean clock arrival of the flat unit, as follows.
   FF in run R18), so the views need no margin of their own. Inside a slice the
   flat unit and the slice's own sign-off agree within 1 ps.
 * The flat unit counts the port budgets from the mean clock arrival over all
-  registers, the slices' among them, and from a reference register that shares
-  little of the tree with the top's port registers. Its port ends therefore
-  lose up to about 2 ps against the top alone at the margin (8.0 ps flat
-  against 10 ps at the top's last repair).
+  registers, nine in ten of them in the slices, and from a reference register
+  in a slice, which shares none of the top's tree below the clock port. Its
+  input ends therefore keep 14 ps less hold slack than the top alone at FF, at
+  most 18 ps (run R18, trial 3). The top's stages time the functional inputs
+  (``res_``, ``nf_`` inputs, ``ray_valid``, ``ray_data``, ``ret_ready``,
+  ``ring_in_``) 20 ps earlier than the constraints for it. Sign-off reads the
+  constraints as they are.
 
 The top's repairs add what the repair itself cannot see:
 

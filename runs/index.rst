@@ -202,6 +202,16 @@ follows the table.
      - 0
      - 23,456
      - 86,861
+   * - R18
+     - rtu, trial 4 on R17's inputs
+     - detailed route, GDS
+     - +7.3
+     - 0
+     - +13.1
+     - none
+     - 0
+     - 23,945
+     - 86,915
 
 Cells count standard cells without taps and macros; area is cell and macro
 area (the top counts the four slices as macros). Overflow and DRC are filled in
@@ -232,12 +242,9 @@ The records, one a run:
 * R18: causes of the top's hold buffers and repeaters, found on R17's
   databases, and two trials of the fixes on R17's inputs
 * R19: the sign-off command's placement and power checks of the top on R18's
-  trial 2, with ``--record`` (no record of its own; its lines are in R20's)
+  trial 4, with ``--record`` (no record of its own; its lines are in R20's)
 
 ``signoff.csv`` holds the main figures of run R16 of both levels, as the
 sign-off command wrote them with ``--record``, except the top's cell area and
 power, which run R19 renewed for the layout of release 1.1 with ``--only
 levels,placement,power --record``; later runs compare their figures with it.
-The top's other recorded figures of R19's layout lie within the record's 2%:
-its routed wire length is 835,370 um against 842,180 um, and its slacks are
-within 14 ps, against the 23.5 ps that 2% of the period allows.

@@ -168,13 +168,20 @@ settings and rebuilt to the same layout, byte for byte:
   margin (``doc/plan.rst``, Hold margins). The 15 ps extra of release 1.0 is
   gone.
 * The port budgets are timed again once the wires are estimated.
+* Slice 0's shift clock pin is judged on the spread of phase 0, which it shares
+  with the top's shift registers, and not on the mean (trial 3 on).
+* The stages give the top's functional inputs a minimum arrival 20 ps earlier
+  than the constraints, for the flat unit's port reference (trial 4 on).
 
 Trials
 ------
 
-Both trials ran the top from placement on the inputs of run R17 (same
-synthesis, floorplan and slice views) at eight threads. Trial 1 had all fixes
-but the hold repair's default padding; trial 2 is the change as committed.
+All trials ran the top on the inputs of run R17 (same synthesis, floorplan and
+slice views) at eight threads, trials 3 to 5 from trial 1's placement. Trial 1
+had the first four fixes without ``-hold_missed_only``, trial 2 had them with
+it, trial 3 added the phase-0 rule at slice 0's shift clock pin, trial 4 the
+20 ps at the functional inputs, and trial 5 the same with 15 ps. Trial 4 is
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +219,55 @@ but the hold repair's default padding; trial 2 is the change as committed.
      - 49.5 / 81.3 / 70.9 / 32.1
      - 27.5 / 25.9 / 35.8 / 23.9
 
+.. list-table:: Trials 3 to 5, the flow's own figures after routing and the flat unit's
+   :header-rows: 1
+
+   * - figure
+     - trial 3
+     - trial 4
+     - trial 5
+   * - routed standard cells at the top
+     - 23,559
+     - 23,945
+     - 23,729
+   * - hold buffers
+     -
+     - 1,828
+     -
+   * - flow, setup at SS / hold at FF (ps)
+     - +11.2 / +10.4
+     - +7.3 / +13.1
+     - +1.1 / +11.7
+   * - flat, setup at SS (ps)
+     - +18.1
+     - +7.7
+     - +4.9
+   * - flat, hold at FF, worst / top ends (ps)
+     - -1.2 / -1.2, 17 ends fail
+     - +8.1 / +12.2
+     - +8.1 / -
+   * - flat, phase 0 nominal / derated spread at SS (ps)
+     - 52.2 / 111.7
+     - 44.2 / 106.4
+     - 44.3 / 106.5
+
+In trial 3 the flat unit failed hold at FF at 17 input ends (``nf_rdata`` to
+``u_node_cache.fill_data`` and ``res_*`` to the lane registers, down to
+-1.2 ps), each with about 13 ps in the top's own timing. Over all 1,019 ends
+that start at an input port, the flat unit found 14.1 ps less hold slack than
+the top alone at the median and at 99% of them, at most 18.4 ps: its port
+budgets count from the mean over all registers, which the slices' registers
+pull earlier at FF, and from a register in a slice, which shares none of the
+top's tree below the clock port. The stages therefore time the top's
+functional inputs 20 ps early (trial 4). That delay also takes setup slack
+from the ring inputs in capture, whose budget is half the period: trial 4's
+worst setup, flat and at the top, is ``ring_in_addr[10]`` to
+``u_ring_node.request_word[2]``. Trial 5 gave the inputs 15 ps and came out
+worse (+4.9 ps flat), since a change at the tree moves every later step by
+some picoseconds. The setup targets of R17 were not met in trials 3 to 5; the
+release takes trial 4, which passes both hold and setup with the most margin
+in the flat unit.
+
 Trial 2, timed by the sign-off command alone (``--only timing``) and by the
 flat unit:
 
@@ -227,13 +283,17 @@ flat unit:
 The mbist sessions of that timing run were stopped unfinished, and its other
 timing items were not read; the release run judges them.
 
-Still open after the trials
+Phase 0 of the shift clock
 --------------------------
 
-* The derated spread of shift phase 0 grew from 107.9 ps to 122.8 ps at SS
-  (nominal 42.2 to 65.5 ps). The top's shift registers now stand 63 ps ahead of
-  its functional ones, because the tree builder put the core clock's root
-  buffer ahead of the clock multiplexer, and slice 0's shift clock pin arrives
-  about 11 ps before the mean of the top's shift registers. The balance step
-  judged that pin 9.0 ps early at SS and 10.2 ps at FF, and the smallest buffer
-  would have left it 10 ps late at SS.
+In trial 2 the derated spread of shift phase 0 grew from 107.9 ps to 122.8 ps
+at SS (nominal 42.2 to 65.5 ps), because slice 0's shift registers stood ahead
+of the top's: the balance step had judged that pin on the mean, 9.0 ps early
+at SS and 10.2 ps at FF, where the smallest buffer would have left it 10 ps
+late at SS. Judged on the phase's spread (trial 3 on), a ``BUFx2`` at
+``u_slice0/scan_clk`` brings the spread back to 44.2 ps nominal and 106.4 ps
+derated in trial 4. The top's own shift registers spread over about 40 ps at
+SS, and the 5% derates on arrivals near 430 ps add some 60 ps, so the derated
+spread stays over 100 ps without a tighter tree at the top. The top's shift
+registers stand about 63 ps ahead of its functional ones, because the tree
+builder put the core clock's root buffer ahead of the clock multiplexer.

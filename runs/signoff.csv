@@ -3,7 +3,7 @@ rtu,bench_cycles,11341
 rtu,bench_full_bins_end_ns,9981.4
 rtu,bench_full_bins_start_ns,2071.6
 rtu,bench_tests_per_cycle,3.558
-rtu,cell_area_um2,3112.8
+rtu,cell_area_um2,3166.32
 rtu,core_area_um2,132629
 rtu,die_area_um2,132854
 rtu,excepted_endpoints,1288
@@ -11,7 +11,7 @@ rtu,exceptions,22
 rtu,hold_slack_ns,0.022047
 rtu,max_delays_ns,6.176
 rtu,period_ns,1.176
-rtu,power_mw,203.439
+rtu,power_mw,203.412
 rtu,setup_slack_ns,0.023487
 rtu,synth_cells,13331
 rtu,timed_endpoints,48387
