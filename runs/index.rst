@@ -212,6 +212,26 @@ follows the table.
      - 0
      - 23,945
      - 86,915
+   * - R20
+     - rtu_slice
+     - detailed route, GDS, sign-off
+     - +63.5
+     - 0
+     - +8.1
+     - none
+     - 0
+     - 33,985
+     - 11,034
+   * - R20
+     - rtu
+     - detailed route, GDS, sign-off
+     - +7.3
+     - 0
+     - +13.1
+     - none
+     - 0
+     - 23,945
+     - 86,915
 
 Cells count standard cells without taps and macros; area is cell and macro
 area (the top counts the four slices as macros). Overflow and DRC are filled in
@@ -243,6 +263,8 @@ The records, one a run:
   databases, and two trials of the fixes on R17's inputs
 * R19: the sign-off command's placement and power checks of the top on R18's
   trial 4, with ``--record`` (no record of its own; its lines are in R20's)
+* R20: release run of release 1.1 from a clean checkout, SIGNOFF PASS at both
+  levels with the release bars
 
 ``signoff.csv`` holds the main figures of run R16 of both levels, as the
 sign-off command wrote them with ``--record``, except the top's cell area and
