@@ -266,7 +266,9 @@ The records, one a run:
 * R20: release run of release 1.1 from a clean checkout, SIGNOFF PASS at both
   levels with the release bars
 
-``signoff.csv`` holds the main figures of run R16 of both levels, as the
-sign-off command wrote them with ``--record``, except the top's cell area and
-power, which run R19 renewed for the layout of release 1.1 with ``--only
-levels,placement,power --record``; later runs compare their figures with it.
+``signoff.csv`` holds the main figures of both levels as the sign-off command
+wrote them with ``--record``, and later runs compare their figures with it.
+The slice's come from run R16. The top's come from the layout of release 1.1:
+its cell area and power from run R19 (``--only levels,placement,power``), its
+setup and hold slack and wire length from the build of run R20 (``--only
+slack,routing``), and the rest from run R16, which R20 matched.

@@ -65,6 +65,27 @@ and +13.1 ps hold at FF), on which run R19 renewed the top's recorded cell
 area (3,166.3 um2) and power (203.41 mW) with ``--only
 levels,placement,power --record``.
 
+Recorded figures
+----------------
+
+The release run compares its figures with ``signoff.csv`` and cannot record
+them. The top's setup and hold slack and wire length were then recorded from
+the same build with ``signoff run signoff/rtu.toml -j 14 --only slack,routing
+--record`` in an output folder of its own (35 minutes):
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed, 1226 s
+   PASS  routing      6 of 6 items passed, 2102 s
+   N/A   record       4 figures were written to runs/signoff.csv, not compared
+   figures: wire_length_um=8.3809e+05 period_ns=1.176 setup_slack_ns=0.011088 hold_slack_ns=0.005505
+
+The top's setup slack went from 0.023487 to 0.011088 ns, its hold slack from
+0.022047 to 0.005505 ns and its wire length from 842,181 to 838,087 um. The
+record check of R20 had passed against the old figures, which lay within its
+bounds. Run R19, on the same layout, had renewed the top's cell area
+(3,166.32 um2) and power (203.412 mW); its log was not kept.
+
 Before and after
 ----------------
 

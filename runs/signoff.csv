@@ -8,14 +8,14 @@ rtu,core_area_um2,132629
 rtu,die_area_um2,132854
 rtu,excepted_endpoints,1288
 rtu,exceptions,22
-rtu,hold_slack_ns,0.022047
+rtu,hold_slack_ns,0.005505
 rtu,max_delays_ns,6.176
 rtu,period_ns,1.176
 rtu,power_mw,203.412
-rtu,setup_slack_ns,0.023487
+rtu,setup_slack_ns,0.011088
 rtu,synth_cells,13331
 rtu,timed_endpoints,48387
-rtu,wire_length_um,842181
+rtu,wire_length_um,838087
 rtu_slice,bench_cycles,11341
 rtu_slice,bench_full_bins_end_ns,9981.4
 rtu_slice,bench_full_bins_start_ns,2071.6

@@ -46,8 +46,9 @@ GDS, ran the project's own checks of the routed unit and then the sign-off
 command on the slice and on the top. Its record is `runs/r20_release.rst`, and
 the command's lines are in `runs/excerpts/`. Every run at eight threads
 repeats the same layout cell for cell: the slice is that of release 1.0 (run
-R17), and the top that of trial 4 of run R18, on which run R19 renewed the
-top's recorded cell area and power in `runs/signoff.csv`.
+R17), and the top that of trial 4 of run R18. The top's recorded figures in
+`runs/signoff.csv` were renewed for this layout by runs R19 (cell area and
+power) and R20 (slack and wire length).
 
 | target (specification) | limit | R20, release 1.1 | R17, release 1.0 |
 | --- | --- | --- | --- |
