@@ -42,6 +42,11 @@ proc repair_hold_to_margin {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
 
+# Repair setup and hold in one, hold up to the margin at the ends that miss it alone
+proc repair_hold_with_setup {setup_margin hold_margin} {
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
+}
+
 # Have estimates foretell extraction by the given rules
 proc estimate_from_rules {rules} {
     set_extraction_rules_file $rules
