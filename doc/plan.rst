@@ -1002,27 +1002,38 @@ the slice's views and the mean clock arrival of the flat unit, as follows.
   registers, nine in ten of them in the slices, and from a reference register
   in a slice, which shares none of the top's tree below the clock port. Its
   input ends therefore keep 14 ps less hold slack than the top alone at FF, at
-  most 18 ps (run R18, trial 3). The top's stages time the functional inputs
-  (``res_``, ``nf_`` inputs, ``ray_valid``, ``ray_data``, ``ret_ready``,
-  ``ring_in_``) 20 ps earlier than the constraints for it. Sign-off reads the
-  constraints as they are.
+  most 18 ps (run R18, trial 3). Without an allowance its hold failed only
+  behind ``res_`` and ``nf_rdata``, where the top alone kept about 13 ps, so
+  the top's stages time those two groups 20 ps earlier than the constraints.
+  The other inputs kept 10 ps or more to spare, and an allowance on
+  ``ring_in_``, whose budget is half the period, took the top's least setup
+  slack in run R20. Sign-off reads the constraints as they are, and the flat
+  timing check reports the worst hold from each group of inputs.
 
-The top's repairs add what the repair itself cannot see:
+The repairs add what the repair itself cannot see:
 
 * On extracted wires the flow's extraction and timing differ from sign-off's
   by up to 5 ps (R17: 1.4 ps at the worst end; R18: 8.1 ps at sign-off where
   the flow had at least 10 ps), so the last repair aims at 10 ps.
 * On global routes, estimates from the extraction rules put the registers'
   clock arrivals within 2 ps of extraction at FF (at most 5 ps), and 99% of the
-  ends that start at a register within 5 ps, so that repair aims at 15 ps.
-* Before global routing the data wires are not known closely enough, and the
-  top repairs no hold at the clock tree.
+  ends that start at a register within 5 ps, so that repair aims at 15 ps at
+  the top. The slice's repair on global routes aims at 10 ps. Its 1,792 scan
+  links between clock leaves sit close to the margin, and 15 ps buffered 1,000
+  of them where 10 ps buffered 481 (run R21). The repair on extracted wires
+  then mends the few ends that 10 ps leaves short.
+* Before global routing the data wires are not known closely enough, and
+  neither level repairs hold at the clock tree.
 
-At the top, hold repair pads only the ends that miss the margin, and only up
-to it. The slice keeps the repair of its release 1.0 layout, with margins of
-5 ps at the tree, 10 ps on global routes and 5 ps on extracted wires, and its
-sign-off shows 7.0 ps. Setup is repaired to 10 ps at the tree and 5 ps after
-it at both levels.
+At both levels hold repair pads only the ends that miss the margin, and only
+up to it, with the delay cells kept for hold repair. Setup is repaired to
+10 ps at the tree and 5 ps after it. At the top, setup is repaired again on
+global routes after hold repair, which can slow a net that also carries late
+paths, and the slice repairs both in one call there. The slice's last repair
+aims setup at 80 ps, the slack of its release 1.1 layout. The slice is placed
+and its tree built on the kit's wire values, because its tree came out with
+twice the spread at FF once the extraction rules were read (run R21), and its
+later stages estimate from the rules as the top's do.
 
 Port budgets and modes
 ----------------------

@@ -2,6 +2,13 @@
 
 source flow/setup.tcl
 source flow/route_setup.tcl
+
+# Build and time the slice's tree on the kit's wire values, as release 1.1 did
+# Once the extraction rules were read, the tree builder gave the slice 424 to 530 buffers instead of 590, and its
+# registers spread over 32 to 42 ps at FF instead of 19 ps (run R21, trials 1 to 4), which hold repair paid for.
+if {$level eq "rtu_slice"} {
+    set estimate_by_rules 0
+}
 open_stage_corners 6_place 0
 
 # Take the SRAM clock pins off the tree
@@ -218,12 +225,8 @@ write_stage_summary cts_tree
 # A scan link between flops of two leaves sees the skew between them, which hold repair pays for with delay cells.
 source flow/scan_restitch.tcl
 
-# Repair setup at the slow corner, and hold at both where the level repairs it at the tree
-if {[dict get $hold_margins cts] eq "none"} {
-    repair_timing -setup -setup_margin 10
-} else {
-    repair_timing -setup_margin 10 -hold_margin [dict get $hold_margins cts]
-}
+# Repair setup at the slow corner, and no hold yet
+repair_timing -setup -setup_margin [dict get $setup_margins cts]
 remove_loadless_buffers
 detailed_placement
 check_placement -verbose

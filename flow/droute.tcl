@@ -15,13 +15,14 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
 
 # Repair on the extracted wires and route the changes
 # Hold was last repaired on the global routes, and fast-corner hold moves by up to 20 ps from them once extracted.
-# Where estimates follow the rules, the port budgets are first timed on the global routes, and the delay cells are
-# freed, since this repair mends hold and setup in one.
+# Where estimates follow the rules, the port budgets are first timed on the global routes. The delay cells are freed,
+# since this repair mends hold and setup in one.
 if {$estimate_by_rules} {
     estimate_wires global_routing
-    free_delay_cells
 }
-repair_on_routes $platform/rcx_patterns.rules $top_layer 5 [dict get $hold_margins droute] $hold_to_margin
+free_delay_cells
+repair_on_routes $platform/rcx_patterns.rules $top_layer [dict get $setup_margins droute] [dict get $hold_margins droute] \
+    $hold_to_margin
 
 # Count what the router left
 set violations [count_route_violations $reports/droute_drc.rpt]

@@ -174,6 +174,29 @@ foreach {check side} {setup max hold min} {
     record $check.ends_worst [expr {$lowest eq "none" ? "none" : [format %.4f $lowest]}]
 }
 
+# Find the worst slack of the paths from each group of inputs
+# The top's layout stages give an earlier minimum arrival to the groups whose hold here falls short of the top's own.
+set input_groups {
+    res {res_*}
+    nf_rdata {nf_rdata*}
+    nf_control {nf_arready nf_rvalid nf_rid* nf_rresp* nf_rlast}
+    ray {ray_valid ray_data*}
+    ret_ready {ret_ready}
+    ring_in {ring_in_*}
+    scan_in {scan_in*}
+}
+foreach {group patterns} $input_groups {
+    set ports [get_ports -quiet $patterns]
+    foreach {check side} {setup max hold min} {
+        set slack none
+        if {[llength $ports]} {
+            set path [lindex [find_timing_paths -from $ports -path_delay $side] 0]
+            if {$path ne ""} { set slack [format %.4f [get_property $path slack]] }
+        }
+        record $check.from.$group $slack
+    }
+}
+
 # Measure the shift clocks' arrival at every scan flop
 # The spread is taken twice: between the early and late arrivals under the derates, and between the arrivals
 # midway between early and late with the derates removed, which is the tree's own skew.

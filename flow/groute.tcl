@@ -19,11 +19,20 @@ write_stage_summary groute_first
 # Repair on the routed wires and update the routes of what changed
 global_route -start_incremental
 repair_design
-if {$hold_to_margin} {
-    repair_timing -setup -setup_margin 5
+
+# Repair setup and hold, hold up to the margin
+# At the top setup is repaired first, then hold alone, then setup again, since hold repair may slow a net that also
+# carries late paths. At the slice a repair of setup alone was taken back on the global routes (run R21, trial 6:
+# timed in full it ended 66 ps worse than it began), while one repair of both closes it, as in release 1.1. There the
+# delay cells are free for the setup part too.
+if {$level eq "rtu"} {
+    repair_timing -setup -setup_margin [dict get $setup_margins groute]
     repair_hold [dict get $hold_margins groute]
+    repair_timing -setup -setup_margin [dict get $setup_margins groute]
 } else {
-    repair_timing -setup_margin 5 -hold_margin [dict get $hold_margins groute]
+    free_delay_cells
+    repair_hold_with_setup [dict get $setup_margins groute] [dict get $hold_margins groute]
+    bar_delay_cells
 }
 detailed_placement
 global_route -end_incremental -guide_file $build/route.guide -congestion_report_file $reports/groute_congestion.rpt

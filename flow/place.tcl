@@ -6,6 +6,13 @@ open_stage 5_pdn
 
 # Read the constraints of all modes at once, so that the paths of the test modes weigh in placement too
 read_sdc $::env(SDC_FILE)
+
+# Place the slice on the kit's wire values, as release 1.1 did
+# On estimates from the extraction rules its placement took 215 fewer cells, but the tree built on it spread the
+# registers over 35 to 42 ps at FF instead of 19 ps once routed (run R21, trials 1 and 2).
+if {$level eq "rtu_slice"} {
+    set estimate_by_rules 0
+}
 set_wire_models
 bar_cells
 

@@ -6,32 +6,36 @@ file mkdir $reports
 source_layout_steps
 
 # Settings of each level after placement
-# The slice keeps the settings of its release 1.0 layout, from which the top's views come. At the top, delay cells
-# serve hold repair alone, the slices' clock pins are balanced against the top's registers, hold is repaired to the
-# margin and no further, and the margins are those that the plan derives: none at the tree, where the data wires are
-# not yet known, 15 ps on global routes and 10 ps on extracted wires, with 20 ps more at the functional inputs.
+# Delay cells serve hold repair alone, and hold is repaired to the margin and no further, only at the ends that miss
+# it. The margins are those that the plan derives: no hold repair at the tree, where the data wires are not yet known,
+# then 15 ps at the top and 10 ps at the slice on global routes, and 10 ps on extracted wires. At 15 ps the slice's
+# global routes buffered 1,000 of its 1,792 scan links between clock leaves, at 10 ps 481 (run R21, trials 7 and 8),
+# and the last repair on extracted wires takes the few that 10 ps leaves short. The slice's last repair aims setup at
+# the slack of its release 1.1 layout. At the top the slices' clock pins are balanced against the top's registers,
+# and the inputs that the flat unit times closer than the top get an allowance.
+set delay_cells_for_setup 0
+set hold_to_margin 1
 if {$level eq "rtu"} {
-    set delay_cells_for_setup 0
-    set hold_to_margin 1
-    set balance_blocks 1
-    set hold_margins {cts none groute 15 droute 10}
-    set port_hold_allowance 20
+    set hold_margins {groute 15 droute 10}
+    set setup_margins {cts 10 groute 5 droute 5}
 } else {
-    set delay_cells_for_setup 1
-    set hold_to_margin 0
-    set balance_blocks 0
-    set hold_margins {cts 5 groute 10 droute 5}
-    set port_hold_allowance 0
+    set hold_margins {groute 10 droute 10}
+    set setup_margins {cts 10 groute 5 droute 80}
 }
+set balance_blocks [expr {$level eq "rtu"}]
+set port_hold_allowance [expr {$level eq "rtu" ? 20 : 0}]
 
-# Time hold at the functional inputs as the flat unit does
+# Time hold at the inputs that need it as the flat unit does
 # The flat unit counts the port budgets from the mean clock arrival over all registers, nine in ten of them in the
-# slices, and from a register that shares little of the tree with the top's port registers. Its input ends then keep
-# 14 ps (at most 18 ps) less hold slack than the top alone at FF (R18, trial 3), so the stages give those inputs an
-# earlier minimum arrival than the constraints do. Sign-off reads the constraints as they are.
+# slices, and from a register that shares little of the tree with the top's port registers. Without an allowance
+# (R18, trial 3) its hold failed at 17 ends, all behind res_ and nf_rdata, which keep 14 ps (at most 18 ps) less hold
+# slack there than the top alone at FF. The stages give those two groups an earlier minimum arrival than the
+# constraints do. The other inputs had 10 ps or more to spare, and an allowance there costs setup: on ring_in_,
+# whose budget is half the period, it took the top's least setup slack in R20. Sign-off reads the constraints as
+# they are.
 proc allow_for_flat_ports {} {
     if {!$::port_hold_allowance} return
-    set inputs [get_ports {res_* nf_arready nf_rvalid nf_rdata* nf_rid* nf_rresp* nf_rlast ray_valid ray_data* ret_ready ring_in_*}]
+    set inputs [get_ports {res_* nf_rdata*}]
     set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::port_hold_allowance}] -add_delay $inputs
 }
 

@@ -2,7 +2,11 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set link_limit 10.0
+
+# Buffer a new link only where it is longer than 20 um
+# A link buffer keeps the flop's functional net short. At 10 um, as at stitching, the leaf order buffered 451 of the
+# slice's links, against 170 at 20 um, which cost 7 more hold buffers on the scan inputs (run R21, trials 9 and 10).
+set link_limit 20.0
 set link_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_[string map {VT ""} [lindex $flavors 0]]]
 
 proc scan_is_repeater {inst} {

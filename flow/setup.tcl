@@ -80,13 +80,14 @@ proc source_layout_steps {} {
     uplevel #0 [list source $::env(ROUTE_STEPS)]
 }
 
-# Estimates of the top follow the extraction rules, those of the slice the kit's values as in release 1.0
-set estimate_by_rules [expr {$level eq "rtu"}]
+# Estimates follow the extraction rules, except where a stage of the slice says otherwise
+set estimate_by_rules 1
 
 # Wire models of the kit, with the tree's clock wires on M5
-# Where the level asks for it, estimates follow the extraction rules instead. The kit's values, fitted to other
-# designs, put the top's registers 42 ps late at FF on global routes and its slice clock pins 29 ps late, against
-# 2 and 0 ps with the rules, and they price every long wire as the lower layers' average.
+# Estimates follow the extraction rules instead where estimate_by_rules is set. The kit's values, fitted to other
+# designs, put the top's registers 42 ps late at FF on global routes and its slice clock pins 29 ps late, and the
+# slice's registers 9 ps late (23 ps at most), against 2 ps or less with the rules. They also price every long wire
+# as the lower layers' average.
 proc set_wire_models {} {
     global platform
     source $platform/setRC.tcl

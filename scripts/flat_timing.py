@@ -44,6 +44,9 @@ CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
 SESSION_KEYS = ("cells", "unbound_cells", "unannotated_loaded", "endpoints", "complete")
 CHECK_KEYS = ("worst", "tns", "violations", "boundary", "ends_worst")
+
+# Groups of inputs whose worst paths the session reports
+INPUT_GROUPS = ("res", "nf_rdata", "nf_control", "ray", "ret_ready", "ring_in", "scan_in")
 WARNING = re.compile(r"^\[(WARNING|ERROR) [A-Z]+-\d+\]|^Error")
 
 
@@ -136,6 +139,8 @@ def read_session(session, log):
     missing = [key for key in SESSION_KEYS if key not in session.values]
     missing += [f"{check}.{key}" for check in ("setup", "hold") for key in CHECK_KEYS
                 if f"{check}.{key}" not in session.values]
+    missing += [f"{check}.from.{group}" for check in ("setup", "hold") for group in INPUT_GROUPS
+                if f"{check}.from.{group}" not in session.values]
     if missing:
         session.faults.append(f"summary lacks {', '.join(missing)}")
         return
@@ -255,6 +260,12 @@ def write_tables(sessions, out):
         partition_rows.append((session.mode, session.corner) + tuple(
             cell(session.values, f"{check}.worst.{part}", 2) for check in ("setup", "hold") for part in partitions))
 
+    input_rows = [("mode", "corner") + tuple(f"{check}_{group}_ps" for check in ("setup", "hold")
+                                              for group in INPUT_GROUPS)]
+    for session in sessions:
+        input_rows.append((session.mode, session.corner) + tuple(
+            cell(session.values, f"{check}.from.{group}", 1) for check in ("setup", "hold") for group in INPUT_GROUPS))
+
     path_keys = ("slack", "launch_latency", "input_delay", "data", "capture_latency", "uncertainty", "pessimism",
                  "check")
     path_rows = [("mode", "check", "corner", "startpoint", "endpoint") + tuple(f"{key}_ps" for key in path_keys)
@@ -268,7 +279,8 @@ def write_tables(sessions, out):
             path_lines += [f"  {line}" for line in describe(path)]
 
     for name, rows in (("flat_slack.tsv", slack_rows), ("flat_skew.tsv", skew_rows),
-                       ("flat_partitions.tsv", partition_rows), ("flat_paths.tsv", path_rows)):
+                       ("flat_partitions.tsv", partition_rows), ("flat_inputs.tsv", input_rows),
+                       ("flat_paths.tsv", path_rows)):
         (out / name).write_text("".join("\t".join(map(str, row)) + "\n" for row in rows))
 
     lines = ["", "Slack in ps (setup judged at slow, hold at slow and fast)", ""]
@@ -277,6 +289,8 @@ def write_tables(sessions, out):
     lines += format_rows(skew_rows)
     lines += ["", "Worst slack in ps at the ends of each partition", ""]
     lines += format_rows(partition_rows)
+    lines += ["", "Worst slack in ps of the paths from each group of inputs", ""]
+    lines += format_rows(input_rows)
     if path_lines:
         lines += ["", "Worst setup path at SS and worst hold path at FF of each mode", ""]
         lines += path_lines
