@@ -154,9 +154,12 @@ foreach {check side} {setup max hold min} {
     puts "flat: $check worst $worst, $violations failing ends"
 }
 
-# Find the worst end of each partition among the registers' data pins and the outputs
+# Find the worst end of each partition among the registers' data pins, the clock gates' enables and the outputs
 # The worst of them all must match the timer's own worst, or an end has been missed.
 set ends [concat [all_registers -data_pins] [all_outputs]]
+foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
+    lappend ends [get_pins [get_full_name $gate]/ENA]
+}
 record endpoints [llength $ends]
 foreach {check side} {setup max hold min} {
     set worst {}

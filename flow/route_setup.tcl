@@ -23,20 +23,26 @@ if {$level eq "rtu"} {
     set setup_margins {cts 10 groute 5 droute 80}
 }
 set balance_blocks [expr {$level eq "rtu"}]
-set port_hold_allowance [expr {$level eq "rtu" ? 20 : 0}]
+set port_hold_allowances {}
+if {$level eq "rtu"} {
+    set port_hold_allowances {
+        {res_* nf_arready nf_rvalid nf_rdata* nf_rid* nf_rresp* nf_rlast ray_valid ray_data* ret_ready} 20
+        ring_in_* 10
+    }
+}
 
-# Time hold at the inputs that need it as the flat unit does
+# Time hold at the functional inputs as the flat unit does
 # The flat unit counts the port budgets from the mean clock arrival over all registers, nine in ten of them in the
-# slices, and from a register that shares little of the tree with the top's port registers. Without an allowance
-# (R18, trial 3) its hold failed at 17 ends, all behind res_ and nf_rdata, which keep 14 ps (at most 18 ps) less hold
-# slack there than the top alone at FF. The stages give those two groups an earlier minimum arrival than the
-# constraints do. The other inputs had 10 ps or more to spare, and an allowance there costs setup: on ring_in_,
-# whose budget is half the period, it took the top's least setup slack in R20. Sign-off reads the constraints as
-# they are.
+# slices, and from a register that shares little of the tree with the top's port registers, so its input ends keep
+# 14 ps (at most 18 ps) less hold slack than the top alone at FF (R18, trial 3). The stages give the inputs an earlier
+# minimum arrival than the constraints do. Sign-off reads the constraints as they are. Without an allowance the
+# flat unit kept 2 to 8 ps at ring_in_, ray_, ret_ready and nf_ inputs other than nf_rdata (run R21). The ring inputs
+# get less than the others, since their budget is half the period and their hold delay stands on their setup paths:
+# with 20 ps there they set the top's least setup slack in run R20.
 proc allow_for_flat_ports {} {
-    if {!$::port_hold_allowance} return
-    set inputs [get_ports {res_* nf_rdata*}]
-    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::port_hold_allowance}] -add_delay $inputs
+    foreach {pattern allowance} $::port_hold_allowances {
+        set_input_delay {*}[at_mean_arrival clk] -min [expr {-$allowance}] -add_delay [get_ports $pattern]
+    }
 }
 
 # Open the checkpoint of the stage before at both corners, with the constraints of all modes
