@@ -23,6 +23,7 @@ if {$level eq "rtu"} {
     set setup_margins {cts 10 groute 5 droute 80}
 }
 set balance_blocks [expr {$level eq "rtu"}]
+set slice_output_allowance [expr {$level eq "rtu" ? 0.08 : 0}]
 set port_hold_allowances {}
 if {$level eq "rtu"} {
     set port_hold_allowances {
@@ -43,6 +44,18 @@ proc allow_for_flat_ports {} {
     foreach {pattern allowance} $::port_hold_allowances {
         set_input_delay {*}[at_mean_arrival clk] -min [expr {-$allowance}] -add_delay [get_ports $pattern]
     }
+    allow_for_slice_outputs
+}
+
+# Time hold out of the slices as sign-off does
+# Sign-off times the top's core tree up to 18 ps later at FF than the flow does, mostly on three long trunk nets,
+# while the slices' pins are clocked alike in both. Ends that start at a slice output then kept 13.6 ps less hold
+# slack at sign-off than in the flow at the median, 17.8 ps at one in twenty, and a few failed there, while ends
+# between the top's own registers, whose launch and capture share the tree, agreed within 1 ps at the median (run
+# R21). The stages take the slices' own delays 8% earlier for hold, about 17 ps at FF.
+proc allow_for_slice_outputs {} {
+    if {!$::slice_output_allowance} return
+    set_timing_derate -early -cell_delay [expr {0.95 - $::slice_output_allowance}] [get_cells u_slice*]
 }
 
 # Open the checkpoint of the stage before at both corners, with the constraints of all modes
