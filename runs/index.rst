@@ -232,6 +232,26 @@ follows the table.
      - 0
      - 23,945
      - 86,915
+   * - R21
+     - rtu_slice, trial 10
+     - detailed route, GDS, sign-off
+     - +80.7
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 32,709
+     - 11,002
+   * - R21
+     - rtu, on trial 10
+     - detailed route, GDS
+     - +19.7
+     - 0
+     - +11.2
+     - none
+     - 0
+     - 23,754
+     - 86,884
 
 Cells count standard cells without taps and macros; area is cell and macro
 area (the top counts the four slices as macros). Overflow and DRC are filled in
@@ -265,6 +285,9 @@ The records, one a run:
   trial 4, with ``--record`` (no record of its own; its lines are in R20's)
 * R20: release run of release 1.1 from a clean checkout, SIGNOFF PASS at both
   levels with the release bars
+* R21: causes of the slice's hold buffers and repeaters, ten slice trials, the
+  top's input hold allowance by group and its clock root, and the sign-off runs
+  that recorded the figures of the layout of release 1.2
 
 ``signoff.csv`` holds the main figures of both levels as the sign-off command
 wrote them with ``--record``, and later runs compare their figures with it.
