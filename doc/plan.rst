@@ -1002,19 +1002,27 @@ the slice's views and the mean clock arrival of the flat unit, as follows.
   registers, nine in ten of them in the slices, and from a reference register
   in a slice, which shares none of the top's tree below the clock port. Its
   input ends therefore keep 14 ps less hold slack than the top alone at FF, at
-  most 18 ps (run R18, trial 3). Without an allowance its hold failed only
-  behind ``res_`` and ``nf_rdata``, where the top alone kept about 13 ps, so
-  the top's stages time those two groups 20 ps earlier than the constraints.
-  The other inputs kept 10 ps or more to spare, and an allowance on
-  ``ring_in_``, whose budget is half the period, took the top's least setup
-  slack in run R20. Sign-off reads the constraints as they are, and the flat
+  most 18 ps (run R18, trial 3). The top's stages time the functional
+  inputs 20 ps earlier than the constraints, and the ring inputs
+  10 ps earlier. The ring inputs' budget is half the period and their hold
+  delay stands on their setup paths: with 20 ps they set the top's least setup
+  slack in run R20, and without an allowance the flat unit kept 2.2 ps of hold
+  there (run R21). Sign-off reads the constraints as they are, and the flat
   timing check reports the worst hold from each group of inputs.
+* Sign-off times the top's long clock trunk nets later at FF than the flow
+  does. Where launch and capture share that tree the two agree within 1 ps at
+  the median, but on the paths out of the slices, whose launch passes the
+  slices' own pin tree, sign-off's hold slack was 13.6 ps lower at the median
+  and 17.8 ps at one end in twenty (run R21). The top's stages take the
+  slices' own delays 8% earlier for hold, about 17 ps at FF.
 
 The repairs add what the repair itself cannot see:
 
 * On extracted wires the flow's extraction and timing differ from sign-off's
-  by up to 5 ps (R17: 1.4 ps at the worst end; R18: 8.1 ps at sign-off where
-  the flow had at least 10 ps), so the last repair aims at 10 ps.
+  by up to 5 ps where launch and capture share the clock tree (R17: 1.4 ps at
+  the worst end; R18: 8.1 ps at sign-off where the flow had at least 10 ps),
+  so the last repair aims at 10 ps, with the allowance above out of the
+  slices.
 * On global routes, estimates from the extraction rules put the registers'
   clock arrivals within 2 ps of extraction at FF (at most 5 ps), and 99% of the
   ends that start at a register within 5 ps, so that repair aims at 15 ps at
