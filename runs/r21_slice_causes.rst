@@ -1,5 +1,5 @@
 R21: the slice's hold buffers and repeaters, the top's ring inputs and clock root
-================================================================================
+=================================================================================
 
 Release 1.1 (run R20) kept the slice's release 1.0 layout. Each slice added
 5,922 cells in layout, 1,632 of them hold buffers and 3,120 repeaters and
@@ -285,6 +285,32 @@ Clock root
   60 ps, as run R18 found. Slice 0's shift clock pin is already judged on the
   phase's spread.
 
+Recorded figures
+----------------
+
+The release run compares its figures with ``signoff.csv`` and cannot record
+them, so the chosen layout was signed off and recorded first, in a copy of
+R20's build rebuilt to the final stage at eight threads. The slice's whole
+sign-off run, with ``--record``, ended in SIGNOFF PASS (29 passed, setup
++90.0 ps, hold +8.3 ps). The top's figures came from ``signoff run
+signoff/rtu.toml -j 14 --only
+size,placement,routing,slack,constrained,exceptions,levels,power --record``
+in an output folder of its own (52 minutes):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  placement    4 of 4 items passed, 144 s
+   PASS  power        4 of 4 items passed, 966 s
+   PASS  slack        84 of 84 items passed, 1295 s
+   PASS  exceptions   3 of 3 items passed, 2440 s
+   PASS  constrained  33 of 33 items passed, 2444 s
+   PASS  routing      6 of 6 items passed, 3121 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=13331 ... cell_area_um2=3167.7 wire_length_um=8.2909e+05
+     power_mw=203.18 period_ns=1.176 setup_slack_ns=0.016253 hold_slack_ns=0.008421
+
 Each trial's figures were read from the flow's reports and the cell-growth
-script's tables. The sign-off command, the own checks and the flat timing of
-the chosen layout are in the release run's record.
+script's tables. The release run's record has the sign-off command's verdicts,
+the own checks and the flat timing of the chosen layout.
