@@ -27,12 +27,14 @@ proc keep_repairs_to_limits {} {
 }
 
 # Repair setup and hold on the extracted wires of the routed design, and route what changed on M2 to top_layer
-# With to_margin set, hold repair pads only the ends that miss the margin, and those only up to it.
+# With to_margin set, hold repair pads only the ends that miss the margin, and those only up to it. Slew and load
+# repair keeps slew_margin percent of each slew limit in hand.
 proc repair_on_routes {rules top_layer setup_margin hold_margin {to_margin 0}} {
     set hold_args [expr {$to_margin ? [list -hold_args -hold_missed_only] : {}}]
+    set design_args [expr {$::slew_margin ? [list -design_args [list -slew_margin $::slew_margin]] : {}}]
     repair_routed_timing -extract_args [list -ext_model_file $rules] \
         -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer] \
-        -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_args
+        -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_args {*}$design_args
 }
 
 # Repair hold up to the margin, at the ends that miss it alone
