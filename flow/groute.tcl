@@ -18,7 +18,7 @@ write_stage_summary groute_first
 
 # Repair on the routed wires and update the routes of what changed
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 
 # Repair setup and hold, hold up to the margin
 # At the top setup is repaired first, then hold alone, then setup again, since hold repair may slow a net that also

@@ -35,7 +35,7 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_$tag
 
 # Repair and legalize
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 
 # Size up the cells of paths that the chains' extra loads slowed, back to the slack before stitching
 repair_timing -setup -sequence size -few_cells -setup_margin $slack_before

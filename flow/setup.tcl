@@ -97,6 +97,11 @@ proc set_wire_models {} {
     }
 }
 
+# Slew to keep in hand in the top's repairs, in percent of each limit
+# Sign-off reads the slew at the far end of the top's long nets 15% over the flow's timing (358.5 against 311.5 ps
+# at rebuffer7003/A, behind a lane output of slice 3, in run R22), and three such pins broke the 320 ps limit at SS.
+set slew_margin [expr {$level eq "rtu" ? 20 : 0}]
+
 # Barred cells
 # DFFHQx4 and DFFLQx4 have no scan twin, and the x1p and xp cells are barred as in the kit's own flow.
 proc bar_cells {} {
