@@ -252,6 +252,26 @@ follows the table.
      - 0
      - 23,754
      - 86,884
+   * - R22
+     - rtu_slice
+     - detailed route, GDS, sign-off
+     - +80.7
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 32,709
+     - 11,002
+   * - R22
+     - rtu
+     - detailed route, GDS, sign-off failed (slew)
+     - +6.1
+     - 0
+     - +10.5
+     - none
+     - 0
+     - 24,102
+     - 86,916
 
 Cells count standard cells without taps and macros; area is cell and macro
 area (the top counts the four slices as macros). Overflow and DRC are filled in
@@ -288,10 +308,11 @@ The records, one a run:
 * R21: causes of the slice's hold buffers and repeaters, ten slice trials, the
   top's input hold allowance by group and its clock root, and the sign-off runs
   that recorded the figures of the layout of release 1.2
+* R22: release run of release 1.2 from a clean checkout, SIGNOFF PASS for the
+  slice and SIGNOFF FAIL for the top on three slew pins
 
 ``signoff.csv`` holds the main figures of both levels as the sign-off command
 wrote them with ``--record``, and later runs compare their figures with it.
-The slice's come from run R16. The top's come from the layout of release 1.1:
-its cell area and power from run R19 (``--only levels,placement,power``), its
-setup and hold slack and wire length from the build of run R20 (``--only
-slack,routing``), and the rest from run R16, which R20 matched.
+They come from the layout of run R21, which R22 repeated: the slice's from its
+whole sign-off run, the top's from ``--only
+size,placement,routing,slack,constrained,exceptions,levels,power``.
