@@ -12,7 +12,7 @@ core clock with full scan on four shift clocks a quarter period apart.
 
 <img src="doc/images/rtu_routed.png" width="520" alt="Top level after routing, with its placement density">
 
-The routed top level of run R20 (`make doc-images`), drawn as a floorplan
+The routed top level of run R22 (`make doc-images`), drawn as a floorplan
 without wires: the four slices as blocks, the node data and tag SRAMs at the
 north end of the center column, and the density of the top's cells, most of
 them in the center column, the channels and the south band of port registers
@@ -20,84 +20,102 @@ under the wide ports.
 
 ## Status
 
-Release 1.1 is signed off (see Release 1.1 below). It recovers most of the
-cells that layout added to the top in release 1.0 by repairing hold at its
-causes (`runs/r18_hold_causes.rst`), with the RTL and the testbench unchanged.
-In run R20 the sign-off command ends in SIGNOFF PASS for `rtu_slice` and for
-`rtu` with the release bars: every mode at SS, TT and FF, DRC, LVS, IR drop,
-the design review's faults and the comparison with the recorded figures.
-Every own check of the routed unit passes in the same run: flat timing across
-the hierarchy, static IR drop of both levels at 1.25 times peak power, the
+Release 1.1 (commit `c2f4cc6`, run R20) is the signed-off release, and its
+hand-off views are the ones to integrate (see Release 1.1 below). The release
+run of release 1.2, run R22 on commit `6cf6b38`, ended in SIGNOFF PASS for
+`rtu_slice` and in SIGNOFF FAIL for `rtu`, whose electrical check found three
+pins over the 320 ps slew limit at SS (358.5 ps at most). They sit at the far
+end of long nets out of slices 1 and 3, where the layout's own timing had
+311.5 ps. Every other check of both levels passed with the release bars,
+among them every mode at SS, TT and FF, DRC, LVS, IR drop, the design
+review's faults and the comparison with the recorded figures, and every own
+check of the routed unit passed in the same run: flat timing across the
+hierarchy, static IR drop of both levels at 1.25 times peak power, the
 targets check, the four-state simulation, the scan shift simulation of both
 routed netlists, the layout tool's placement check of both levels in all four
 modes, and memory BIST of all 39 macros on the routed netlists.
-`signoff/pending` is empty. What stays open is listed under Open items and
-known limits: five surviving mutants, one of them for want of a test, the
-derated shift skew of phase 0, and two setup targets of this release that the
-top's ring inputs miss.
+`signoff/pending` is empty.
+
+Release 1.2 recovers the cells that layout added to the slice by repairing
+hold at its causes, as release 1.1 did at the top, and times the top's inputs
+and slice outputs for hold as the flat unit and sign-off do
+(`runs/r21_slice_causes.rst`), with the RTL and the testbench unchanged. The
+top's repairs now keep 20% of each slew limit in hand (commits `f4e46cd` and
+`4e99fe9`, after the run). A top built with it on the same slices passed
+sign-off's electrical and slack checks in a trial (`--only electrical,slack`),
+with +23.7 ps of setup at SS and +11.6 ps of hold at FF. A new release run
+from a clean checkout is the next step. What else stays open is listed under
+Open items and known limits: five surviving mutants, one of them for want of
+a test, and three targets of this release that run R22 misses by a little
+(the top's setup slack, its hold buffers and added cells, and the flat unit's
+hold margin).
 
 The RTL is frozen. The slice outline is 149.04 x 129.60 um, sized at 54% from
 the frozen RTL's synthesis, and the top outline is 415.584 x 319.680 um.
 
-Unless a row names another source, every figure below comes from run R20:
+Unless a row names another source, every figure below comes from run R22:
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of commit
-`c2f4cc6` with an empty build folder. It rebuilt both levels from the RTL to
+`6cf6b38` with an empty build folder. It rebuilt both levels from the RTL to
 GDS, ran the project's own checks of the routed unit and then the sign-off
-command on the slice and on the top. Its record is `runs/r20_release.rst`, and
-the command's lines are in `runs/excerpts/`. Every run at eight threads
-repeats the same layout cell for cell: the slice is that of release 1.0 (run
-R17), and the top that of trial 4 of run R18. The top's recorded figures in
-`runs/signoff.csv` were renewed for this layout by runs R19 (cell area and
-power) and R20 (slack and wire length).
+command on the slice and on the top. Its record is `runs/r22_release.rst`, and
+the command's lines are in `runs/excerpts/`. The layout is that of run R21,
+whose sign-off runs recorded its figures in `runs/signoff.csv` before the
+release run compared with them.
 
-| target (specification) | limit | R20, release 1.1 | R17, release 1.0 |
+| target (specification) | limit | R22, release 1.2 run | R20, release 1.1 |
 | --- | --- | --- | --- |
-| core clock, setup in every mode, SS, TT and FF | no negative slack at 1.176 ns | slice +79.9 ps, top +11.1 ps (sign-off); unit flat +7.7 ps at SS (`make flat-timing`) | slice +79.9 ps, top +23.5 ps; flat +12.2 ps |
-| hold in every mode, SS, TT and FF | no negative slack | slice +7.0 ps, top +5.5 ps at FF (sign-off); unit flat +8.1 ps at FF, +12.2 ps at the top's ends | slice +7.0 ps, top +22.0 ps; flat +8.1 ps |
-| clock slew at the registers | at most 60 ps at TT | slice 43.9 ps, top 43.5 ps | slice 43.9 ps, top 38.4 ps |
+| core clock, setup in every mode, SS, TT and FF | no negative slack at 1.176 ns | slice +90.0 ps, top +16.3 ps (sign-off); unit flat +13.1 ps at SS (`make flat-timing`) | slice +79.9 ps, top +11.1 ps; flat +7.7 ps |
+| hold in every mode, SS, TT and FF | no negative slack | slice +8.3 ps, top +8.4 ps at FF (sign-off); unit flat +4.9 ps at FF | slice +7.0 ps, top +5.5 ps; flat +8.1 ps |
+| clock slew at the registers | at most 60 ps at TT | slice 48.8 ps, top 42.7 ps | slice 43.9 ps, top 43.5 ps |
+| slew at every pin | within the libraries' limits | slice met; top 3 pins over 320 ps at SS, 358.5 ps at most (sign-off) | met |
 | throughput, coherent workload | at least 3.4 tests a cycle | 3.558 (bench run `+test=workload`) | 3.558 |
 | result to bin | at most 7 cycles | 6 cycles in every slice, into a new and an existing bin (`make targets`) | 6 cycles |
 | memory BIST on the final netlist | passes | all 39 macros pass on the routed netlists of both levels, and a fault planted in the slice 2 directory's model fails that macro alone (`make bist-sim`, `make bist-sim-self-test`); the gate-level bench runs pass at both levels (sign-off) | the same |
-| slice cells (estimate) | about 25,000 | 28,265 standard cells at synthesis, 33,985 routed | the same |
-| top cells (estimate) | about 14,000 | 13,331 standard cells at synthesis, 23,945 routed | 13,331 and 31,471 |
-| unit cells (estimate) | about 114,000 | 126,391 standard cells at synthesis, 159,885 routed (four slices and the top) | 126,391 and 167,411 |
-| slice utilization | 54% | 53.9% at sizing; 57.4% as cells and macros over the core after routing | the same |
+| slice cells (estimate) | about 25,000 | 28,265 standard cells at synthesis, 32,709 routed | 28,265 and 33,985 |
+| top cells (estimate) | about 14,000 | 13,331 standard cells at synthesis, 24,102 routed | 13,331 and 23,945 |
+| unit cells (estimate) | about 114,000 | 126,391 standard cells at synthesis, 154,938 routed (four slices and the top) | 126,391 and 159,885 |
+| slice utilization | 54% | 53.9% at sizing; 57.2% as cells and macros over the core after routing | 57.4% after routing |
 | top outline | about 1.3:1 | 415.6 x 319.7 um (1.30:1) | the same |
 | channels between slices | at most 12 um | 8.64 um (floorplan) | the same |
 | SLVT share | at most 35% | 0% at both levels (`make targets`) | 0% |
 | scan chains | at most 500 flops, one phase each | 141 chains: slice 292 to 293 flops, top core 321 to 322, ring 99, each on one shift clock (`make targets`) | the same |
-| shift skew within a phase | at most 100 ps | 44.2 ps at SS in phase 0, 32.2 ps in phases 1 to 3, nominal, flat; 106.4 ps in phase 0 with the 5% derates on each arrival (`make flat-timing`) | 42.2 ps; 107.9 ps derated |
-| static IR drop, func, sum of levels | at most 3% at 1.25 times peak | 0.573% on VDD, 0.587% on VSS (`make ir-drop`) | 0.526% and 0.587% |
-| static IR drop, func, slice's share | 0.5% at 1.25 times peak | 0.161% on VDD, 0.157% on VSS | the same |
-| static IR drop, func, top's share | 2.5% at 1.25 times peak | 0.411% on VDD, 0.430% on VSS | 0.364% and 0.430% |
-| static IR drop, shift, sum of levels | at most 3% at 1.25 times peak | 0.250% on VDD, 0.278% on VSS | 0.240% and 0.248% |
-| static IR drop at measured power | slice 0.4%, top 2.0% | slice 0.264% / 0.248%, top 0.734% / 0.806% (sign-off) | top 0.735% / 0.806% |
-| power, full-bins window | | slice 45.1 mW, unit 203.4 mW (sign-off) | unit 204.0 mW |
+| shift skew within a phase | at most 100 ps | 37.3 ps at SS in phase 0, 35.1 ps in phases 1 to 3, nominal, flat; 96.0 ps in phase 0 with the 5% derates on each arrival (`make flat-timing`) | 44.2 ps; 106.4 ps derated |
+| static IR drop, func, sum of levels | at most 3% at 1.25 times peak | 0.587% on VDD, 0.652% on VSS (`make ir-drop`) | 0.573% and 0.587% |
+| static IR drop, func, slice's share | 0.5% at 1.25 times peak | 0.161% on VDD, 0.157% on VSS | 0.161% and 0.157% |
+| static IR drop, func, top's share | 2.5% at 1.25 times peak | 0.426% on VDD, 0.494% on VSS | 0.411% and 0.430% |
+| static IR drop, shift, sum of levels | at most 3% at 1.25 times peak | 0.229% on VDD, 0.232% on VSS | 0.250% and 0.278% |
+| static IR drop at measured power | slice 0.4%, top 2.0% | slice 0.264% / 0.248%, top 0.734% / 0.806% (sign-off) | slice 0.264% / 0.248%, top 0.734% / 0.806% |
+| power, full-bins window | | slice 45.2 mW, unit 203.2 mW (sign-off) | slice 45.1 mW, unit 203.4 mW |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 29 and 20, top 27 and 19 | slice 29 and 20, top 27 and 19 |
-| coverage | 90% of lines and branches | slice 98.6% and 98.8%, top 98.6% and 98.7% | top 98.6% and 98.7% |
+| coverage | 90% of lines and branches | slice 98.6% and 98.8%, top 98.6% and 98.7% | slice 98.6% and 98.8%, top 98.6% and 98.7% |
 | DRC, LVS | clean | clean at both levels (sign-off) | clean |
 
-The targets of release 1.1 for the top (`runs/r20_release.rst` has the
-before-and-after table with the clocks, power and wire lengths):
+The targets of release 1.2 (`runs/r22_release.rst` has the before-and-after
+table with the clocks, power, leakage and wire lengths):
 
-| target of release 1.1 | aim | R20 | R17 |
+| target of release 1.2 | aim | R22 | R20 |
 | --- | --- | --- | --- |
-| top hold buffers | at most 3,600 | 1,828 | 7,286 |
-| cells that layout adds to the top | at most 14,000 | 10,638 | 18,157 |
-| cells that layout adds to the slice | no growth | 5,922 | 5,922 |
-| least hold slack at FF | at least the plan's margin of 5 ps | slice +7.0, top +5.5, flat +8.1 ps | +7.0, +22.0, +8.1 ps |
-| least setup slack at SS | at least R17's | slice +79.9, top +11.1, flat +7.7 ps: met at the slice, missed at the top and flat (see Open items) | +79.9, +23.5, +12.2 ps |
-| derated spread of shift phase 0 | within 100 ps if the tree allows | 106.4 ps, missed (see Open items) | 107.9 ps |
+| slice hold buffers | at most 1,200 | 710 | 1,632 |
+| cells that layout adds to the slice | at most 5,000 | 4,737 | 5,922 |
+| top hold buffers | no growth | 1,860: missed by 32 (see Open items) | 1,828 |
+| cells that layout adds to the top | no growth | 10,793: missed by 155 | 10,638 |
+| unit routed standard cells | at most 156,200 | 154,938 | 159,885 |
+| negative slack, every mode, SS, TT and FF | none at either level or flat | none | none |
+| least hold slack at FF | at least the plan's 5 ps | slice +8.3, top +8.4, flat +4.9 ps: missed flat by 0.1 ps | +7.0, +5.5, +8.1 ps |
+| least setup slack at SS | slice +79.9, top +23.5, flat +12.2 ps | slice +90.0, top +16.3, flat +13.1 ps: missed at the top | +79.9, +11.1, +7.7 ps |
+| derated spread of shift phase 0 at SS | at most 100 ps | 96.0 ps | 106.4 ps |
 
 The cell counts are standard cells on one basis: the synthesized netlist
 without its macros, and the routed netlist without taps and fillers. Layout
-adds to the top 1,828 hold buffers (R17: 7,286), 8,372 repeaters and repair
-buffers (10,414), 299 clock tree cells (332) and 116 scan link buffers (112),
-and to the slice the 5,922 cells of release 1.0; `runs/excerpts/r20_cell_growth.txt`
-splits them by class, step, end and net group.
+adds to the slice 710 hold buffers (R20: 1,632), 3,013 repeaters and repair
+buffers (3,120), 599 clock tree cells (599) and 178 scan link buffers (459),
+and to the top 1,860 hold buffers (1,828), 8,627 repeaters and repair buffers
+(8,372), 209 clock tree cells (299) and 74 scan link buffers (116);
+`runs/excerpts/r22_cell_growth.txt` splits them by class, step, end and net
+group.
 
 IR maps at 1.25 times peak power of the worse rail in each case (func above,
-shift below; top left, slice right), written by `make ir-drop` on run R20
+shift below; top left, slice right), written by `make ir-drop` on run R22
 and copied by `make doc-images`:
 
 ![IR map, top, func](doc/images/ir_rtu_func_VSS.png) ![IR map, slice, func](doc/images/ir_rtu_slice_func_VDD.png)
@@ -106,6 +124,13 @@ and copied by `make doc-images`:
 
 ### Open items and known limits
 
+- Release 1.2 is not signed off: in run R22 three pins of the top break the
+  320 ps slew limit at SS, up to 358.5 ps, at the ends of long nets out of
+  slices 1 and 3 (`rebuffer7003/A`, `rebuffer996/A`). Sign-off reads the slew
+  there 15% over the layout's own timing, which had 311.5 ps, the same
+  difference in the delay of long nets that R21 found on the hold of the paths
+  out of the slices. The repairs of the top now keep 20% of each slew limit in
+  hand; a release run with that change has not been made.
 - Mutants that the bench does not catch, from the sign-off command's draws
   (the slice's 30 and 20, the top's 30 and 20 over the whole unit):
   - Slice 11: the directory wrapper's BIST read enable also on BIST write
@@ -123,7 +148,8 @@ and copied by `make doc-images`:
   - Top 25: one bit of the round-robin pick among a slice's ready bins stuck
     at 1. The specification fixes that issue picks among the ready bins
     round-robin, and the bench does not check the order in which ready bins
-    issue. This is a missing test.
+    issue. This is a missing test, which waits for a release in which the
+    testbench may change.
   - Top 8: the condition that alternates the spare directory way inverted.
     Only which way a node takes when both ways are busy changes, so rays may
     share bundles differently; the specification leaves that choice free, and
@@ -131,59 +157,75 @@ and copied by `make doc-images`:
   - Top 99 (control): the wait counter of a node request counts wrongly, so a
     request is taken as slow earlier. The counter only steers which ready bin
     and prefetch go first, which the specification leaves free; no test.
-- Two setup targets of release 1.1 are missed: the top's and the flat unit's
-  least setup slack at SS stay under R17's (+11.1 against +23.5 ps and
-  +7.7 against +12.2 ps). Both are the ring inputs in capture
-  (`ring_in_addr[10]` to `u_ring_node.request_word[2]`), whose budget is half
-  the period and which carry the hold delay that the flat unit's port
-  reference asks for. Three trials missed them (R18, trials 3 to 5), and the
-  release takes the one with the most margin in the flat unit.
-- The shift skew limit is judged on the nominal spread of each shift clock's
-  arrival. With the 5% derates on each arrival, phase 0 spreads over
-  106.4 ps at SS: the top's own shift registers spread over about 40 ps at
-  SS, and the derates on arrivals near 430 ps add some 60 ps. The sign-off
-  command does not measure skew across the hierarchy.
-- The top's input ports still take most of its hold buffers (1,442 before
-  registers, 207 before the slices' scan inputs): the ports count from the
+- Three targets of release 1.2 are missed by a little, each after the trials
+  in `runs/r21_slice_causes.rst`:
+  - The top's least setup slack at SS is +16.3 ps against R17's +23.5 ps
+    (R20: +11.1 ps). The ring inputs in capture, whose budget is half the
+    period, still set it, now with 10 ps of hold allowance where release 1.1
+    gave them 20 ps; without one the flat unit kept only 2.2 ps of hold there.
+  - The top keeps 1,860 hold buffers against release 1.1's 1,828, and layout
+    adds 10,793 cells against 10,638. The 348 buffers behind the slices'
+    outputs pay for the hold that sign-off times about 14 ps shorter there
+    than the layout's own timing, from the delay of the top's long clock trunk
+    nets; without them two to five such ends failed sign-off.
+  - The flat unit's least hold slack at FF is +4.9 ps against the plan's
+    5 ps, at `scan_in[131]` into a lane register's scan input in capture mode,
+    a scan port that the layout's input allowance does not cover.
+- The top's clock root stays as in release 1.1: the core clock passes its
+  root buffer before the top's clock multiplexer and the shift clock does not,
+  so the top's functional registers stand about 67 ps after its shift
+  registers at SS (492.3 against 424.9 ps). Taking the multiplexer off that tree left the slices' clock
+  pins 88 ps late against the top's registers, since the tree builder then
+  balanced them alone through five buffers (R21). Phase 0 of the shift clock
+  does not pass that buffer, and its derated spread is now within 100 ps.
+- The top's input ports still take most of its hold buffers (1,222 before
+  registers, 231 before the slices' scan inputs): the ports count from the
   mean clock arrival, and sign-off credits no common clock path between a
   port's reference register and the register that takes it, so the 5%
   derates of the tree stand in every port's hold check.
-- The slice keeps the layout of release 1.0, whose stages still estimate
-  wires from the kit's fitted values and pad hold past their margin; the
-  recovery of release 1.1 is applied to the top alone.
+- The slice is placed and its clock tree built on the kit's fitted wire
+  values, as in release 1.1; its later stages estimate from the extraction
+  rules. Read before the tree, the rules made the tree builder give the slice
+  a tree with twice the spread at FF (R21).
 - The SRAMs have only typical timing views, so every path through them is an
   estimate at SS and FF; the sign-off command says so in its notes.
 - The layout flow extracts with the kit's one set of RC rules, so its slow,
   typical and fast SPEF files hold the same parasitics.
 - The sign-off configuration's cell ceilings are twice each level's estimate.
   The table above compares the counts with the specification's estimates:
-  the unit is 47% over its estimate after routing, and 11% over at synthesis.
-- CI took 13 minutes on commit `c2f4cc6`, within its aim of 20. Its
+  the unit is 36% over its estimate after routing, and 11% over at synthesis.
+- CI took 17 minutes on commit `6cf6b38`, within its aim of 20. Its
   longest group is the top's bench with coverage and mutants.
+
+## Release 1.2
+
+Release 1.2 is not signed off. Its release candidate is commit `6cf6b38`,
+with the RTL and the testbench as in release 1.1. The slice's stages keep the
+delay cells for hold repair, repair hold only at the ends that miss the plan's
+margins and only up to them, estimate from the extraction rules after the
+clock tree, aim the last repair's setup at release 1.1's slack, and buffer
+only scan links longer than 20 um. The top gives its ring inputs 10 ps of hold
+allowance instead of 20 ps, keeps 20 ps at its other functional inputs, and
+times the slices' outputs 8% earlier for hold, as sign-off times them
+(`doc/plan.rst`, Hold margins; `runs/r21_slice_causes.rst`). Run R22, `make
+signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of it with an
+empty build folder, ended in SIGNOFF PASS for `rtu_slice` and SIGNOFF FAIL for
+`rtu` on three slew pins (`runs/r22_release.rst`). No hand-off was gathered
+from it; the delivered views stay those of release 1.1.
 
 ## Release 1.1
 
-Release 1.1 is commit `c2f4cc6` (tag `v1.1`), the first change after release
-1.0: a recovery of the top's hold buffers and repeaters at their causes, with
-the RTL and the testbench as they were. The top's stages estimate wires from
-the extraction rules, keep delay cells for hold repair, leave hold alone at
-the clock tree, repair it only at the ends that miss the plan's margins and
-only up to them, and place slice 0's shift clock pin on the spread of phase 0
-(`doc/plan.rst`, Hold margins; `runs/r18_hold_causes.rst`). Run R20, `make
-signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of it with an
-empty build folder, ended in SIGNOFF PASS for `rtu_slice` and for `rtu` with
-the release bars, and every own check passed. The hand-off views come from
-that run's build (`make handoff RUN=R20`, read back by `make handoff-check`),
-in the same set as release 1.0, with a manifest of run, commit and checksums
-(`runs/excerpts/r20_handoff_manifest.txt`). The slice's SPEF files equal release
-1.0's byte for byte; its other views have the same sizes but other
-checksums, since the text views name the run and commit in their headers. Commits after the release change only documents and records.
+Release 1.1 is commit `c2f4cc6` (tag `v1.1`), signed off by run R20
+(`runs/r20_release.rst`), and still builds from its commit. It recovered the
+top's hold buffers and repeaters at their causes (`runs/r18_hold_causes.rst`).
+Its hand-off views (`make handoff RUN=R20`, read back by `make handoff-check`)
+are the delivered ones, and its figures stand beside run R22's in the tables
+above; `doc/integration.rst` gives them.
 
 ## Release 1.0
 
 Release 1.0 is commit `5e455e1` (tag `v1.0`), signed off by run R17
-(`runs/r17_release.rst`), and still builds from its commit. Its figures stand
-beside release 1.1's in the table above.
+(`runs/r17_release.rst`), and still builds from its commit.
 
 ## Using the repository
 
@@ -195,8 +237,8 @@ its equivalence proof and scan shift simulation, the top's synthesis, the
 floorplan and scan check and the early sign-off of both levels, and ends with
 a count of passed and failed steps. It runs its three groups of steps side by
 side (`scripts/ci.sh`) at the thread count that `.ci/run` pins (`THREADS=4`).
-A clean checkout of commit `c2f4cc6` passed it in 13 minutes (762 s, 14
-of 14 steps), beside the 5-minute read-back of the hand-off views.
+A clean checkout of commit `6cf6b38` passed it in 17 minutes (997 s, 14
+of 14 steps), with the release run beside it on the same machine.
 
 Other targets:
 
