@@ -11,7 +11,7 @@ behavior at each port, and *Frauenfeld-RTU specification* gives the budgets
 behind the figures below.
 
 Figures that a layout run measured are collected in one table, under Figures
-of run R20. All other numbers are properties of the design and its
+of run R23. All other numbers are properties of the design and its
 constraints.
 
 Placement and pins
@@ -222,7 +222,7 @@ still reaches the slices' multiplexers.
 Register banks of eight or more bits are gated by ``ICGx1_ASAP7_75t_R`` clock
 gates whose test enable is ``scan_en``, so every gate is open in shift. The
 clock insertion delay of the block is carried in its Liberty view. The shift
-clocks' arrivals at the scan flops are in Figures of run R20.
+clocks' arrivals at the scan flops are in Figures of run R23.
 
 Resets
 ======
@@ -346,7 +346,7 @@ package and the bumps are outside that 3% and the chip must budget them
 separately. The peak is the coherent workload's window in which the bins are
 full. The IR maps of both cases, functional operation (``func``) and shift,
 come with the hand-off for each level and rail, and the drops and the power
-are in Figures of run R20.
+are in Figures of run R23.
 
 Node fill tie-offs
 ==================
@@ -467,7 +467,7 @@ The block has 141 scan chains, each running from one ``scan_in`` bit to the
 
 Every register of the block is on a chain, except the eight asynchronous flops
 of the four reset synchronizers, which the patterns cannot load. The chain
-lengths are in Figures of run R20. The scan flops have only an inverting
+lengths are in Figures of run R23. The scan flops have only an inverting
 output, so a chain inverts its data at some flops. The chain file of each
 level in the hand-off gives the order and polarity of every chain, one line a
 chain position (chain, position, instance, and whether the bit there is the
@@ -626,18 +626,15 @@ handoff-check-self-test`` feeds it damaged copies, each of which must fail,
 and ``make handoff-self-test`` does the same for ``make handoff`` with a stale
 or missing view and a run without a name.
 
-Figures of run R20
+Figures of run R23
 ==================
 
-The figures below come from run R20, ``make signoff THREADS=8
-SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``c2f4cc6`` (release
-1.1): its layout, the sign-off command's runs of both levels, the project's
+The figures below come from run R23, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``bd6b0bb`` (release
+1.2): its layout, the sign-off command's runs of both levels, the project's
 own checks on the same layout and the read-back of the hand-off that ``make
-handoff RUN=R20`` gathered from its build. The slice is the same layout as in
-release 1.0. Its SPEF files equal release 1.0's byte for byte, and its
-other views have the same sizes but other checksums, since the text views
-name the run and commit in their headers. Release 1.0's files were not kept,
-so nothing closer was compared.
+handoff RUN=R23`` gathered from its build. Both levels were laid out again for
+release 1.2, so every view differs from release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -648,64 +645,64 @@ so nothing closer was compared.
      - Top or unit
      - Source
    * - setup / hold slack, all modes at SS, TT and FF
-     - +79.9 / +7.0 ps
-     - top +11.1 / +5.5 ps
+     - +90.0 / +8.3 ps
+     - top +23.7 / +11.6 ps
      - sign-off
    * - setup at SS / hold at FF, unit flat, all modes
      -
-     - +7.7 / +8.1 ps
+     - +11.4 / +8.2 ps
      - ``make flat-timing``
    * - clock insertion, mean register arrival, SS / FF
-     - 258.4 / 151.3 ps
-     - top ``clk`` 496.6 / 304.0 ps, ``scan_clk0`` 432.7 / 267.9 ps
+     - ``clk`` 258.3 / 151.1 ps, ``scan_clk`` 257.3 / 150.0 ps
+     - top ``clk`` 468.7 / 290.9 ps, ``scan_clk0`` 420.2 / 264.7 ps
      - sign-off
    * - setup / hold at SS, worst mode, hand-off views
-     - +68.3 / +31.8 ps
-     - top +8.5 / +38.7 ps
+     - +81.1 / +35.0 ps
+     - top +13.6 / +38.5 ps
      - ``make handoff-check``
    * - unconstrained endpoints, ``func`` / ``shift``, hand-off views
      - 0 / 12,226
      - top 0 / 6,184
      - ``make handoff-check``
    * - shift clock arrival at the scan flops, SS
-     - phases 1 to 3 between 344 and 407 ps, 32.2 ps spread each
-     - phase 0 (top and slice 0) 407 to 451 ps, 44.2 ps spread
+     - phases 1 to 3 between 338 and 400 ps, 35.1 ps spread each
+     - phase 0 (top and slice 0) 394 to 447 ps, 53.3 ps spread
      - ``make flat-timing``
    * - shift clock spread with the 5% derates on each arrival, SS
-     - phases 1 to 3 86.4 to 90.0 ps
-     - phase 0 106.4 ps
+     - phases 1 to 3 89.0 to 92.6 ps
+     - phase 0 109.2 ps
      - ``make flat-timing``
    * - shift clock spread at FF, nominal / derated
-     - phases 1 to 3 17.6 ps / 47.4 to 50.1 ps
-     - phase 0 34.5 / 67.8 ps
+     - phases 1 to 3 17.1 ps / 46.5 to 49.5 ps
+     - phase 0 37.6 / 70.6 ps
      - ``make flat-timing``
    * - scan chains
      - 32 of 292 to 293 flops, 9,351 flops
      - top core 12 of 321 to 322, ring 1 of 99, 3,960 flops
      - ``scan_chains.tsv``
    * - standard cells after routing
-     - 33,985
-     - top 23,945, unit 159,885
+     - 32,709
+     - top 23,678, unit 154,514
      - ``make targets``
    * - routed wire length
-     - 379,305 um
-     - top 838,087 um
+     - 378,986 um
+     - top 833,921 um
      - sign-off
    * - power over the full-bins window
-     - 45.1 mW, 37.9 mW of it in the SRAMs
-     - unit 203.4 mW
+     - 45.2 mW, 37.9 mW of it in the SRAMs
+     - unit 203.2 mW
      - sign-off
    * - power of the IR run at 1.25 times peak, ``func`` / ``shift``
-     - 20.6 / 10.3 mW
-     - unit 101.9 / 49.5 mW
+     - 20.7 / 10.2 mW
+     - top 101.7 / 49.0 mW
      - ``make ir-drop``
    * - IR drop at 1.25 times peak, ``func``, VDD / VSS
      - 0.161% / 0.157% (share 0.5%)
-     - top 0.411% / 0.430%, sum 0.573% / 0.587%
+     - top 0.439% / 0.455%, sum 0.601% / 0.612%
      - ``make ir-drop``
    * - IR drop at 1.25 times peak, ``shift``, VDD / VSS
-     - 0.075% / 0.085%
-     - top 0.174% / 0.193%, sum 0.250% / 0.278%
+     - 0.058% / 0.056%
+     - top 0.169% / 0.187%, sum 0.226% / 0.243%
      - ``make ir-drop``
    * - IR drop at measured power, VDD / VSS
      - 0.264% / 0.248% (limit 0.4%)
@@ -722,20 +719,22 @@ run adds the specification's 9.1 mW per slice and 7.5 mW in the top to the
 cells' own power. Both are estimates, and sign-off's is the larger, so budget
 the chip's supply with it.
 
-Release 1.1 changed the top's layout only. Its shift registers now stand
-about 60 ps ahead of its functional ones at SS (``scan_clk0`` at 432.7 ps
-against ``clk`` at 496.6 ps), because the core clock passes its root buffer
+The top's shift registers stand about 50 ps ahead of its functional ones at
+SS (``scan_clk0`` at 420.2 ps against ``clk`` at 468.7 ps), because the core clock passes its root buffer
 before the clock multiplexer and the shift clock does not, and a buffer at
 slice 0's ``scan_clk`` pin keeps that slice's shift registers within phase
 0's spread. The block's Liberty views carry both latencies, so a chip that
 times the block through them needs no change.
 
 Hold at the functional inputs (``res_``, ``nf_``, ``ray_valid``,
-``ray_data``, ``ret_ready``, ``ring_in_``) was repaired for data that may
-change up to 20 ps before the minimum input delay of 0 that the constraints
-give. In the flow's own extracted timing of run R20 every hold end of the top
-keeps at least 13.1 ps at FF with that allowance. Sign-off reads the
-constraints without it (plan, Hold margins).
+``ray_data``, ``ret_ready``) was repaired for data that may change up to
+20 ps before the minimum input delay of 0 that the constraints give, and at
+``ring_in_`` up to 10 ps before it. The layout of the top also times the
+slices' outputs for hold with their delays 8% earlier, as sign-off times the
+top's long nets out of them, and its repairs keep 20% of each slew limit in
+hand. Sign-off reads the constraints without these allowances (plan, Hold
+margins); the flow's own extracted timing of run R23 ends at +8.4 ps of hold
+at FF with them.
 
 Known limits
 ============
@@ -762,8 +761,8 @@ Known limits
   they drive untimed. The sign-off command and the layout tool time them.
 - The read-back times with the kit's Liberty files as they are, so its SS
   slacks differ from sign-off's by some picoseconds (compare the two rows in
-  Figures of run R20).
+  Figures of run R23).
 - The flat timing judges the nominal spread of each shift clock's arrival
   against the 100 ps that the specification allows. With the 5% derates on
-  each arrival added, phase 0 spreads past it (106.4 ps at SS), and the
+  each arrival added, phase 0 spreads past it (109.2 ps at SS in run R23), and the
   other phases stay within it.

@@ -12,7 +12,7 @@ core clock with full scan on four shift clocks a quarter period apart.
 
 <img src="doc/images/rtu_routed.png" width="520" alt="Top level after routing, with its placement density">
 
-The routed top level of run R22 (`make doc-images`), drawn as a floorplan
+The routed top level of run R23 (`make doc-images`), drawn as a floorplan
 without wires: the four slices as blocks, the node data and tag SRAMs at the
 north end of the center column, and the density of the top's cells, most of
 them in the center column, the channels and the south band of port registers
@@ -20,102 +20,97 @@ under the wide ports.
 
 ## Status
 
-Release 1.1 (commit `c2f4cc6`, run R20) is the signed-off release, and its
-hand-off views are the ones to integrate (see Release 1.1 below). The release
-run of release 1.2, run R22 on commit `6cf6b38`, ended in SIGNOFF PASS for
-`rtu_slice` and in SIGNOFF FAIL for `rtu`, whose electrical check found three
-pins over the 320 ps slew limit at SS (358.5 ps at most). They sit at the far
-end of long nets out of slices 1 and 3, where the layout's own timing had
-311.5 ps. Every other check of both levels passed with the release bars,
-among them every mode at SS, TT and FF, DRC, LVS, IR drop, the design
-review's faults and the comparison with the recorded figures, and every own
-check of the routed unit passed in the same run: flat timing across the
-hierarchy, static IR drop of both levels at 1.25 times peak power, the
-targets check, the four-state simulation, the scan shift simulation of both
-routed netlists, the layout tool's placement check of both levels in all four
-modes, and memory BIST of all 39 macros on the routed netlists.
-`signoff/pending` is empty.
+Release 1.2 (commit `bd6b0bb`, run R23) is the signed-off release. Run R23,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of that
+commit with an empty build folder, ended in SIGNOFF PASS for `rtu_slice`
+(30 checks passed) and for `rtu` (31 passed) with the release bars, among
+them every mode at SS, TT and FF, the electrical checks, DRC, LVS, IR drop,
+the design review's faults and the comparison with the recorded figures.
+Every own check of the routed unit passed in the same run: flat timing
+across the hierarchy, static IR drop of both levels at 1.25 times peak power,
+the targets check, the four-state simulation, the scan shift simulation of
+both routed netlists, the layout tool's placement check of both levels in
+all four modes, and memory BIST of all 39 macros on the routed netlists.
+`signoff/pending` is empty. Its hand-off views come from `make handoff
+RUN=R23`, read back by `make handoff-check` (both PASS).
 
 Release 1.2 recovers the cells that layout added to the slice by repairing
-hold at its causes, as release 1.1 did at the top, and times the top's inputs
-and slice outputs for hold as the flat unit and sign-off do
-(`runs/r21_slice_causes.rst`), with the RTL and the testbench unchanged. The
-top's repairs now keep 20% of each slew limit in hand (commits `f4e46cd` and
-`4e99fe9`, after the run). A top built with it on the same slices passed
-sign-off's electrical and slack checks in a trial (`--only electrical,slack`),
-with +23.7 ps of setup at SS and +11.6 ps of hold at FF. A new release run
-from a clean checkout is the next step. What else stays open is listed under
-Open items and known limits: five surviving mutants, one of them for want of
-a test, and three targets of this release that run R22 misses by a little
-(the top's setup slack, its hold buffers and added cells, and the flat unit's
-hold margin).
+hold at its causes, as release 1.1 did at the top, times the top's inputs and
+slice outputs for hold as the flat unit and sign-off do
+(`runs/r21_slice_causes.rst`), and keeps 20% of each slew limit in hand in
+the top's repairs (`runs/r22_release.rst`), with the RTL and the testbench
+unchanged. Three of its own targets are missed, each listed under Open items
+and known limits: the top's hold buffers (1,885 against 1,828), the flat
+unit's setup at SS (+11.4 against +12.2 ps) and phase 0's derated shift
+spread (109.2 against 100 ps).
 
 The RTL is frozen. The slice outline is 149.04 x 129.60 um, sized at 54% from
 the frozen RTL's synthesis, and the top outline is 415.584 x 319.680 um.
 
-Unless a row names another source, every figure below comes from run R22:
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of commit
-`6cf6b38` with an empty build folder. It rebuilt both levels from the RTL to
-GDS, ran the project's own checks of the routed unit and then the sign-off
-command on the slice and on the top. Its record is `runs/r22_release.rst`, and
-the command's lines are in `runs/excerpts/`. The layout is that of run R21,
-whose sign-off runs recorded its figures in `runs/signoff.csv` before the
-release run compared with them.
+Unless a row names another source, every figure below comes from run R23 on
+commit `bd6b0bb`. It rebuilt both levels from the RTL to GDS, ran the
+project's own checks of the routed unit and then the sign-off command on the
+slice and on the top. Its record is `runs/r23_release.rst`, and the command's
+lines are in `runs/excerpts/r23_*`. The recorded figures in
+`runs/signoff.csv` are those of run R21's layout; R23's lie within their 2%.
 
-| target (specification) | limit | R22, release 1.2 run | R20, release 1.1 |
+| target (specification) | limit | R23, release 1.2 | R20, release 1.1 |
 | --- | --- | --- | --- |
-| core clock, setup in every mode, SS, TT and FF | no negative slack at 1.176 ns | slice +90.0 ps, top +16.3 ps (sign-off); unit flat +13.1 ps at SS (`make flat-timing`) | slice +79.9 ps, top +11.1 ps; flat +7.7 ps |
-| hold in every mode, SS, TT and FF | no negative slack | slice +8.3 ps, top +8.4 ps at FF (sign-off); unit flat +4.9 ps at FF | slice +7.0 ps, top +5.5 ps; flat +8.1 ps |
-| clock slew at the registers | at most 60 ps at TT | slice 48.8 ps, top 42.7 ps | slice 43.9 ps, top 43.5 ps |
-| slew at every pin | within the libraries' limits | slice met; top 3 pins over 320 ps at SS, 358.5 ps at most (sign-off) | met |
+| core clock, setup in every mode, SS, TT and FF | no negative slack at 1.176 ns | slice +90.0 ps, top +23.7 ps (sign-off); unit flat +11.4 ps at SS (`make flat-timing`) | slice +79.9 ps, top +11.1 ps; flat +7.7 ps |
+| hold in every mode, SS, TT and FF | no negative slack | slice +8.3 ps, top +11.6 ps at FF (sign-off); unit flat +8.2 ps at FF | slice +7.0 ps, top +5.5 ps; flat +8.1 ps |
+| clock slew at the registers | at most 60 ps at TT | slice 48.8 ps, top 47.5 ps | slice 43.9 ps, top 43.5 ps |
+| slew at every pin | within the libraries' limits | met at both levels (sign-off) | met |
 | throughput, coherent workload | at least 3.4 tests a cycle | 3.558 (bench run `+test=workload`) | 3.558 |
 | result to bin | at most 7 cycles | 6 cycles in every slice, into a new and an existing bin (`make targets`) | 6 cycles |
 | memory BIST on the final netlist | passes | all 39 macros pass on the routed netlists of both levels, and a fault planted in the slice 2 directory's model fails that macro alone (`make bist-sim`, `make bist-sim-self-test`); the gate-level bench runs pass at both levels (sign-off) | the same |
 | slice cells (estimate) | about 25,000 | 28,265 standard cells at synthesis, 32,709 routed | 28,265 and 33,985 |
-| top cells (estimate) | about 14,000 | 13,331 standard cells at synthesis, 24,102 routed | 13,331 and 23,945 |
-| unit cells (estimate) | about 114,000 | 126,391 standard cells at synthesis, 154,938 routed (four slices and the top) | 126,391 and 159,885 |
+| top cells (estimate) | about 14,000 | 13,331 standard cells at synthesis, 23,678 routed | 13,331 and 23,945 |
+| unit cells (estimate) | about 114,000 | 126,391 standard cells at synthesis, 154,514 routed (four slices and the top) | 126,391 and 159,885 |
 | slice utilization | 54% | 53.9% at sizing; 57.2% as cells and macros over the core after routing | 57.4% after routing |
 | top outline | about 1.3:1 | 415.6 x 319.7 um (1.30:1) | the same |
 | channels between slices | at most 12 um | 8.64 um (floorplan) | the same |
 | SLVT share | at most 35% | 0% at both levels (`make targets`) | 0% |
 | scan chains | at most 500 flops, one phase each | 141 chains: slice 292 to 293 flops, top core 321 to 322, ring 99, each on one shift clock (`make targets`) | the same |
-| shift skew within a phase | at most 100 ps | 37.3 ps at SS in phase 0, 35.1 ps in phases 1 to 3, nominal, flat; 96.0 ps in phase 0 with the 5% derates on each arrival (`make flat-timing`) | 44.2 ps; 106.4 ps derated |
-| static IR drop, func, sum of levels | at most 3% at 1.25 times peak | 0.587% on VDD, 0.652% on VSS (`make ir-drop`) | 0.573% and 0.587% |
+| shift skew within a phase | at most 100 ps | 53.3 ps at SS in phase 0, 35.1 ps in phases 1 to 3, nominal, flat; 109.2 ps in phase 0 with the 5% derates on each arrival (`make flat-timing`) | 44.2 ps; 106.4 ps derated |
+| static IR drop, func, sum of levels | at most 3% at 1.25 times peak | 0.601% on VDD, 0.612% on VSS (`make ir-drop`) | 0.573% and 0.587% |
 | static IR drop, func, slice's share | 0.5% at 1.25 times peak | 0.161% on VDD, 0.157% on VSS | 0.161% and 0.157% |
-| static IR drop, func, top's share | 2.5% at 1.25 times peak | 0.426% on VDD, 0.494% on VSS | 0.411% and 0.430% |
-| static IR drop, shift, sum of levels | at most 3% at 1.25 times peak | 0.229% on VDD, 0.232% on VSS | 0.250% and 0.278% |
-| static IR drop at measured power | slice 0.4%, top 2.0% | slice 0.264% / 0.248%, top 0.734% / 0.806% (sign-off) | slice 0.264% / 0.248%, top 0.734% / 0.806% |
+| static IR drop, func, top's share | 2.5% at 1.25 times peak | 0.439% on VDD, 0.455% on VSS | 0.411% and 0.430% |
+| static IR drop, shift, sum of levels | at most 3% at 1.25 times peak | 0.226% on VDD, 0.243% on VSS | 0.250% and 0.278% |
+| static IR drop at measured power, worse rail | slice 0.4%, top 2.0% | slice 0.264%, top 0.806% (sign-off) | the same |
 | power, full-bins window | | slice 45.2 mW, unit 203.2 mW (sign-off) | slice 45.1 mW, unit 203.4 mW |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 29 and 20, top 27 and 19 | slice 29 and 20, top 27 and 19 |
-| coverage | 90% of lines and branches | slice 98.6% and 98.8%, top 98.6% and 98.7% | slice 98.6% and 98.8%, top 98.6% and 98.7% |
 | DRC, LVS | clean | clean at both levels (sign-off) | clean |
 
-The targets of release 1.2 (`runs/r22_release.rst` has the before-and-after
+The targets of release 1.2 (`runs/r23_release.rst` has the before-and-after
 table with the clocks, power, leakage and wire lengths):
 
-| target of release 1.2 | aim | R22 | R20 |
+| target of release 1.2 | aim | R23 | R20 |
 | --- | --- | --- | --- |
 | slice hold buffers | at most 1,200 | 710 | 1,632 |
 | cells that layout adds to the slice | at most 5,000 | 4,737 | 5,922 |
-| top hold buffers | no growth | 1,860: missed by 32 (see Open items) | 1,828 |
-| cells that layout adds to the top | no growth | 10,793: missed by 155 | 10,638 |
-| unit routed standard cells | at most 156,200 | 154,938 | 159,885 |
+| top hold buffers | no growth | 1,885: missed by 57 (see Open items) | 1,828 |
+| cells that layout adds to the top | no growth | 10,356 | 10,638 |
+| unit routed standard cells | at most 156,200 | 154,514 | 159,885 |
 | negative slack, every mode, SS, TT and FF | none at either level or flat | none | none |
-| least hold slack at FF | at least the plan's 5 ps | slice +8.3, top +8.4, flat +4.9 ps: missed flat by 0.1 ps | +7.0, +5.5, +8.1 ps |
-| least setup slack at SS | slice +79.9, top +23.5, flat +12.2 ps | slice +90.0, top +16.3, flat +13.1 ps: missed at the top | +79.9, +11.1, +7.7 ps |
-| derated spread of shift phase 0 at SS | at most 100 ps | 96.0 ps | 106.4 ps |
+| least hold slack at FF | at least the plan's 5 ps | slice +8.3, top +11.6, flat +8.2 ps | +7.0, +5.5, +8.1 ps |
+| least setup slack at SS | slice +79.9, top +23.5, flat +12.2 ps | slice +90.0, top +23.7, flat +11.4 ps: missed flat by 0.8 ps | +79.9, +11.1, +7.7 ps |
+| derated spread of shift phase 0 at SS | at most 100 ps | 109.2 ps: missed (R22: 96.0 ps) | 106.4 ps |
+| clock insertion at SS / FF, top `clk` | reported | 468.7 / 290.9 ps | 496.6 / 304.0 ps |
+| clock insertion at SS / FF, top `scan_clk0` | reported | 420.2 / 264.7 ps | 432.7 / 267.9 ps |
+| leakage, top / slice / unit | reported | 0.391 / 1.169 / 5.07 mW | 0.391 / 1.172 / 5.08 mW |
+| routed wire length, slice / top | reported | 378,986 / 833,921 um | 379,305 / 838,087 um |
 
 The cell counts are standard cells on one basis: the synthesized netlist
 without its macros, and the routed netlist without taps and fillers. Layout
 adds to the slice 710 hold buffers (R20: 1,632), 3,013 repeaters and repair
 buffers (3,120), 599 clock tree cells (599) and 178 scan link buffers (459),
-and to the top 1,860 hold buffers (1,828), 8,627 repeaters and repair buffers
-(8,372), 209 clock tree cells (299) and 74 scan link buffers (116);
-`runs/excerpts/r22_cell_growth.txt` splits them by class, step, end and net
+and to the top 1,885 hold buffers (1,828), 8,149 repeaters and repair buffers
+(8,372), 228 clock tree cells (299) and 83 scan link buffers (116);
+`runs/excerpts/r23_cell_growth.txt` splits them by class, step, end and net
 group.
 
 IR maps at 1.25 times peak power of the worse rail in each case (func above,
-shift below; top left, slice right), written by `make ir-drop` on run R22
+shift below; top left, slice right), written by `make ir-drop` on run R23
 and copied by `make doc-images`:
 
 ![IR map, top, func](doc/images/ir_rtu_func_VSS.png) ![IR map, slice, func](doc/images/ir_rtu_slice_func_VDD.png)
@@ -124,13 +119,6 @@ and copied by `make doc-images`:
 
 ### Open items and known limits
 
-- Release 1.2 is not signed off: in run R22 three pins of the top break the
-  320 ps slew limit at SS, up to 358.5 ps, at the ends of long nets out of
-  slices 1 and 3 (`rebuffer7003/A`, `rebuffer996/A`). Sign-off reads the slew
-  there 15% over the layout's own timing, which had 311.5 ps, the same
-  difference in the delay of long nets that R21 found on the hold of the paths
-  out of the slices. The repairs of the top now keep 20% of each slew limit in
-  hand; a release run with that change has not been made.
 - Mutants that the bench does not catch, from the sign-off command's draws
   (the slice's 30 and 20, the top's 30 and 20 over the whole unit):
   - Slice 11: the directory wrapper's BIST read enable also on BIST write
@@ -157,27 +145,27 @@ and copied by `make doc-images`:
   - Top 99 (control): the wait counter of a node request counts wrongly, so a
     request is taken as slow earlier. The counter only steers which ready bin
     and prefetch go first, which the specification leaves free; no test.
-- Three targets of release 1.2 are missed by a little, each after the trials
-  in `runs/r21_slice_causes.rst`:
-  - The top's least setup slack at SS is +16.3 ps against R17's +23.5 ps
-    (R20: +11.1 ps). The ring inputs in capture, whose budget is half the
-    period, still set it, now with 10 ps of hold allowance where release 1.1
-    gave them 20 ps; without one the flat unit kept only 2.2 ps of hold there.
-  - The top keeps 1,860 hold buffers against release 1.1's 1,828, and layout
-    adds 10,793 cells against 10,638. The 348 buffers behind the slices'
+- Three targets of release 1.2 are missed (`runs/r23_release.rst`, Targets
+  missed):
+  - The top keeps 1,885 hold buffers against release 1.1's 1,828 (R22:
+    1,860, before the slew margin). The 348 or so buffers behind the slices'
     outputs pay for the hold that sign-off times about 14 ps shorter there
-    than the layout's own timing, from the delay of the top's long clock trunk
-    nets; without them two to five such ends failed sign-off.
-  - The flat unit's least hold slack at FF is +4.9 ps against the plan's
-    5 ps, at `scan_in[131]` into a lane register's scan input in capture mode,
-    a scan port that the layout's input allowance does not cover.
+    than the layout's own timing (R21); which ends took the 25 new ones was
+    not compared. The cells that layout adds to the top fell to 10,356.
+  - The flat unit's least setup at SS is +11.4 ps against R17's +12.2 ps, on
+    the top's own worst path (`ring_in_addr[2]` in capture, half-period
+    budget), where flat timing puts the clocks 7.6 ps less favourably than
+    the top's sign-off (+23.7 ps); that clock difference was not traced.
+  - Phase 0's derated shift spread at SS is 109.2 ps against 100 ps (nominal
+    53.3 ps). The top's shift registers arrive over 47.2 ps at SS after the
+    slew-margin rebuild, and the 5% derates on arrivals near 420 ps add about
+    56 ps. The best figure, 96.0 ps, came from R22's top, which failed
+    sign-off's slew check; R21's tree rooted at the multiplexer left the
+    slices' clock pins 88 ps late. The flat check judges the nominal spread.
 - The top's clock root stays as in release 1.1: the core clock passes its
   root buffer before the top's clock multiplexer and the shift clock does not,
-  so the top's functional registers stand about 67 ps after its shift
-  registers at SS (492.3 against 424.9 ps). Taking the multiplexer off that tree left the slices' clock
-  pins 88 ps late against the top's registers, since the tree builder then
-  balanced them alone through five buffers (R21). Phase 0 of the shift clock
-  does not pass that buffer, and its derated spread is now within 100 ps.
+  so the top's functional registers stand about 50 ps after its shift
+  registers at SS (468.7 against 420.2 ps).
 - The top's input ports still take most of its hold buffers (1,222 before
   registers, 231 before the slices' scan inputs): the ports count from the
   mean clock arrival, and sign-off credits no common clock path between a
@@ -194,33 +182,32 @@ and copied by `make doc-images`:
 - The sign-off configuration's cell ceilings are twice each level's estimate.
   The table above compares the counts with the specification's estimates:
   the unit is 36% over its estimate after routing, and 11% over at synthesis.
-- CI took 17 minutes on commit `6cf6b38`, within its aim of 20. Its
+- CI took 14 minutes on commit `99ef0f9`, within its aim of 20. Its
   longest group is the top's bench with coverage and mutants.
 
 ## Release 1.2
 
-Release 1.2 is not signed off. Its release candidate is commit `6cf6b38`,
-with the RTL and the testbench as in release 1.1. The slice's stages keep the
-delay cells for hold repair, repair hold only at the ends that miss the plan's
-margins and only up to them, estimate from the extraction rules after the
-clock tree, aim the last repair's setup at release 1.1's slack, and buffer
-only scan links longer than 20 um. The top gives its ring inputs 10 ps of hold
-allowance instead of 20 ps, keeps 20 ps at its other functional inputs, and
-times the slices' outputs 8% earlier for hold, as sign-off times them
-(`doc/plan.rst`, Hold margins; `runs/r21_slice_causes.rst`). Run R22, `make
-signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of it with an
-empty build folder, ended in SIGNOFF PASS for `rtu_slice` and SIGNOFF FAIL for
-`rtu` on three slew pins (`runs/r22_release.rst`). No hand-off was gathered
-from it; the delivered views stay those of release 1.1.
+Release 1.2 is commit `bd6b0bb`, signed off by run R23
+(`runs/r23_release.rst`), with the RTL and the testbench as in release 1.1.
+The slice's stages keep the delay cells for hold repair, repair hold only at
+the ends that miss the plan's margins and only up to them, estimate from the
+extraction rules after the clock tree, aim the last repair's setup at release
+1.1's slack, and buffer only scan links longer than 20 um. The top gives its
+ring inputs 10 ps of hold allowance instead of 20 ps, keeps 20 ps at its
+other functional inputs, times the slices' outputs 8% earlier for hold, as
+sign-off times them (`doc/plan.rst`, Hold margins;
+`runs/r21_slice_causes.rst`), and keeps 20% of each slew limit in hand in its
+repairs, since sign-off read three long nets' slew 15% over the flow's in run
+R22 (`runs/r22_release.rst`). Its hand-off views (`make handoff RUN=R23`,
+read back by `make handoff-check`) are the delivered ones, and
+`doc/integration.rst` gives their figures.
 
 ## Release 1.1
 
 Release 1.1 is commit `c2f4cc6` (tag `v1.1`), signed off by run R20
 (`runs/r20_release.rst`), and still builds from its commit. It recovered the
 top's hold buffers and repeaters at their causes (`runs/r18_hold_causes.rst`).
-Its hand-off views (`make handoff RUN=R20`, read back by `make handoff-check`)
-are the delivered ones, and its figures stand beside run R22's in the tables
-above; `doc/integration.rst` gives them.
+Its figures stand beside run R23's in the tables above.
 
 ## Release 1.0
 
