@@ -182,7 +182,7 @@ and copied by `make doc-images`:
 - The sign-off configuration's cell ceilings are twice each level's estimate.
   The table above compares the counts with the specification's estimates:
   the unit is 36% over its estimate after routing, and 11% over at synthesis.
-- CI took 14 minutes on commit `99ef0f9`, within its aim of 20. Its
+- CI took 10 minutes (607 s, 14 groups passed) on commit `3c11e1d`, within its aim of 20. Its
   longest group is the top's bench with coverage and mutants.
 
 ## Release 1.2
