@@ -121,12 +121,33 @@ record unannotated_loaded $loaded
 puts "flat: [llength $unannotated] drivers without parasitics, $loaded of them loaded"
 
 # Read the mode's constraints against the routed trees
-# The port budgets take the mean clock arrival of the routed design, with every slice register among the sinks.
+# They come as the top alone resolved them, each port budget counting from a register of the top by name. Read
+# straight from the mode's file, the budgets would count from the mean over every register of the unit.
 set ::clock_tree_built 1
 puts "flat: reading $::env(SDC_FILE)"
 read_sdc $::env(SDC_FILE)
 puts "flat: constraints read"
 set_propagated_clock [all_clocks]
+
+# Record the registers that the port budgets count from, by clock
+write_sdc $build/timed.sdc
+set handle [open $build/timed.sdc]
+set text [string map [list "\\\n" " "] [read $handle]]
+close $handle
+set references {}
+foreach line [split $text \n] {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+            $line -> clock pin]} {
+        dict set references $clock $pin 1
+    }
+}
+set count 0
+dict for {clock pins} $references {
+    record reference.$clock [join [lsort [dict keys $pins]] " "]
+    incr count [dict size $pins]
+    puts "flat: port budgets on $clock count from [join [dict keys $pins] {, }]"
+}
+record references $count
 
 # Report the worst slack, the total negative slack and the failing ends of setup and hold
 foreach {check side} {setup max hold min} {

@@ -17,6 +17,7 @@ from timing_paths import PathError, describe, worst_path
 
 ROOT = Path(__file__).resolve().parent.parent
 SESSION_SCRIPT = "flow/flat_timing.tcl"
+CONSTRAINT_SCRIPT = "flow/flat_constraints.tcl"
 MODES = ("func", "shift", "capture", "mbist")
 CORNERS = ("slow", "typical", "fast")
 SESSION_TIMEOUT_S = 1800
@@ -42,20 +43,26 @@ AGREEMENT_PS = 0.01
 PATH_CORNERS = {"setup": "slow", "hold": "fast"}
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
-SESSION_KEYS = ("cells", "unbound_cells", "unannotated_loaded", "endpoints", "complete")
+SESSION_KEYS = ("cells", "unbound_cells", "unannotated_loaded", "references", "endpoints", "complete")
 CHECK_KEYS = ("worst", "tns", "violations", "boundary", "ends_worst")
 
 # Groups of inputs whose worst paths the session reports
 INPUT_GROUPS = ("res", "nf_rdata", "nf_control", "ray", "ret_ready", "ring_in", "scan_in")
 WARNING = re.compile(r"^\[(WARNING|ERROR) [A-Z]+-\d+\]|^Error")
 
+# Messages on the slice's timing view while the top alone reads the constraints, which are notes and no fault
+# The case analysis ties the view's shift clock pins, which the view's arcs do not model.
+VIEW_NOTES = ("STA-3793",)
+
 
 class Session:
-    def __init__(self, mode, corner, sdc, folder):
+    def __init__(self, mode, corner, sdc, folder, top_references=True, inside=""):
         self.mode = mode
         self.corner = corner
         self.sdc = sdc
         self.folder = folder
+        self.top_references = top_references
+        self.inside = inside
         self.values = {}
         self.faults = []
         self.sdc_messages = []
@@ -74,7 +81,8 @@ class Session:
 def input_files(build, constraints, modes, corners):
     files = [build / "rtu" / "final.v", build / "rtu_slice" / "final.v"]
     for corner in corners:
-        files += [build / "rtu" / f"final_{corner}.spef", build / "rtu_slice" / f"final_{corner}.spef"]
+        files += [build / "rtu" / f"final_{corner}.spef", build / "rtu_slice" / f"final_{corner}.spef",
+                  build / "rtu_slice" / f"rtu_slice_{corner}.lib"]
     files += [constraints / f"{mode}.sdc" for mode in modes]
     return files
 
@@ -87,33 +95,63 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def run_tool(session, tool, settings, inputs, script, sdc, log):
+    """One script of a session in the layout tool; false after a fault."""
+    environment = dict(os.environ, LEVEL="flat", BUILD_DIR=str(session.folder), INPUT_BUILD=str(inputs),
+                       MODE=session.mode, CORNER=session.corner, SDC_FILE=str(sdc), **settings)
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(shlex.split(tool) + [script], cwd=ROOT, env=environment,
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT_S)
+        if result.returncode:
+            session.faults.append(f"the layout tool ended with status {result.returncode} in {script}")
+            return False
+    except subprocess.TimeoutExpired:
+        session.faults.append(f"no result from {script} within {SESSION_TIMEOUT_S} s")
+        return False
+    except OSError as error:
+        session.faults.append(f"the layout tool did not start: {error}")
+        return False
+    return True
+
+
 def run_session(session, tool, settings, inputs):
     """One mode at one corner in the layout tool; the faults say why a session could not be judged."""
     if session.folder.exists():
         shutil.rmtree(session.folder)
     session.folder.mkdir(parents=True)
-    environment = dict(os.environ, LEVEL="flat", BUILD_DIR=str(session.folder), INPUT_BUILD=str(inputs),
-                       MODE=session.mode, CORNER=session.corner, SDC_FILE=str(session.sdc), **settings)
-    log = session.folder / "session.log"
     start = time.monotonic()
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(shlex.split(tool) + [SESSION_SCRIPT], cwd=ROOT, env=environment,
-                                    stdout=handle, stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT_S)
-        if result.returncode:
-            session.faults.append(f"the layout tool ended with status {result.returncode}")
-    except subprocess.TimeoutExpired:
-        session.faults.append(f"no result within {SESSION_TIMEOUT_S} s")
-    except OSError as error:
-        session.faults.append(f"the layout tool did not start: {error}")
+
+    # Resolve the port budgets on the top alone first, as the top's sign-off reads them
+    # Read straight into the flat unit, the constraints would count them from the mean over every register of
+    # the unit, nine in ten of them in the slices.
+    logs = []
+    sdc = session.sdc
+    if session.top_references:
+        logs.append(session.folder / "constraints.log")
+        sdc = session.folder / "constraints.sdc"
+        if not run_tool(session, tool, settings, inputs, CONSTRAINT_SCRIPT, session.sdc, logs[-1]):
+            session.seconds = time.monotonic() - start
+            read_session(session, logs)
+            return session
+
+    # Add the constraints on cells inside the slices, which the top alone cannot see
+    if session.inside:
+        with open(sdc, "a") as handle:
+            handle.write(session.inside)
+
+    logs.append(session.folder / "session.log")
+    run_tool(session, tool, settings, inputs, SESSION_SCRIPT, sdc, logs[-1])
     session.seconds = time.monotonic() - start
-    read_session(session, log)
+    read_session(session, logs)
     return session
 
 
-def read_session(session, log):
-    """Values of the session's summary and the messages of its log."""
-    if log.exists():
+def read_session(session, logs):
+    """Values of the session's summary and the messages of its logs."""
+    for log in logs:
+        if not log.exists():
+            continue
         inside = False
         for line in log.read_text(errors="replace").splitlines():
             if line.startswith("flat: reading "):
@@ -121,10 +159,10 @@ def read_session(session, log):
             elif line.startswith("flat: constraints read"):
                 inside = False
             elif WARNING.match(line):
-                if inside:
+                code = line.split("]")[0].lstrip("[")
+                if inside and code.split()[-1] not in VIEW_NOTES:
                     session.sdc_messages.append(line)
                 else:
-                    code = line.split("]")[0].lstrip("[")
                     session.other_messages.setdefault(code, line)
     summary = session.folder / "summary.tsv"
     if not summary.exists():
@@ -158,6 +196,14 @@ def judge_session(session):
         session.faults.append(f"{session.values['unannotated_loaded']} loaded nets have no parasitics")
     for message in session.sdc_messages:
         session.faults.append(f"constraint message: {message}")
+    for key, value in session.values.items():
+        if not key.startswith("reference."):
+            continue
+        for pin in value.split():
+            part = re.match(r"(u_slice\d+)/", pin)
+            if part:
+                session.faults.append(f"port budgets on {key.split('.', 1)[1]} count from {pin}, a register of "
+                                      f"{part[1]}, where the top's sign-off counts from the top's own registers")
     for check in ("setup", "hold"):
         worst = session.number(f"{check}.worst")
         found = session.values[f"{check}.ends_worst"]
@@ -291,6 +337,13 @@ def write_tables(sessions, out):
     lines += format_rows(partition_rows)
     lines += ["", "Worst slack in ps of the paths from each group of inputs", ""]
     lines += format_rows(input_rows)
+    reference_rows = [("mode", "corner", "clock", "reference")]
+    for session in sessions:
+        for key, value in sorted(session.values.items()):
+            if key.startswith("reference."):
+                reference_rows += [(session.mode, session.corner, key.split(".", 1)[1], pin) for pin in value.split()]
+    lines += ["", "Registers that the port budgets count from (a clock not listed counts from its edge)", ""]
+    lines += format_rows(reference_rows)
     if path_lines:
         lines += ["", "Worst setup path at SS and worst hold path at FF of each mode", ""]
         lines += path_lines
@@ -302,7 +355,7 @@ def format_rows(rows):
     return ["  ".join(str(value).rjust(width) for value, width in zip(row, widths)) for row in rows]
 
 
-def check(build, constraints, out, tool, settings, modes, corners, jobs):
+def check(build, constraints, out, tool, settings, modes, corners, jobs, top_references=True, inside=None):
     """Runs the sessions and judges them; returns the failures, empty when the check passes."""
     build = build.resolve()
     constraints = constraints.resolve()
@@ -312,8 +365,8 @@ def check(build, constraints, out, tool, settings, modes, corners, jobs):
         refused.append("no layout tool command given (--layout-tool or PNR)")
     refused += [f"missing input {path}" for path in input_files(build, constraints, modes, corners)
                 if not path.is_file()]
-    if not (ROOT / SESSION_SCRIPT).is_file():
-        refused.append(f"missing session script {SESSION_SCRIPT}")
+    refused += [f"missing session script {script}" for script in (CONSTRAINT_SCRIPT, SESSION_SCRIPT)
+                if not (ROOT / script).is_file()]
     if refused:
         print("".join(f"flat: FAIL {failure}\n" for failure in refused), end="", flush=True)
         return refused
@@ -322,8 +375,9 @@ def check(build, constraints, out, tool, settings, modes, corners, jobs):
     (out / "inputs.tsv").write_text("".join(f"{sha256(path)}\t{path}\n"
                                             for path in input_files(build, constraints, modes, corners)))
 
-    sessions = [Session(mode, corner, constraints / f"{mode}.sdc", out / f"{mode}_{corner}")
-                for mode in modes for corner in corners]
+    inside = inside or {}
+    sessions = [Session(mode, corner, constraints / f"{mode}.sdc", out / f"{mode}_{corner}", top_references,
+                        inside.get(mode, "")) for mode in modes for corner in corners]
     print(f"flat: {len(sessions)} sessions, {jobs} at a time", flush=True)
     start = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
@@ -364,7 +418,7 @@ def check(build, constraints, out, tool, settings, modes, corners, jobs):
 
 
 def self_test(arguments, tool, settings):
-    """Feeds the check inputs that must fail in five ways and expects each to be caught."""
+    """Feeds the check inputs that must fail in six ways and expects each to be caught."""
     work = Path(arguments.out).resolve() / "self_test"
     if work.exists():
         shutil.rmtree(work)
@@ -400,19 +454,17 @@ def self_test(arguments, tool, settings):
         if report.exists():
             text = report.read_text()
             report.write_text(text[:text.find("slack (")])
-        read_session(session, session.folder / "session.log")
+        read_session(session, [session.folder / "constraints.log", session.folder / "session.log"])
         read_paths(session)
         expect("a worst path report cut short", [f"{session.name}: {fault}" for fault in session.faults],
                r"^func slow: worst setup path unreadable")
 
     # Delay one leaf buffer of slice 1's tree by 300 ps, which spreads phase 1 past its limit
-    late = work / "late_leaf" / "constraints"
-    shutil.copytree(constraints, late)
-    with open(late / "shift.sdc", "a") as handle:
-        handle.write("\n# slow leaf buffer in slice 1\n"
-                     "set leaf [get_full_name [lindex [get_cells u_slice1/clkbuf_leaf_*] 0]]\n"
-                     "set_assigned_delay -cell -from [get_pins $leaf/A] -to [get_pins $leaf/Y] 300\n")
-    failures = check(build, late, work / "late_leaf", tool, settings, ["shift"], ["slow"], arguments.jobs)
+    leaf = ("\n# slow leaf buffer in slice 1\n"
+            "set leaf [get_full_name [lindex [get_cells u_slice1/clkbuf_leaf_*] 0]]\n"
+            "set_assigned_delay -cell -from [get_pins $leaf/A] -to [get_pins $leaf/Y] 300\n")
+    failures = check(build, constraints, work / "late_leaf", tool, settings, ["shift"], ["slow"], arguments.jobs,
+                     inside={"shift": leaf})
     expect("a late leaf in phase 1", failures, r"^shift slow: scan_clk1 skew")
 
     # Name a port that the unit does not have
@@ -422,6 +474,12 @@ def self_test(arguments, tool, settings):
         handle.write("\n# port that does not exist\nset_false_path -from [get_ports no_such_port]\n")
     failures = check(build, unknown, work / "unknown_port", tool, settings, ["func"], ["slow"], arguments.jobs)
     expect("a constraint that matches nothing", failures, r"^func slow: constraint message: .*no_such_port")
+
+    # Read the constraints straight into the flat unit, which counts the port budgets from a slice register
+    failures = check(build, constraints, work / "slice_reference", tool, settings, ["capture"], ["slow"],
+                     arguments.jobs, top_references=False)
+    expect("port budgets counted from a slice register", failures,
+           r"^capture slow: port budgets on clk count from u_slice\d/")
 
     # Leave out the slice's parasitics
     partial = work / "no_slice_parasitics" / "build"
