@@ -269,7 +269,8 @@ bist-sim-self-test:
 # Four sessions run side by side at two threads each.
 FLAT_TIMING = $(BUILD)/flat_timing
 FLAT_TIMING_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v \
-    $(foreach corner,slow typical fast,$(BUILD)/$(level)/final_$(corner).spef))
+    $(foreach corner,slow typical fast,$(BUILD)/$(level)/final_$(corner).spef)) \
+    $(foreach corner,slow typical fast,$(BUILD)/rtu_slice/rtu_slice_$(corner).lib)
 FLAT_TIMING_RUN = python3 scripts/flat_timing.py --build $(BUILD) --constraints $(CONSTRAINTS)/rtu \
     --layout-tool "$(PNR)" --jobs 4 --threads $(THREADS) --flow-home $(FLOW_HOME) --vt-flavors "$(VT_FLAVORS)"
 
@@ -279,8 +280,8 @@ flat-timing: $(FLAT_TIMING_INPUTS)
 	@echo "stage: flat timing of the unit"
 	@$(FLAT_TIMING_RUN) --out $(FLAT_TIMING)
 
-# The same with a cut clock period, a worst path report cut short, a late leaf of a shift tree, an unknown port and
-# missing parasitics, each of which must fail
+# The same with a cut clock period, a worst path report cut short, a late leaf of a shift tree, an unknown port,
+# missing parasitics and port budgets read against the flat unit's registers, each of which must fail
 flat-timing-self-test: $(FLAT_TIMING_INPUTS)
 	@echo "stage: flat timing self-test"
 	@$(FLAT_TIMING_RUN) --out $(FLAT_TIMING) --self-test

@@ -998,11 +998,16 @@ the slice's views and the mean clock arrival of the flat unit, as follows.
   sign-off, which reads the slice through its view (18.5 ps against 8.1 ps at
   FF in run R18), so the views need no margin of their own. Inside a slice the
   flat unit and the slice's own sign-off agree within 1 ps.
-* The flat unit counts the port budgets from the mean clock arrival over all
-  registers, nine in ten of them in the slices, and from a reference register
-  in a slice, which shares none of the top's tree below the clock port. Its
-  input ends therefore keep 14 ps less hold slack than the top alone at FF, at
-  most 18 ps (run R18, trial 3). The top's stages time the functional
+* Up to release 1.2 the flat unit counted the port budgets from the mean
+  clock arrival over all registers, nine in ten of them in the slices, and
+  from a reference register in a slice, which shares none of the top's tree
+  below the clock port. Its input ends then kept 14 ps less hold slack than
+  the top alone at FF, at most 18 ps (run R18, trial 3). Since release 1.3 the
+  flat timing check reads each mode's constraints on the top alone with the
+  slice's timing view, as sign-off does, so the budgets count from a register
+  of the top near the mean of the top's own registers (run R24). The
+  allowances below were sized for the earlier reading and are kept, because
+  the layout of release 1.2 is kept. The top's stages time the functional
   inputs 20 ps earlier than the constraints, and the ring inputs
   10 ps earlier. The ring inputs' budget is half the period and their hold
   delay stands on their setup paths: with 20 ps they set the top's least setup
