@@ -704,7 +704,12 @@ Where requests meet
        cycle
      - Both bins enter the ready set, which takes both in one cycle, and
        issue picks among the ready bins round-robin. Each bin is closed and
-       queued exactly once.
+       queued exactly once. Once a bin is ready, every other bin of its slice
+       is taken at most once before it. At the port, at most 63 other bundles
+       of the slice are broadcast after the bin is ready and before its own
+       broadcast, besides the two that the bundle contexts may already hold.
+       A bin of a node that the other context has waited on for longer than
+       a hit takes is passed over and can wait another round.
    * - Two rays with one node in pipeline cycles 4 and 5
      - The ray in cycle 4 takes the bin that the ray in cycle 5 ends with,
        including a bin newly taken from the free map. If that bin closed, the

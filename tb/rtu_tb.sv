@@ -36,6 +36,14 @@ module rtu_tb;
   localparam int FIRST_BEAT_EARLIEST = 4;
   localparam int REFILL_EARLIEST = 1;
 
+  // Bins of a slice, and the bundles that its two contexts may hold, still to be broadcast, when a bin is ready
+  localparam int BINS = 64;
+  localparam int ORDER_CONTEXTS = 2;
+
+  // Cycles from a result until its ray's bin can be picked: the port register, pipeline cycles 1 to 5, the ready
+  // set and the pick
+  localparam int ORDER_SETTLE = 8;
+
   // Cycles that binning may add to the spread of a bundle's rays beyond AGE rounds of one cycle: the sweep's
   // visit after the last round, the eviction and the arrival path
   localparam int SPAN_SLACK = 8;
@@ -379,6 +387,17 @@ module rtu_tb;
   int          first_beat_fast [LANES][2];
   int          refill_fast [LANES][2];
 
+  // Ready order. A ray that a result rebins while its lane holds no more rays than bins cannot park, so its bin
+  // cycle is known.
+  bit          bin_known [IDS];
+  int          lane_rays [LANES];
+  longint      broadcast_seen [LANES][$];
+  logic [23:0] broadcast_seen_node [LANES][$];
+  longint      stream_broadcast [LANES][2];
+  bit          stream_known [LANES][2];
+  int          order_bundles;
+  int          order_most;
+
   // Test pins pulsed while the clocks are low
   int          test_pulses;
 
@@ -447,6 +466,8 @@ module rtu_tb;
     if (span_bundles > 0)
       $display("lone bins: %0d partial bundles checked, the widest held rays binned over %0d cycles", span_bundles,
                span_widest);
+    $display("ready order: %0d bundles checked, at most %0d bundles of their lane broadcast after they were ready",
+             order_bundles, order_most);
     $display("issue: %0d %0d %0d %0d %0d %0d %0d %0d first beats %0d cycles after their broadcast, %0d %0d %0d %0d %0d %0d %0d %0d broadcasts in the cycle after the last beat of their buffer (lanes 0 to 3, buffers 0 and 1)",
              first_beat_fast[0][0], first_beat_fast[0][1], first_beat_fast[1][0], first_beat_fast[1][1],
              first_beat_fast[2][0], first_beat_fast[2][1], first_beat_fast[3][0], first_beat_fast[3][1],
@@ -576,6 +597,8 @@ module rtu_tb;
     final_known[id] = 1'b0;
     tests_seen[id] = 0;
     bin_ready[id] = cycle;
+    bin_known[id] = 1'b0;
+    lane_rays[int'(id[9:8])]++;
     in_flight++;
     if (in_flight > max_in_flight)
       max_in_flight = in_flight;
@@ -632,6 +655,7 @@ module rtu_tb;
     if (status[0])
       hit_retirements++;
     id_active[id] = 1'b0;
+    lane_rays[int'(id[9:8])]--;
     in_flight--;
     retired++;
     retired_since_reset++;
@@ -706,6 +730,7 @@ module rtu_tb;
       return;
     stream_open[lane][buffer] = 1'b0;
     check_span(lane, buffer);
+    check_order(lane, buffer);
     waited = stream_first[lane][buffer] - stream_earliest[lane][buffer];
     if (stream_floor[lane][buffer] == 0 || stream_beats[lane][buffer] >= FULL_BUNDLE ||
         stream_earliest[lane][buffer] < stream_floor_since[lane][buffer])
@@ -737,6 +762,52 @@ module rtu_tb;
                      lane, stream_beats[lane][buffer], stream_node[lane][buffer], span, current_age));
   endtask
 
+  // keep the recent broadcasts of each lane
+  task automatic note_order(input int lane, input logic [23:0] node);
+    broadcast_seen[lane].push_back(cycle);
+    broadcast_seen_node[lane].push_back(node);
+    if (broadcast_seen[lane].size() > 4 * BINS) begin
+      void'(broadcast_seen[lane].pop_front());
+      void'(broadcast_seen_node[lane].pop_front());
+    end
+  endtask
+
+  // Once a bin is ready, at most BINS - 1 other bins of its slice are taken before it, unless it is passed over
+  // for the node that the other context waits for, whose broadcast then comes while it waits. A full bin is ready
+  // once its last ray is binned, a partial one at the latest AGE + 1 sweeper rounds of BINS cycles after that.
+  task automatic check_order(input int lane, input logic buffer);
+    longint ready;
+    int ahead;
+    bit passed;
+    if (!stream_known[lane][buffer] || !config_known)
+      return;
+    if (stream_beats[lane][buffer] >= FULL_BUNDLE)
+      ready = stream_latest[lane][buffer] + ORDER_SETTLE;
+    else if (current_age != 8'd0 && stream_latest[lane][buffer] >= age_since)
+      ready = stream_latest[lane][buffer] + longint'(int'(current_age) + 1) * BINS + ORDER_SETTLE;
+    else
+      return;
+    ahead = 0;
+    passed = 1'b0;
+    for (int i = broadcast_seen[lane].size() - 1; i >= 0; i--) begin
+      if (broadcast_seen[lane][i] < stream_latest[lane][buffer])
+        break;
+      if (broadcast_seen[lane][i] != stream_broadcast[lane][buffer] &&
+          broadcast_seen_node[lane][i] == stream_node[lane][buffer])
+        passed = 1'b1;
+      if (broadcast_seen[lane][i] > ready && broadcast_seen[lane][i] < stream_broadcast[lane][buffer])
+        ahead++;
+    end
+    if (passed)
+      return;
+    order_bundles++;
+    if (ahead > order_most)
+      order_most = ahead;
+    if (ahead > BINS - 1 + ORDER_CONTEXTS)
+      fail($sformatf("lane %0d: bundle of %0d rays at node %0d was broadcast after %0d other bundles of its lane, although it was ready at cycle %0d, so more than the %0d other bins were taken before it",
+                     lane, stream_beats[lane][buffer], stream_node[lane][buffer], ahead, ready, BINS - 1));
+  endtask
+
   // A bundle streams one beat a cycle. A beat may only wait for a retirement credit, when its result can retire
   // the ray, or for one record write of a ray that has just arrived in its slice.
   task automatic follow_stream(input int lane, input logic [7:0] slot, input logic [4:0] tag, input logic buffer,
@@ -759,6 +830,8 @@ module rtu_tb;
       stream_node[lane][buffer] = node;
       stream_span[lane][buffer] = span_check;
       stream_latest[lane][buffer] = ready;
+      stream_broadcast[lane][buffer] = broadcast_cycle[lane][buffer];
+      stream_known[lane][buffer] = 1'b1;
       note_first_beat(lane, buffer);
       check_rounds(lane, node);
     end else begin
@@ -784,6 +857,8 @@ module rtu_tb;
       stream_earliest[lane][buffer] = ready;
     if (ready > stream_latest[lane][buffer])
       stream_latest[lane][buffer] = ready;
+    if (!id_active[{2'(lane), slot}] || !bin_known[{2'(lane), slot}])
+      stream_known[lane][buffer] = 1'b0;
     stream_last[lane][buffer] = cycle;
     stream_beats[lane][buffer]++;
   endtask
@@ -1050,6 +1125,7 @@ module rtu_tb;
       end
     end
     bin_ready[id] = cycle;
+    bin_known[id] = lane_rays[int'(id[9:8])] <= BINS;
     if (depth[id] == 0) begin
       final_known[id] = 1'b1;
       final_status[id] = {overflowed[id], 1'b0};
@@ -1101,6 +1177,7 @@ module rtu_tb;
         buffer_valid[bnd_node_lane][bnd_node_buf] = 1'b1;
         buffer_record[bnd_node_lane][bnd_node_buf] = loaded;
         note_broadcast(int'(bnd_node_lane), bnd_node_buf);
+        note_order(int'(bnd_node_lane), loaded[55:32]);
         end_stream(int'(bnd_node_lane), bnd_node_buf);
         broadcast_waiting[bnd_node_lane][bnd_node_buf] = 1'b1;
       end
@@ -1272,6 +1349,9 @@ module rtu_tb;
       broadcast_waiting[lane] = '{1'b0, 1'b0};
       stream_open[lane] = '{1'b0, 1'b0};
       arrival_cycles[lane].delete();
+      broadcast_seen[lane].delete();
+      broadcast_seen_node[lane].delete();
+      lane_rays[lane] = 0;
     end
     accepted_since_reset = 0;
     retired_since_reset = 0;
@@ -2056,6 +2136,8 @@ module rtu_tb;
     age_since = 0;
     span_bundles = 0;
     span_widest = 0;
+    order_bundles = 0;
+    order_most = 0;
 
     window_start_cycle = 0;
     window_end_cycle = 0;
@@ -2084,6 +2166,7 @@ module rtu_tb;
       final_prim[id] = '0;
       tests_seen[id] = 0;
       bin_ready[id] = 0;
+      bin_known[id] = 1'b0;
       for (int j = 0; j < STACK_DEPTH; j++)
         stack[id][j] = '0;
     end
@@ -2126,6 +2209,9 @@ module rtu_tb;
       stream_span[lane] = '{1'b0, 1'b0};
       stream_latest[lane] = '{0, 0};
       refill_fast[lane] = '{0, 0};
+      lane_rays[lane] = 0;
+      stream_broadcast[lane] = '{0, 0};
+      stream_known[lane] = '{1'b0, 1'b0};
       for (int i = 0; i < SCHEDULE; i++) begin
         sched_valid[lane][i] = 1'b0;
         sched_epoch[lane][i] = 0;
