@@ -298,3 +298,8 @@ fails = "bench:run/test=core_reset"
 [[fault]]
 patch = "tests/faults/dr17_cache_valid_after_bist.patch"
 fails = "bench:run/test=bist"
+
+# Round-robin order of the ready bins
+[[fault]]
+patch = "tests/faults/ready_pick_takes_bin_17.patch"
+fails = "bench:run/test=age"
