@@ -14,4 +14,10 @@ module rtu_clock_gate (
     .GCLK (gated_clk)
   );
 
+  // The gated clock must rise only with clk. A rise on the falling edge makes half-cycle paths to the flops behind it.
+  always @(posedge gated_clk) begin
+    gated_clock_rises_with_clock : assert (clk === 1'b1)
+      else $error("rtu_clock_gate: gated_clk rose while clk was %b", clk);
+  end
+
 endmodule
