@@ -298,3 +298,8 @@ fails = "bench:run/test=core_reset"
 [[fault]]
 patch = "tests/faults/dr17_cache_valid_after_bist.patch"
 fails = "bench:run/test=bist"
+
+# Clock gate whose gated clock rises on the falling edge
+[[fault]]
+patch = "tests/faults/stamp_gate_clock_inverted.patch"
+fails = "bench:run/test=bins"
