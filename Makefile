@@ -349,6 +349,14 @@ targets-self-test: $(TARGETS_INPUTS)
 latency:
 	@$(TARGETS_RUN) --only latency
 
+# Proofs that the directory wrapper's BIST read, stuck on in a copy, changes no port, each run with a variant
+# that must fail
+PROOF_SECONDS ?= 300
+
+.PHONY: proofs
+proofs:
+	@BUILD_DIR=$(BUILD)/formal PROOF_SECONDS=$(PROOF_SECONDS) sh formal/run.sh
+
 # Four-state simulation of the top's RTL: no control output unknown after reset
 xcheck:
 	@BUILD_DIR=$(BUILD)/xcheck sh tests/xcheck/run.sh
