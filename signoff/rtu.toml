@@ -303,3 +303,8 @@ fails = "bench:run/test=bist"
 [[fault]]
 patch = "tests/faults/ready_pick_takes_bin_17.patch"
 fails = "bench:run/test=age"
+
+# Clock gate whose gated clock rises on the falling edge
+[[fault]]
+patch = "tests/faults/stamp_gate_clock_inverted.patch"
+fails = "bench:run/test=bins"
