@@ -382,6 +382,19 @@ module rtu_tb;
   // Test pins pulsed while the clocks are low
   int          test_pulses;
 
+  // Accesses in the first cycle after a reset
+  bit          first_access_on;
+  int          first_ray;
+  longint      first_ray_edge;
+  logic [9:0]  first_ray_id;
+  bit          first_ray_retired;
+  bit          first_result;
+  bit          first_fill;
+  longint      first_fill_edge;
+  bit          broadcast_quiet;
+  bit          old_address;
+  int          first_ring_token;
+
   // Until the first result of a lane in a span phase, every ray of the slice waits at the root, whose bin is then
   // the only open one. A round visits it every cycle, so a partial bin at the root takes rays for AGE cycles.
   bit          span_check;
@@ -1190,6 +1203,43 @@ module rtu_tb;
       fail("ring_out_valid unknown");
   end
 
+  // First accesses after a reset
+
+  always @(posedge clk) begin
+    longint edge_number;
+    edge_number = cycle - release_cycle + 1;
+
+    if (checks_on && in_reset_window && ray_ready && !ray_valid)
+      fail("ray_ready high during the core reset with no ray offered");
+
+    // the ray offered at the release waits for ray_ready, then retires once
+    if (checks_on && first_ray >= 0 && first_ray_edge < 0 && ray_valid && ray_ready && !in_reset_window) begin
+      first_ray_edge = edge_number;
+      first_ray_id = ray_id;
+      if (ray_data !== ray_record(first_ray))
+        fail($sformatf("ray %0d offered at the end of the reset was replaced before it was taken", first_ray));
+    end
+    if (checks_on && first_ray_edge > 0 && !first_ray_retired && ret_valid && ret_ready && !in_reset_window &&
+        ret_id == first_ray_id)
+      first_ray_retired = 1'b1;
+
+    // fill beat that waited at the release
+    if (first_fill && first_fill_edge < 0 && nf_rvalid && nf_rready)
+      first_fill_edge = edge_number;
+
+    // The node cache starts empty after a core reset and drops the fills of earlier reads, so nothing can be
+    // broadcast before a read issued after the reset is accepted.
+    if (checks_on && broadcast_quiet && bnd_node_valid)
+      fail($sformatf("node %0d broadcast to lane %0d after the core reset, before any read issued after it",
+                     bnd_node_data[55:32], bnd_node_lane));
+    if (nf_arvalid && nf_arready) begin
+      if (old_address)
+        old_address = 1'b0;
+      else
+        broadcast_quiet = 1'b0;
+    end
+  end
+
   // Watchdog
 
   always @(posedge clk) begin
@@ -1283,8 +1333,10 @@ module rtu_tb;
   endtask
 
   // Core reset alone. An arready_percent other than -1 sets the L1's address acceptance from the
-  // arready_edge-th clock edge of the reset on.
-  task automatic core_reset_pulse(input int hold, input int arready_percent = -1, input int arready_edge = GRACE);
+  // arready_edge-th clock edge of the reset on. With fills_early set, the L1 offers the beats of all its open reads
+  // once nf_rready is held low, so that one still waits at the release.
+  task automatic core_reset_pulse(input int hold, input int arready_percent = -1, input int arready_edge = GRACE,
+                                  input bit fills_early = 1'b0);
     int arready_before;
     @(posedge clk);
     #(clk_period * (0.1 + 0.8 * $urandom_range(99) / 100.0) * 1ns);
@@ -1298,12 +1350,23 @@ module rtu_tb;
     @(negedge clk);
     drop_rays();
     reset_held = 1'b1;
+    if (fills_early)
+      foreach (l1.fills[i])
+        l1.fills[i].due = cycle;
     repeat (hold) @(posedge clk);
     l1.arready_percent = arready_before;
     #(clk_period * (0.1 + 0.8 * $urandom_range(99) / 100.0) * 1ns);
+
+    // Hold the reset on until a result of an earlier beat is at the port for the first edge after the release.
+    // The intersection unit returns results within 24 cycles, so a short hold is needed for this.
+    while (first_access_on && res_valid == 4'd0 && results_open() > 0) begin
+      @(posedge clk);
+      #(clk_period * 0.5 * 1ns);
+    end
     rst_n = 1'b1;
     reset_held = 1'b0;
     release_cycle = cycle;
+    start_first_access();
     repeat (RELEASE_EDGES) @(posedge clk);
     progress_cycle = cycle;
   endtask
@@ -1317,9 +1380,13 @@ module rtu_tb;
     repeat (hold) @(posedge ring_clk);
     #(ring_period * 0.4 * 1ns);
     ring_rst_n = 1'b1;
+    if (first_access_on)
+      ring_send_now(OP_WRITE, REG_AGE, 32'd99, first_ring_token);
     fork
       begin
         repeat (RING_GRACE) @(posedge ring_clk);
+        if (first_access_on)
+          check_ring_dropped("ring reset");
         ring.checks_on = 1'b1;
       end
     join_none
@@ -1346,11 +1413,80 @@ module rtu_tb;
     rst_n = 1'b1;
     reset_held = 1'b0;
     release_cycle = cycle;
+    start_first_access();
+    if (first_access_on)
+      ring_send_now(OP_WRITE, REG_RING_STATUS, 32'd1, first_ring_token);
     repeat (RELEASE_EDGES) @(posedge clk);
     progress_cycle = cycle;
     repeat (RING_GRACE) @(posedge ring_clk);
+    if (first_access_on)
+      check_ring_dropped("both resets");
     ring.checks_on = 1'b1;
-    clear_core_reset_flag(1'b0);
+    clear_core_reset_flag(first_access_on);
+  endtask
+
+  // Note what meets the release of a core reset, and offer a ray in the first cycle after it
+  task automatic start_first_access();
+    broadcast_quiet = 1'b1;
+    old_address = nf_arvalid;
+    first_ray = -1;
+    first_ray_edge = -1;
+    first_ray_retired = 1'b0;
+    first_result = res_valid != 4'd0;
+    first_fill = nf_rvalid;
+    first_fill_edge = -1;
+    if (!first_access_on)
+      return;
+    release_phase();
+    if (offered < 0 && drive_on && !pools_mode && next_ray < phase_end) begin
+      offered = next_ray;
+      ray_valid = 1'b1;
+      ray_data = ray_record(next_ray);
+    end
+    first_ray = offered;
+  endtask
+
+  // Check the ray offered at the release of a core reset, and report what met the release
+  task automatic check_first_access(input string name, input bit port_traffic);
+    if (first_ray < 0)
+      fail($sformatf("%s: no ray was offered in the first cycle after the release", name));
+    else if (first_ray_edge < 0)
+      fail($sformatf("%s: ray %0d offered in the first cycle after the release was never taken", name, first_ray));
+    else if (first_ray_edge <= RELEASE_EDGES)
+      fail($sformatf("%s: ray %0d taken at edge %0d after the release, inside the reset", name, first_ray,
+                     first_ray_edge));
+    else if (!first_ray_retired)
+      fail($sformatf("%s: ray %0d taken as ID %03h but never retired", name, first_ray, first_ray_id));
+    if (port_traffic && !first_result)
+      fail($sformatf("%s: no result reached the port in the first cycle after the release", name));
+    if (port_traffic && !first_fill)
+      fail($sformatf("%s: no fill beat waited at the port in the first cycle after the release", name));
+    if (first_fill && first_fill_edge >= 0 && first_fill_edge <= RELEASE_EDGES)
+      fail($sformatf("%s: fill beat taken at edge %0d after the release, inside the reset", name, first_fill_edge));
+    $display("%s: ray %0d offered from the release, taken at edge %0d as ID %03h%s, result at the first edge %0b, fill beat waiting %0b taken at edge %0d",
+             name, first_ray, first_ray_edge, first_ray_id, first_ray_retired ? " and retired" : "", first_result,
+             first_fill, first_fill_edge);
+    first_ray = -1;
+  endtask
+
+  // Put a request on ring_in between two ring clock edges, so that the node samples it at the next edge
+  task automatic ring_send_now(input logic [1:0] op, input logic [7:0] register, input logic [31:0] data,
+                               output int token);
+    if (ring_in_valid)
+      fail("ring_in is not free for a request in the first ring cycle after a reset");
+    ring.send(op, register, data, token);
+    void'(ring.send_queue.pop_back());
+    ring.sent[token] = 1'b1;
+    ring.ring_in_valid = 1'b1;
+    {ring.ring_in_op, ring.ring_in_err, ring.ring_in_addr, ring.ring_in_data} = ring.request[token];
+  endtask
+
+  // A request that the node sampled while its reset was still on gets no response
+  task automatic check_ring_dropped(input string name);
+    if (ring.done[first_ring_token])
+      fail($sformatf("%s: request in the first ring cycle after the release was answered (err %0b data %08h)", name,
+                     ring.response_err[first_ring_token], ring.response_data[first_ring_token]));
+    ring.done[first_ring_token] = 1'b1;
   endtask
 
   // Register access
@@ -1735,6 +1871,7 @@ module rtu_tb;
     if (test_pulses == 0)
       fail("the test pins were never pulsed during traffic");
     check_counters();
+    reg_expect(REG_RING_STATUS, 32'd0, '1);
   endtask
 
   // Core reset alone in mid-traffic, three times, then both resets
@@ -1750,6 +1887,7 @@ module rtu_tb;
     reg_write(REG_CTRL, 32'd1);
     repeat (60) @(posedge clk);
     $display("core reset with %0d fills and %0d results open, nf_arvalid %0b", fills_open(), results_open(), nf_arvalid);
+    first_access_on = 1'b1;
     core_reset_pulse(40, 100, 2);
     l1.arready_percent = 30;
     l1.lat_min = 20;
@@ -1758,6 +1896,7 @@ module rtu_tb;
     clear_core_reset_flag(1'b1);
     wait_sent();
     finish_phase(0);
+    check_first_access("core reset with long fills", 1'b0);
     check_counters();
     reg_expect(REG_STATUS, 32'd0, 32'd3);
 
@@ -1768,13 +1907,15 @@ module rtu_tb;
     while (!(ret_valid && !ret_ready))
       @(posedge clk);
     $display("core reset with retirements waiting, %0d fills and %0d results open", fills_open(), results_open());
-    core_reset_pulse(25, 0);
+    core_reset_pulse(8, 0, GRACE, 1'b1);
     release_phase();
     clear_core_reset_flag(1'b1);
     ready_mode = READY_RANDOM;
     l1.inject_error = 1'b1;
     wait_sent();
     finish_phase(1);
+    check_first_access("core reset with results due", 1'b1);
+    first_access_on = 1'b0;
     check_counters();
     reg_expect(REG_STATUS, 32'd1, 32'd3);
     core_reset_pulse(10);
@@ -1785,10 +1926,13 @@ module rtu_tb;
     // both resets in mid-traffic
     wait_busy(2, 300);
     $display("both resets with %0d fills and %0d results open", fills_open(), results_open());
+    first_access_on = 1'b1;
     power_on(20);
     release_phase();
     wait_sent();
     finish_phase(2);
+    check_first_access("both resets", 1'b0);
+    first_access_on = 1'b0;
     check_counters();
     if (lost == 0)
       fail("no ray was in flight at a reset");
@@ -1889,6 +2033,8 @@ module rtu_tb;
     ring.access(OP_WRITE, REG_ROOT, 32'h123, answered, err, value);
     if (!answered || !err)
       fail($sformatf("write during the core reset: answered %0b err %0b", answered, err));
+    // keep ring_in free for a read in the first ring cycle after the release
+    ring.foreign_percent = 0;
     reg_expect(REG_RING_STATUS, 32'd1, 32'd1);
     reg_write(REG_RING_STATUS, 32'd1);
     reg_expect(REG_RING_STATUS, 32'd1, 32'd1);
@@ -1896,8 +2042,9 @@ module rtu_tb;
       fail("the core reset ended before the accesses during it");
     else
       @(posedge rst_n);
-    ring.send(OP_READ, REG_ID, '0, first);
+    ring_send_now(OP_READ, REG_ID, '0, first);
     ring.wait_response(first, 400, answered, err, value);
+    ring.foreign_percent = 10;
     if (!answered || !err)
       fail($sformatf("read in the first ring cycle after the core reset: answered %0b err %0b", answered, err));
     release_phase();
@@ -1915,6 +2062,7 @@ module rtu_tb;
     ring.send(OP_READ, REG_RAYS_IN, '0, first);
     while (!ring.sent[first])
       @(posedge ring_clk);
+    first_access_on = 1'b1;
     ring_reset_pulse(6);
     ring.send(OP_READ, REG_ID, '0, first);
     release_phase();
@@ -1925,6 +2073,7 @@ module rtu_tb;
     reg_expect(REG_ID, ID_VALUE, '1);
     reg_expect(REG_AGE, 32'd24, '1);
     reg_expect(REG_RING_STATUS, 32'd0, '1);
+    first_access_on = 1'b0;
     wait_sent();
     finish_phase(1);
     check_counters();
@@ -2051,6 +2200,17 @@ module rtu_tb;
     rounds_margin = 0;
     window_open = 1'b0;
     test_pulses = 0;
+    first_access_on = 1'b0;
+    first_ray = -1;
+    first_ray_edge = -1;
+    first_ray_id = '0;
+    first_ray_retired = 1'b0;
+    first_result = 1'b0;
+    first_fill = 1'b0;
+    first_fill_edge = -1;
+    broadcast_quiet = 1'b0;
+    old_address = 1'b0;
+    first_ring_token = 0;
     span_check = 1'b0;
     span_start = 0;
     age_since = 0;
