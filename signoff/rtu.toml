@@ -298,3 +298,16 @@ fails = "bench:run/test=core_reset"
 [[fault]]
 patch = "tests/faults/dr17_cache_valid_after_bist.patch"
 fails = "bench:run/test=bist"
+
+# First accesses after the resets
+[[fault]]
+patch = "tests/faults/reset_dealer_power_only.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/reset_ring_node_unsynchronized.patch"
+fails = "bench:run/test=ring"
+
+[[fault]]
+patch = "tests/faults/reset_cache_kept_through_core_reset.patch"
+fails = "bench:run/test=core_reset"
