@@ -308,3 +308,16 @@ fails = "bench:run/test=age"
 [[fault]]
 patch = "tests/faults/stamp_gate_clock_inverted.patch"
 fails = "bench:run/test=bins"
+
+# First accesses after the resets
+[[fault]]
+patch = "tests/faults/reset_dealer_power_only.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/reset_ring_node_unsynchronized.patch"
+fails = "bench:run/test=ring"
+
+[[fault]]
+patch = "tests/faults/reset_cache_kept_through_core_reset.patch"
+fails = "bench:run/test=core_reset"
