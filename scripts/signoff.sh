@@ -52,7 +52,7 @@ if [ ${#failed[@]} -ne 0 ]; then
 fi
 
 # Run the project's own checks of the routed unit beside the slice's sign-off
-for check in xcheck targets flat-timing ir-drop bist-sim bist-sim-self-test; do
+for check in xcheck proofs targets flat-timing flat-timing-self-test ir-drop bist-sim bist-sim-self-test; do
     make "$check" BUILD="$build" > "$logs/$check.log" 2>&1
     status=$?
     tail -n 3 "$logs/$check.log"
