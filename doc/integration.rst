@@ -11,7 +11,7 @@ behavior at each port, and *Frauenfeld-RTU specification* gives the budgets
 behind the figures below.
 
 Figures that a layout run measured are collected in one table, under Figures
-of run R23. All other numbers are properties of the design and its
+of run R24. All other numbers are properties of the design and its
 constraints.
 
 Placement and pins
@@ -222,7 +222,7 @@ still reaches the slices' multiplexers.
 Register banks of eight or more bits are gated by ``ICGx1_ASAP7_75t_R`` clock
 gates whose test enable is ``scan_en``, so every gate is open in shift. The
 clock insertion delay of the block is carried in its Liberty view. The shift
-clocks' arrivals at the scan flops are in Figures of run R23.
+clocks' arrivals at the scan flops are in Figures of run R24.
 
 Resets
 ======
@@ -346,7 +346,20 @@ package and the bumps are outside that 3% and the chip must budget them
 separately. The peak is the coherent workload's window in which the bins are
 full. The IR maps of both cases, functional operation (``func``) and shift,
 come with the hand-off for each level and rail, and the drops and the power
-are in Figures of run R23.
+are in Figures of run R24.
+
+The maps below show the worse rail of each case at 1.25 times peak power,
+written by ``make ir-drop`` on run R23 (top on the left, slice on the right).
+
+.. image:: images/ir_rtu_func_VSS.png
+   :width: 45%
+.. image:: images/ir_rtu_slice_func_VDD.png
+   :width: 45%
+
+.. image:: images/ir_rtu_shift_VSS.png
+   :width: 45%
+.. image:: images/ir_rtu_slice_shift_VDD.png
+   :width: 45%
 
 Node fill tie-offs
 ==================
@@ -467,7 +480,7 @@ The block has 141 scan chains, each running from one ``scan_in`` bit to the
 
 Every register of the block is on a chain, except the eight asynchronous flops
 of the four reset synchronizers, which the patterns cannot load. The chain
-lengths are in Figures of run R23. The scan flops have only an inverting
+lengths are in Figures of run R24. The scan flops have only an inverting
 output, so a chain inverts its data at some flops. The chain file of each
 level in the hand-off gives the order and polarity of every chain, one line a
 chain position (chain, position, instance, and whether the bit there is the
@@ -626,15 +639,18 @@ handoff-check-self-test`` feeds it damaged copies, each of which must fail,
 and ``make handoff-self-test`` does the same for ``make handoff`` with a stale
 or missing view and a run without a name.
 
-Figures of run R23
+Figures of run R24
 ==================
 
-The figures below come from run R23, ``make signoff THREADS=8
-SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``bd6b0bb`` (release
-1.2): its layout, the sign-off command's runs of both levels, the project's
+The figures below come from run R24, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``ab7c498`` (release
+1.3): its layout, the sign-off command's runs of both levels, the project's
 own checks on the same layout and the read-back of the hand-off that ``make
-handoff RUN=R23`` gathered from its build. Both levels were laid out again for
-release 1.2, so every view differs from release 1.1's.
+handoff RUN=R24`` gathered from its build. Release 1.3 changed tests only, and
+its layout repeats release 1.2's (run R23) byte for byte in every netlist, DEF
+and SPEF, so the views equal release 1.2's but for the GDS files' date
+stamps. The flat timing check counts the port budgets from the top's own
+registers since release 1.3, which changed its figures.
 
 .. list-table::
    :header-rows: 1
@@ -650,7 +666,7 @@ release 1.2, so every view differs from release 1.1's.
      - sign-off
    * - setup at SS / hold at FF, unit flat, all modes
      -
-     - +11.4 / +8.2 ps
+     - +13.4 / +10.1 ps
      - ``make flat-timing``
    * - clock insertion, mean register arrival, SS / FF
      - ``clk`` 258.3 / 151.1 ps, ``scan_clk`` 257.3 / 150.0 ps
@@ -761,7 +777,7 @@ Known limits
   they drive untimed. The sign-off command and the layout tool time them.
 - The read-back times with the kit's Liberty files as they are, so its SS
   slacks differ from sign-off's by some picoseconds (compare the two rows in
-  Figures of run R23).
+  Figures of run R24).
 - The flat timing judges the nominal spread of each shift clock's arrival
   against the 100 ps that the specification allows. With the 5% derates on
   each arrival added, phase 0 spreads past it (109.2 ps at SS in run R23), and the

@@ -292,6 +292,26 @@ follows the table.
      - 0
      - 23,678
      - 86,881
+   * - R24
+     - rtu_slice
+     - detailed route, GDS, sign-off
+     - +80.7
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 32,709
+     - 11,002
+   * - R24
+     - rtu
+     - detailed route, GDS, sign-off
+     - +13.5
+     - 0
+     - +8.4
+     - none
+     - 0
+     - 23,678
+     - 86,881
 
 Cells count standard cells without taps and macros; area is cell and macro
 area (the top counts the four slices as macros). Overflow and DRC are filled in
@@ -332,6 +352,9 @@ The records, one a run:
   slice and SIGNOFF FAIL for the top on three slew pins
 * R23: release run of release 1.2 from a clean checkout of ``bd6b0bb``,
   SIGNOFF PASS at both levels with the release bars; release 1.2
+* R24: release run of release 1.3 from a clean checkout of ``ab7c498``,
+  SIGNOFF PASS at both levels with the release bars, the layout equal to
+  R23's; release 1.3
 
 ``signoff.csv`` holds the main figures of both levels as the sign-off command
 wrote them with ``--record``, and later runs compare their figures with it.
