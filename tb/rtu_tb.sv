@@ -5,7 +5,7 @@ module rtu_tb;
 
   import rtu_tb_pkg::*;
 
-  localparam int MAX_LINES = 9000;
+  localparam int MAX_LINES = 16000;
   localparam int MAX_PHASES = 64;
   localparam int GRACE = 3;
   localparam int RELEASE_EDGES = 5;
@@ -50,6 +50,18 @@ module rtu_tb;
 
   // Cycles between pulses of the test pins in the traffic run, fixed so that they draw no random numbers
   localparam int TEST_PULSE_SPACING = 250;
+
+  // Groups of a slice that may traverse at once in a group phase
+  localparam int GROUPS_AT_ONCE = 2;
+
+  // Paired results: the second returns this many cycles after the first, so that its ray reads the directory in
+  // pipeline cycle 3 while the first ray writes it in cycle 5. The rest follow once both rays are binned.
+  localparam int PAIR_SECOND_OFFSET = 2;
+  localparam int PAIR_REST_OFFSET = 12;
+
+  // Where every bin fills, rays that see no beat, result, arrival or retirement in the unit for this long are
+  // left behind in bins that cannot fill
+  localparam int LEFT_BEHIND_CYCLES = 2000;
 
   // Clocks, resets and test pins
   real          clk_period;
@@ -401,6 +413,31 @@ module rtu_tb;
   // Test pins pulsed while the clocks are low
   int          test_pulses;
 
+  // Groups of identical rays, each started only while at most one other group of its slice traverses
+  int          group_size;
+  int          group_from;
+  int          group_to;
+  int          ray_group [MAX_LINES];
+  int          group_left [MAX_LINES];
+  int          group_pool [MAX_LINES];
+  int          active_groups [LANES];
+  int          groups_done;
+  int          groups_most;
+
+  // Rays waiting at each node of a slice, and the most nodes of one directory set with rays waiting at once
+  int          waiting [LANES][logic [23:0]];
+  int          set_most;
+  int          set_crowded;
+
+  // Results of paired rays at their hold nodes, returned in a fixed order once the lane is quiet
+  held_t       pair_first [LANES][$];
+  held_t       pair_second [LANES][$];
+  int          pair_step [LANES];
+  int          pair_releases;
+  int          paired_results;
+
+  longint      last_activity;
+
   // Accesses in the first cycle after a reset
   bit          first_access_on;
   int          first_ray;
@@ -564,6 +601,47 @@ module rtu_tb;
     return int'(lines[ray_line[r]][275:264]);
   endfunction
 
+  function automatic int ray_pair(input int r);
+    return int'(lines[ray_line[r]][277:276]);
+  endfunction
+
+  function automatic logic [23:0] ray_hold_node(input int r);
+    return lines[ray_line[r]][301:278];
+  endfunction
+
+  // A ray that opens a group waits until fewer than GROUPS_AT_ONCE groups of its slice traverse
+  function automatic bit group_may_start(input int slice);
+    if (group_size == 0 || pool_head[slice] % group_size != 0)
+      return 1'b1;
+    return active_groups[slice] < GROUPS_AT_ONCE;
+  endfunction
+
+  // Count the rays that wait at each node of a slice, and in a group phase the nodes of one directory set
+  task automatic note_wait(input int lane, input logic [23:0] node, input int change);
+    int nodes;
+    if (!waiting[lane].exists(node))
+      waiting[lane][node] = 0;
+    waiting[lane][node] += change;
+    if (waiting[lane][node] <= 0) begin
+      waiting[lane].delete(node);
+      return;
+    end
+    if (group_size == 0 || change < 0)
+      return;
+    nodes = 0;
+    foreach (waiting[lane][other])
+      if (directory_set(other) == directory_set(node))
+        nodes++;
+    if (nodes > set_most)
+      set_most = nodes;
+    if (nodes > 2) begin
+      set_crowded++;
+      if (set_crowded <= 3)
+        $display("note: cycle %0d: lane %0d has rays waiting at %0d nodes of directory set %0d", cycle, lane, nodes,
+                 directory_set(node));
+    end
+  endtask
+
   // Shader core driver
 
   always @(negedge clk) begin
@@ -573,7 +651,7 @@ module rtu_tb;
     if (drive_on) begin
       if (pools_mode) begin
         slice = int'(ray_id[9:8]);
-        if (slice == next_pool_slice() && pool_head[slice] < pool_tail[slice])
+        if (slice == next_pool_slice() && pool_head[slice] < pool_tail[slice] && group_may_start(slice))
           candidate = pool[slice][pool_head[slice]];
         offered_pool = slice;
       end else if (offered >= 0) begin
@@ -612,6 +690,8 @@ module rtu_tb;
     bin_ready[id] = cycle;
     bin_known[id] = 1'b0;
     lane_rays[int'(id[9:8])]++;
+    note_wait(int'(id[9:8]), stack[id][0], 1);
+    last_activity = cycle;
     in_flight++;
     if (in_flight > max_in_flight)
       max_in_flight = in_flight;
@@ -626,6 +706,11 @@ module rtu_tb;
     last_slice = int'(id[9:8]);
     if (pools_mode) begin
       q = offered_pool;
+      if (group_size > 0 && pool_head[q] % group_size == 0) begin
+        active_groups[q]++;
+        if (active_groups[q] > groups_most)
+          groups_most = active_groups[q];
+      end
       if (pool_head[q] < pool_tail[q] && pool[q][pool_head[q]] == r)
         pool_head[q]++;
     end else begin
@@ -667,8 +752,16 @@ module rtu_tb;
       overflow_retirements++;
     if (status[0])
       hit_retirements++;
+    if (group_size > 0 && r >= group_from && r < group_to && group_left[ray_group[r]] > 0) begin
+      group_left[ray_group[r]]--;
+      if (group_left[ray_group[r]] == 0) begin
+        active_groups[group_pool[ray_group[r]]]--;
+        groups_done++;
+      end
+    end
     id_active[id] = 1'b0;
     lane_rays[int'(id[9:8])]--;
+    last_activity = cycle;
     in_flight--;
     retired++;
     retired_since_reset++;
@@ -1059,7 +1152,9 @@ module rtu_tb;
                        id_ray[id], node, depth[id] > 0 ? stack[id][depth[id] - 1] : 24'hffffff));
       beat_open[id] = 1'b1;
       tests_seen[id]++;
+      note_wait(lane, node, -1);
     end
+    last_activity = cycle;
 
     // bundle tags
     if (tag_open[lane][tag] > 0 && tag_node[lane][tag] != node)
@@ -1083,6 +1178,13 @@ module rtu_tb;
 
     // result in 8 to 24 cycles, in a free return cycle, unless results are held
     result = node_test(ray_key(ray), record);
+    if (id_active[id] && ray_pair(id_ray[id]) != PAIR_NONE && node == ray_hold_node(id_ray[id])) begin
+      if (ray_pair(id_ray[id]) == PAIR_FIRST)
+        pair_first[lane].push_back('{epoch: epoch, slot: slot, tag: tag, header: record[31:0], result: result});
+      else
+        pair_second[lane].push_back('{epoch: epoch, slot: slot, tag: tag, header: record[31:0], result: result});
+      return;
+    end
     if (hold_results) begin
       held[lane].push_back('{epoch: epoch, slot: slot, tag: tag, header: record[31:0], result: result});
       return;
@@ -1105,12 +1207,40 @@ module rtu_tb;
     sched_result[lane][index] = result;
   endtask
 
+  // One result of the first bundle, one of the second two cycles later, then the rest one a cycle
+  function automatic bit next_pair(input int lane, output held_t item);
+    int step;
+    step = pair_step[lane];
+    pair_step[lane]++;
+    if (step == 0 && pair_first[lane].size() > 0) begin
+      item = pair_first[lane].pop_front();
+      return 1'b1;
+    end
+    if (step == PAIR_SECOND_OFFSET && pair_second[lane].size() > 0) begin
+      item = pair_second[lane].pop_front();
+      return 1'b1;
+    end
+    if (step < PAIR_REST_OFFSET)
+      return 1'b0;
+    if (pair_first[lane].size() > 0) begin
+      item = pair_first[lane].pop_front();
+      return 1'b1;
+    end
+    if (pair_second[lane].size() > 0) begin
+      item = pair_second[lane].pop_front();
+      return 1'b1;
+    end
+    pair_step[lane] = -1;
+    return 1'b0;
+  endfunction
+
   // Apply a result to the bench's own copy of the ray's stack
   task automatic apply_result(input logic [9:0] id, input logic [31:0] header, input result_t result);
     logic [1:0] child;
     if (!id_active[id] || !beat_open[id])
       return;
     beat_open[id] = 1'b0;
+    last_activity = cycle;
     if (span_check && span_first_result[int'(id[9:8])] < span_start)
       span_first_result[int'(id[9:8])] = cycle;
     depth[id]--;
@@ -1139,6 +1269,8 @@ module rtu_tb;
     end
     bin_ready[id] = cycle;
     bin_known[id] = lane_rays[int'(id[9:8])] <= BINS;
+    if (depth[id] > 0)
+      note_wait(int'(id[9:8]), stack[id][depth[id] - 1], 1);
     if (depth[id] == 0) begin
       final_known[id] = 1'b1;
       final_status[id] = {overflowed[id], 1'b0};
@@ -1195,6 +1327,15 @@ module rtu_tb;
         broadcast_waiting[bnd_node_lane][bnd_node_buf] = 1'b1;
       end
 
+      // return paired results once both bundles are held and the lane has gone quiet
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (pair_step[lane] < 0 && pair_first[lane].size() > 0 && pair_second[lane].size() > 0 &&
+            cycle - last_beat_cycle[lane] >= longint'(HOLD_QUIET)) begin
+          pair_step[lane] = 0;
+          pair_releases++;
+        end
+      end
+
       // return the held results of a lane once it has gone quiet
       for (int lane = 0; lane < LANES; lane++) begin
         if (release_left[lane] == 0 && held[lane].size() > 0 &&
@@ -1221,6 +1362,8 @@ module rtu_tb;
           sched_valid[lane][index] = 1'b0;
           item = '{epoch: sched_epoch[lane][index], slot: sched_slot[lane][index], tag: sched_tag[lane][index],
                    header: sched_header[lane][index], result: sched_result[lane][index]};
+        end else if (pair_step[lane] >= 0 && next_pair(lane, item)) begin
+          paired_results++;
         end else if (release_left[lane] > 0) begin
           pick = $urandom_range(release_left[lane] - 1);
           item = held[lane][pick];
@@ -1319,6 +1462,32 @@ module rtu_tb;
 
   // Watchdog
 
+  // Name the nodes where rays wait, with how many rays wait at each
+  function automatic string waiting_nodes();
+    string text;
+    int shown;
+    text = "";
+    shown = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (waiting[lane][node]) begin
+        if (shown < 6)
+          text = {text, $sformatf(" lane %0d node %0d (%0d rays)", lane, node, waiting[lane][node])};
+        shown++;
+      end
+    if (shown > 6)
+      text = {text, $sformatf(" and %0d more", shown - 6)};
+    return text;
+  endfunction
+
+  always @(posedge clk) begin
+    if (checks_on && all_full_check && in_flight > 0 && !in_reset_window &&
+        cycle - last_activity > longint'(LEFT_BEHIND_CYCLES)) begin
+      fail($sformatf("%0d rays left behind in bins that cannot fill, with no beat, result, arrival or retirement for %0d cycles, waiting at:%s",
+                     in_flight, LEFT_BEHIND_CYCLES, waiting_nodes()));
+      finish_run();
+    end
+  end
+
   always @(posedge clk) begin
     if (checks_on && cycle - progress_cycle > STALL_LIMIT && (in_flight > 0 || drive_on)) begin
       fail($sformatf("no ray accepted or retired for %0d cycles: %0d in flight, %0d of the phase not accepted%s%s",
@@ -1385,6 +1554,13 @@ module rtu_tb;
     last_slice = 3;
     epoch++;
     for (int lane = 0; lane < LANES; lane++) begin
+      while (pair_first[lane].size() > 0)
+        held[lane].push_back(pair_first[lane].pop_front());
+      while (pair_second[lane].size() > 0)
+        held[lane].push_back(pair_second[lane].pop_front());
+      pair_step[lane] = -1;
+      waiting[lane].delete();
+      active_groups[lane] = 0;
       old_pending[lane] = 0;
       for (int i = 0; i < SCHEDULE; i++)
         if (sched_valid[lane][i])
@@ -1643,6 +1819,7 @@ module rtu_tb;
   task automatic start_phase(input int p);
     logic [319:0] header;
     int flags;
+    int groups;
     header = lines[phase_line[p]];
     flags = int'(header[47:40]);
     if (flags & FLAG_FLUSH)
@@ -1685,6 +1862,26 @@ module rtu_tb;
       end
       next_ray = phase_end;
     end
+
+    // number the groups of each slice
+    group_size = pools_mode ? int'(header[191:184]) : 0;
+    group_from = phase_first[p];
+    group_to = phase_end;
+    if (group_size > 0) begin
+      groups = 0;
+      for (int slice = 0; slice < LANES; slice++) begin
+        active_groups[slice] = 0;
+        for (int i = 0; i < pool_tail[slice]; i++) begin
+          if (i % group_size == 0) begin
+            group_left[groups] = 0;
+            group_pool[groups] = slice;
+            groups++;
+          end
+          ray_group[pool[slice][i]] = groups - 1;
+          group_left[groups - 1]++;
+        end
+      end
+    end
     $display("phase %0d of %s: %0d rays, root %0d, age %0d, watermark %0d, flags %0h", p, case_name, phase_rays[p],
              header[23:0], header[31:24], header[38:32], flags);
     progress_cycle = cycle;
@@ -1722,8 +1919,16 @@ module rtu_tb;
         if (max_open_tags[lane] < TAGS)
           fail($sformatf("phase %0d: lane %0d had at most %0d bundles with results open at once, not all %0d tags",
                          p, lane, max_open_tags[lane], TAGS));
+    if (group_size > 0)
+      $display("phase %0d: %0d groups of %0d rays retired, at most %0d of a slice at once, at most %0d nodes of one directory set with rays waiting in a slice",
+               p, groups_done, group_size, groups_most, set_most);
+    if (pair_releases > 0)
+      $display("phase %0d: %0d paired releases, %0d paired results returned", p, pair_releases, paired_results);
     $display("phase %0d done at cycle %0d: %0d accepted, %0d retired, %0d lost, %0d in flight", p, cycle, accepted,
              retired, lost, in_flight);
+    group_size = 0;
+    pair_releases = 0;
+    paired_results = 0;
   endtask
 
   task automatic run_phase(input int p);
@@ -2298,6 +2503,16 @@ module rtu_tb;
     span_widest = 0;
     order_bundles = 0;
     order_most = 0;
+    group_size = 0;
+    group_from = 0;
+    group_to = 0;
+    groups_done = 0;
+    groups_most = 0;
+    set_most = 0;
+    set_crowded = 0;
+    pair_releases = 0;
+    paired_results = 0;
+    last_activity = 0;
 
     window_start_cycle = 0;
     window_end_cycle = 0;
@@ -2370,6 +2585,8 @@ module rtu_tb;
       stream_latest[lane] = '{0, 0};
       refill_fast[lane] = '{0, 0};
       lane_rays[lane] = 0;
+      active_groups[lane] = 0;
+      pair_step[lane] = -1;
       stream_broadcast[lane] = '{0, 0};
       stream_known[lane] = '{1'b0, 1'b0};
       for (int i = 0; i < SCHEDULE; i++) begin

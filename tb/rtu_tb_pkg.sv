@@ -34,6 +34,11 @@ package rtu_tb_pkg;
   localparam int READY_STALLS = 3;
   localparam int READY_SPARSE = 4;
 
+  // roles of a ray whose result at its hold node returns in a fixed order
+  localparam int PAIR_NONE = 0;
+  localparam int PAIR_FIRST = 1;
+  localparam int PAIR_SECOND = 2;
+
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CTRL = 8'h01;
@@ -103,6 +108,10 @@ package rtu_tb_pkg;
     for (int i = 2; i < 8; i++)
       record[32 * i +: 32] = mix(node_times_8 + 32'(i));
     return record;
+  endfunction
+
+  function automatic logic [5:0] directory_set(input logic [23:0] node);
+    return node[5:0] ^ node[11:6] ^ node[17:12] ^ node[23:18];
   endfunction
 
   function automatic logic [31:0] ray_key(input logic [255:0] ray);
