@@ -1648,6 +1648,50 @@ module rtu_tb;
     join_none
   endtask
 
+  // Core reset of a given length in core cycles, falling a given time after a ring edge
+  task automatic core_reset_at(input real delay_ns, input int cycles);
+    realtime fall;
+    @(posedge ring_clk);
+    #(delay_ns * 1ns);
+    rst_n = 1'b0;
+    fall = $realtime;
+    repeat (GRACE) @(posedge clk);
+    @(negedge clk);
+    drop_rays();
+    reset_held = 1'b1;
+    #(fall + cycles * clk_period * 1ns - $realtime);
+    rst_n = 1'b1;
+    reset_held = 1'b0;
+    release_cycle = cycle;
+    start_first_access();
+    repeat (RELEASE_EDGES) @(posedge clk);
+    progress_cycle = cycle;
+  endtask
+
+  // Ring reset with a request that the node samples at the given ring edge after ring_rst_n falls
+  task automatic ring_reset_with_request(input int hold, input int edge_index, input logic [1:0] op,
+                                         input logic [7:0] register, input logic [31:0] data, output bit answered);
+    int token;
+    @(posedge ring_clk);
+    #(ring_period * 0.3 * 1ns);
+    ring_rst_n = 1'b0;
+    ring.checks_on = 1'b0;
+    ring.abandon();
+    for (int count = 1; count <= hold + RING_GRACE; count++) begin
+      @(posedge ring_clk);
+      #(ring_period * 0.3 * 1ns);
+      if (count == edge_index - 1)
+        ring_send_now(op, register, data, token);
+      if (count == hold) begin
+        #(ring_period * 0.1 * 1ns);
+        ring_rst_n = 1'b1;
+      end
+    end
+    answered = ring.done[token];
+    ring.done[token] = 1'b1;
+    ring.checks_on = 1'b1;
+  endtask
+
   // Both resets together, as at power-up: the neighbors start again too
   task automatic power_on(input int hold);
     checks_on = 1'b0;
@@ -2362,7 +2406,131 @@ module rtu_tb;
     wait_sent();
     finish_phase(1);
     check_counters();
+
+    // requests that meet the edges of a reset
+    ring_status_during_ring_reset();
+    write_at_short_core_reset();
+    check_counters();
+    ring.foreign_percent = 10;
     $display("ring: %0d packets forwarded, %0d responses", ring.forwarded, ring.responses);
+  endtask
+
+  // Read RING_STATUS until CORE_RESET shows, which takes a few ring cycles after a core reset
+  task automatic wait_core_reset_flag();
+    logic [31:0] value;
+    value = '0;
+    for (int i = 0; i < 8 && !value[0]; i++)
+      reg_read(REG_RING_STATUS, value);
+    if (!value[0])
+      fail("RING_STATUS.CORE_RESET not set by the core reset");
+  endtask
+
+  // A write of 1 to RING_STATUS at every ring edge from the third after ring_rst_n falls to the fourth after it
+  // rises, where the ring node is in reset, must be dropped and leave CORE_RESET set
+  task automatic ring_status_during_ring_reset();
+    logic [31:0] value;
+    bit answered;
+    int writes;
+    int kept;
+    writes = 0;
+    kept = 0;
+    ring.foreign_percent = 0;
+    for (int hold = 8; hold <= 10; hold++) begin
+      for (int edge_index = 3; edge_index <= hold + 4; edge_index++) begin
+        reg_read(REG_RING_STATUS, value);
+        if (!value[0]) begin
+          core_reset_pulse(8);
+          wait_core_reset_flag();
+        end
+        ring_reset_with_request(hold, edge_index, OP_WRITE, REG_RING_STATUS, 32'd1, answered);
+        writes++;
+        if (answered)
+          fail($sformatf("ring reset of %0d ring cycles: a write of RING_STATUS sampled at ring edge %0d after ring_rst_n fell was answered",
+                         hold, edge_index));
+        reg_read(REG_RING_STATUS, value);
+        if (value[0])
+          kept++;
+        else
+          fail($sformatf("ring reset of %0d ring cycles: a write of 1 to RING_STATUS sampled at ring edge %0d after ring_rst_n fell cleared CORE_RESET",
+                         hold, edge_index));
+      end
+    end
+    $display("ring reset window: %0d writes of 1 to RING_STATUS during ring resets of 8 to 10 cycles, CORE_RESET kept after %0d",
+             writes, kept);
+    clear_core_reset_flag(1'b1);
+  endtask
+
+  // A write sampled at the second or third ring edge after a short core reset asserts must either fail without
+  // effect or succeed. The fall phase, the length and the edge are swept, over registers that read back.
+  task automatic write_at_short_core_reset();
+    logic [7:0] registers [3];
+    logic [31:0] masks [3];
+    logic [31:0] resets [3];
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] readback;
+    logic [31:0] expected;
+    real delay;
+    int token;
+    int writes;
+    int refused;
+    int taken;
+    int wrong;
+    int which;
+    bit answered;
+    bit err;
+    registers = '{REG_AGE, REG_WATERMARK, REG_BIST_CTRL};
+    masks = '{32'h0000_00ff, 32'h0000_007f, 32'h0000_0003};
+    resets = '{32'd64, 32'd8, 32'd0};
+    writes = 0;
+    refused = 0;
+    taken = 0;
+    wrong = 0;
+    ring.foreign_percent = 0;
+    for (int edge_index = 2; edge_index <= 3; edge_index++) begin
+      for (int cycles = 8; cycles <= 16; cycles++) begin
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          which = writes % 3;
+          case (which)
+            0: value = 32'(65 + (writes * 37) % 191);
+            1: value = 32'(9 + (writes * 13) % 119);
+            default: value = 32'd2;
+          endcase
+          delay = ring_period * (real'(quarter) + 0.5 * real'(cycles % 2)) / 4.0 + 0.3;
+          fork
+            core_reset_at(delay, cycles);
+            begin
+              @(negedge rst_n);
+              repeat (edge_index - 1) @(posedge ring_clk);
+              #(ring_period * 0.3 * 1ns);
+              ring_send_now(OP_WRITE, registers[which], value, token);
+            end
+          join
+          ring.wait_response(token, 100, answered, err, data);
+          clear_core_reset_flag(1'b1);
+          reg_read(registers[which], readback);
+          writes++;
+          expected = err ? resets[which] : value;
+          if (answered && (readback & masks[which]) === expected) begin
+            if (err)
+              refused++;
+            else
+              taken++;
+          end else begin
+            wrong++;
+            if (!answered)
+              fail($sformatf("short core reset: no response to a write of register %02h sampled at ring edge %0d after rst_n fell",
+                             registers[which], edge_index));
+            else
+              fail($sformatf("core reset of %0d cycles falling %0.2f ns after a ring edge: a write of %0d to register %02h sampled at ring edge %0d after rst_n fell ended with err = %0b, but the register reads %0d",
+                             cycles, delay, value, registers[which], edge_index, err, readback & masks[which]));
+          end
+        end
+      end
+    end
+    $display("short core resets: %0d writes sampled at the second or third ring edge, %0d failed without effect, %0d took effect, %0d neither",
+             writes, refused, taken, wrong);
+    reg_write(REG_BIST_CTRL, 32'd0);
   endtask
 
   task automatic run_bist_traffic();
