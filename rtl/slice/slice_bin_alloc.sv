@@ -38,7 +38,7 @@ module slice_bin_alloc #(
   output logic [23:0]     last_node,
   output logic [BIN_W-1:0] last_bin,
   output logic [BINS-1:0] bin_open,
-  output logic [BINS-1:0] bin_generation,
+  output logic [BINS-1:0][23:0] bin_node,
 
   // bin rows
   output logic            row_wen_low,
@@ -62,7 +62,6 @@ module slice_bin_alloc #(
 );
 
   logic [BINS-1:0]  open;
-  logic [BINS-1:0]  generation;
   logic [BINS-1:0]  ready;
   logic [BINS-1:0]  free;
   logic [3:0]       last [BINS];
@@ -116,7 +115,6 @@ module slice_bin_alloc #(
   logic [BIN_W-1:0] pick_start;
 
   assign bin_open = open;
-  assign bin_generation = generation;
 
   // confirm a candidate that is open and holds this node
   assign candidate = join_bin;
@@ -251,6 +249,7 @@ module slice_bin_alloc #(
     end
 
     assign node[b] = node_stored;
+    assign bin_node[b] = node_stored;
     assign birth[b] = birth_stored;
   end
 
@@ -365,19 +364,9 @@ module slice_bin_alloc #(
   // choose the way, stepping aside from a write to the same way just before
   assign way = (last_write & (last_set == join_set) & (last_way == join_way)) ? ~join_way : join_way;
 
-  // Each allocation flips the bin's generation bit, which the directory entry keeps in its spare top bit. An
-  // entry whose bit differs from its bin's belongs to an earlier use of the bin, so the lookup may overwrite it.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      generation <= '0;
-    end else if (allocate) begin
-      generation[head] <= ~generation[head];
-    end
-  end
-
   assign dir_wen = allocate;
   assign dir_waddr = join_set;
-  assign dir_wdata = {2{~generation[head], 7'(head), join_node}};
+  assign dir_wdata = {2{1'b0, 7'(head), join_node}};
   assign dir_wmask = way ? {32'hffff_ffff, 32'd0} : {32'd0, 32'hffff_ffff};
 
   // valid bits, cleared by reset and at the end of memory test

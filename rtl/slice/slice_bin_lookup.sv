@@ -26,7 +26,7 @@ module slice_bin_lookup #(
   // allocator state
   input  logic [127:0]     dir_valid,
   input  logic [BINS-1:0]  bin_open,
-  input  logic [BINS-1:0]  bin_generation,
+  input  logic [BINS-1:0][23:0] bin_node,
   input  logic             last_write,
   input  logic [5:0]       last_set,
   input  logic             last_way,
@@ -55,12 +55,14 @@ module slice_bin_lookup #(
   logic [1:0]  lookup_ways;
   logic        lookup_clk;
 
+  logic        last_here;
+  logic [1:0]  way_written;
+  logic [1:0]  way_valid;
   logic [23:0] way_node [2];
   logic [BIN_W-1:0] way_bin [2];
   logic [1:0]  way_hit;
   logic [1:0]  way_busy;
-  logic        last_here;
-  logic        last_hit;
+  logic [1:0]  live_hit;
   logic        same_node;
   logic        follow;
   logic        known;
@@ -101,44 +103,39 @@ module slice_bin_lookup #(
     lookup_ways <= dir_valid[2*set +: 2];
   end
 
+  // The read missed the write made in the same cycle, so the way that write filled holds the written entry.
+  assign last_here = last_write & (last_set == lookup_set);
+
   // compare both ways
   for (genvar w = 0; w < 2; w++) begin : way
-    assign way_node[w] = dir_rdata[32*w +: 24];
-    assign way_bin[w] = dir_rdata[32*w+24 +: BIN_W];
-    assign way_hit[w] = lookup_ways[w] & (way_node[w] == lookup_node);
-    assign way_busy[w] = lookup_ways[w] & bin_open[way_bin[w]] & (dir_rdata[32*w+31] == bin_generation[way_bin[w]]);
-  end
+    assign way_written[w] = last_here & (last_way == 1'(w));
+    assign way_valid[w] = way_written[w] | lookup_ways[w];
+    assign way_node[w] = way_written[w] ? last_node : dir_rdata[32*w +: 24];
+    assign way_bin[w] = way_written[w] ? last_bin : dir_rdata[32*w+24 +: BIN_W];
+    assign way_hit[w] = way_valid[w] & (way_node[w] == lookup_node);
 
-  // The read missed the write made in the same cycle, so that write is compared here.
-  assign last_here = last_write & (last_set == lookup_set);
-  assign last_hit = last_here & (last_node == lookup_node);
+    // An entry is live only while its bin is open and still holds the entry's node.
+    assign way_busy[w] = way_valid[w] & bin_open[way_bin[w]] & (bin_node[way_bin[w]] == way_node[w]);
+    assign live_hit[w] = way_hit[w] & way_busy[w];
+  end
 
   // A ray right behind one of the same node joins the bin that ray ends in.
   assign same_node = join_valid & (join_node == lookup_node);
   assign follow = same_node & append_now;
 
-  assign known = last_hit | (|way_hit);
+  assign known = |live_hit;
+  assign candidate = live_hit[0] ? way_bin[0] : way_bin[1];
 
+  // Reuse the way of a hit, else take an idle way.
   always_comb begin
-    if (last_hit) begin
-      candidate = last_bin;
-    end else if (way_hit[0]) begin
-      candidate = way_bin[0];
-    end else begin
-      candidate = way_bin[1];
-    end
-  end
-
-  // Reuse the way of a failed hit, else keep the fresh write, else take an idle way.
-  always_comb begin
-    if (last_hit) begin
-      victim = last_way;
+    if (live_hit[0]) begin
+      victim = 1'b0;
+    end else if (live_hit[1]) begin
+      victim = 1'b1;
     end else if (way_hit[0]) begin
       victim = 1'b0;
     end else if (way_hit[1]) begin
       victim = 1'b1;
-    end else if (last_here) begin
-      victim = ~last_way;
     end else if (~way_busy[0]) begin
       victim = 1'b0;
     end else if (~way_busy[1]) begin
