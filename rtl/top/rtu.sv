@@ -122,6 +122,7 @@ module rtu (
   logic [7:0]    request_word;
   logic [31:0]   request_data;
   logic          acknowledge;
+  logic          refusal;
   logic [31:0]   core_read_data;
   logic [23:0]   root;
   logic [26:0]   node_base;
@@ -529,6 +530,7 @@ module rtu (
     .request_word   (request_word),
     .request_data   (request_data),
     .acknowledge    (acknowledge),
+    .refusal        (refusal),
     .core_read_data (core_read_data)
   );
 
@@ -542,6 +544,7 @@ module rtu (
     .request_word    (request_word),
     .request_data    (request_data),
     .acknowledge     (acknowledge),
+    .refusal         (refusal),
     .read_data       (core_read_data),
     .root            (root),
     .node_base       (node_base),

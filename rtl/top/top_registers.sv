@@ -9,6 +9,7 @@ module top_registers (
   input  logic [7:0]  request_word,
   input  logic [31:0] request_data,
   output logic        acknowledge,
+  output logic        refusal,
   output logic [31:0] read_data,
   output logic [23:0] root,
   output logic [26:0] node_base,
@@ -75,6 +76,11 @@ module top_registers (
     end else if (~request_seen) begin
       idle_seen <= 1'b1;
     end
+  end
+
+  // Report the ignored request, so that the ring node ends it with an error.
+  always_ff @(posedge clk) begin
+    refusal <= request_seen & (rst | ~idle_seen);
   end
 
   assign access = request_seen & idle_seen & ~acknowledge;

@@ -21,6 +21,7 @@ module top_ring_node (
   output logic [7:0]  request_word,
   output logic [31:0] request_data,
   input  logic        acknowledge,
+  input  logic        refusal,
   input  logic [31:0] core_read_data
 );
 
@@ -28,6 +29,7 @@ module top_ring_node (
   localparam logic [7:0] RING_STATUS_WORD = 8'h80;
 
   logic        acknowledge_seen;
+  logic        refusal_seen;
   logic        core_reset_flag;
   logic        take;
   logic        busy;
@@ -58,13 +60,21 @@ module top_ring_node (
     .data_out (acknowledge_seen)
   );
 
-  // take out requests for this node
-  assign take = ring_in_valid & ~ring_in_op[1] & (ring_in_addr[11:8] == node_id);
+  // synchronize the core's refusal of a request raised before its reset ended
+  rtu_sync u_refusal_sync (
+    .clk      (clk),
+    .data_in  (refusal),
+    .data_out (refusal_seen)
+  );
+
+  // take out requests for this node, and drop every packet during a ring reset
+  assign take = ~rst & ring_in_valid & ~ring_in_op[1] & (ring_in_addr[11:8] == node_id);
   assign core_word = ring_in_addr[7:0] <= LAST_CORE_WORD;
   assign status_word = ring_in_addr[7:0] == RING_STATUS_WORD;
 
-  // The handshake is idle only once the core has dropped its acknowledge, and a finished response still occupies the node.
-  assign busy = request | acknowledge_seen | response_valid;
+  // The handshake is idle only once the core has dropped its acknowledge and refusal, and a finished response still
+  // occupies the node.
+  assign busy = request | acknowledge_seen | refusal_seen | response_valid;
 
   // refuse while busy, for an unmapped word, or for a core word while the core was reset
   assign refuse = busy | ~(core_word | status_word) | (core_word & core_reset_flag);
@@ -73,9 +83,10 @@ module top_ring_node (
   assign local_err = refuse;
   assign local_data = ring_in_op[0] ? ring_in_data : {31'd0, core_reset_flag & ~refuse};
 
-  // end the core access on its acknowledge, or at once when the core enters reset
-  assign abort = request & core_reset_flag;
-  assign done = request & acknowledge_seen & ~core_reset_flag;
+  // End the core access on its acknowledge, or with an error on its refusal. The flag does not end it, because a
+  // short core reset can be over before the flag is set, and the core then serves the request.
+  assign done = request & acknowledge_seen;
+  assign abort = request & refusal_seen & ~acknowledge_seen;
 
   // The core reset flag is set by the core reset alone, so a ring reset leaves it as it was.
   always_ff @(posedge clk) begin
