@@ -128,6 +128,11 @@ from = ["u_registers.acknowledge"]
 reason = "acknowledge from the core back to the ring node"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.refusal"]
+reason = "refusal of a request raised before the core reset ended, from the core back to the ring node"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_write", "u_ring_node.request_word", "u_ring_node.request_data"]
 reason = "held by the ring node while the request is open, and read by the core only after the synchronized request"
