@@ -631,11 +631,12 @@ node cache and the slices' directories are invalidated. Each engine sends a
 clear pulse to its wrappers when a run starts, and holds it during reset,
 which clears the fail bits.
 
-Write ``ROOT``, ``NODE_BASE`` and ``FLUSH`` only while the unit holds no ray. A
-ray reads ``ROOT`` when its arrival enters the rebin pipeline, which can be
-many cycles after it was accepted, and a node that was read before a flush can
-still be used by bundles in flight. ``AGE`` and ``WATERMARK`` may be written at
-any time and take effect within a few cycles.
+Write ``ROOT``, ``NODE_BASE`` and ``FLUSH`` only while the unit holds no ray.
+The node cache is tagged by node index, so write 1 to ``FLUSH`` after each
+change of ``NODE_BASE``. A ray reads ``ROOT`` when its arrival enters the
+rebin pipeline, which can be many cycles after it was accepted, and a node that
+was read before a flush can still be used by bundles in flight. ``AGE`` and
+``WATERMARK`` may be written at any time and take effect within a few cycles.
 
 Where requests meet
 ===================
