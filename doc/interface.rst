@@ -738,10 +738,12 @@ Where requests meet
    * - A ring request while the node is busy
      - Answered at once with ``err`` = 1. The access in progress goes on.
    * - A ring access to a core register during a core reset
-     - Answered at once with ``err`` = 1 once ``CORE_RESET`` is set, within
-       four ring cycles of the reset's assertion. An access that was
-       open when the reset asserted ends with ``err`` = 1. ``RING_STATUS``
-       can be read and written throughout.
+     - An access that the core has not served when its reset asserts ends
+       with ``err`` = 1 and has no effect. An access that arrives after the
+       assertion and before ``CORE_RESET`` is set is either served or ends
+       with ``err`` = 1. Once ``CORE_RESET`` is set, within four ring cycles
+       of the assertion, a new access is answered at once with ``err`` = 1.
+       ``RING_STATUS`` can be read and written throughout.
    * - A ring access just after a core reset
      - ``CORE_RESET`` stays set after the reset ends, so accesses to core
        registers still get ``err`` = 1. Clear it by writing 1 to
