@@ -491,7 +491,9 @@ the ring. All other packets, responses included, are forwarded to
   The node answers with ``err`` = 1 at once, in the slot that the request
   freed, for an unmapped address, for a request that arrives while the node is
   busy, and for an access to a core register while ``RING_STATUS.CORE_RESET``
-  is set.
+  is set. The node is busy from a core register access that it takes until
+  the access's response has left, and a request in the ring cycle in which
+  that response is on ``ring_out_`` may also be refused.
 * Any other response is put on ``ring_out_`` in the first cycle in which the
   node has nothing to forward.
 
