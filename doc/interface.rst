@@ -502,8 +502,7 @@ handshake, and its response takes a few ring cycles. The ring node has no
 time-out, and the ring master should resend an access that failed.
 
 ``RING_STATUS.CORE_RESET`` reads 1 after power-on, and core registers can be
-accessed only after you have cleared it by writing 1 to it. A ring reset alone
-leaves it unchanged.
+accessed only after you have cleared it by writing 1 to it.
 
 Registers
 =========
