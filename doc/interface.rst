@@ -388,7 +388,7 @@ does not require ``ray_valid`` to stay high until a ray is accepted.
 
 The dealer gives the slices their turn in order after the slice last taken:
 ``ray_id`` names the first slice after it, in the order 0 to 3 and back to 0,
-that offers a slot, leaving out for three picks a slice whose offer was just
+that offers a slot, leaving out for three cycles a slice whose offer was just
 taken (see Rules at the slice boundary). The turn moves on only when a ray is
 accepted. While no ray is taken, ``ray_id`` keeps naming the same slice and
 slot, unless a slice earlier in turn begins to offer one. The shader core must
@@ -977,7 +977,7 @@ Rules at the slice boundary
 * ``slot_valid`` and ``slot_id`` come from a register. After ``arr_valid`` in
   cycle t, ``slot_valid`` is 0 in cycle t+2, and the next offer appears in
   t+3 at the earliest. Otherwise they change only from invalid to valid. The
-  dealer therefore skips a slice for three picks after taking its offer. A
+  dealer therefore skips a slice for three cycles after taking its offer. A
   slot is offered only while the slice's arrival queue has room.
 * The top sends an arrival (``arr_valid``) in the cycle after the ray was
   accepted at its port, always for the offered slot. The slice captures it,

@@ -46,7 +46,7 @@ Top
        that the next accepted ray takes. Slices take their turn in order after
        the slice last taken, and the turn moves on only when a ray is
        accepted. After taking a slice's offer, the dealer skips that slice for
-       three picks, because the slice withdraws the taken offer only two
+       three cycles, because the slice withdraws the taken offer only two
        cycles after the arrival.
    * - Node cache
      - 512 nodes, two ways of 256 sets. The data of each way is in one 256x256
