@@ -716,6 +716,11 @@ Where requests meet
      - The ray in cycle 4 takes the bin that the ray in cycle 5 ends with,
        including a bin newly taken from the free map. If that bin closed, the
        ray in cycle 4 takes a new bin in its cycle 5.
+   * - A ray of a third node in a directory set whose two ways hold open
+       bins of other nodes
+     - The third node replaces one of them in the directory. The replaced
+       node's bin then takes no more rays and leaves by age or pressure, so
+       one node can have two open bins.
    * - A result, an unpark and an arrival in one slice cycle
      - The result enters the rebin pipeline. The parked ray stays parked and
        is tried again in a later cycle, and the arrival waits in the slice's

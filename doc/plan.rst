@@ -106,13 +106,14 @@ Slice
        cycle.
    * - Bin directory
      - One 64x64 two-port SRAM, 64 sets of two ways. A way holds a 24-bit node
-       index, a 7-bit bin number and, in the spare bit 31, the bin's
-       generation bit, which flips each time the bin is taken. The set is a
-       hash of the node index, and the 128 valid bits are registers. An entry
-       whose generation bit differs from its bin's belongs to an earlier use of
-       the bin. It counts as stale and is overwritten first, because otherwise
-       a third node of the set could overwrite a live entry and leave two open
-       bins for one node.
+       index and a 7-bit bin number, and bit 31 is unused. The set is a hash
+       of the node index, and the 128 valid bits are registers. An entry is
+       live only while its bin is open and holds the entry's node, which the
+       slice compares with the node index that it keeps for each bin in
+       registers. An entry that is not live is stale and is overwritten first.
+       When both ways hold open bins of other nodes, the new node replaces one
+       of them. The replaced node's bin then takes no more rays and leaves by
+       age or pressure, so one node can have two open bins.
    * - Bins
      - Two 128x64 two-port SRAMs with bit masks. Row b holds the 16 slots of
        bin b, slots 0 to 7 in one SRAM and 8 to 15 in the other. With
@@ -200,7 +201,10 @@ Cycle 0 is the cycle in which a result is valid at the unit's ``res_`` port.
        read.
    * - 4
      - Both ways are compared with the ray's node and with the two directory
-       writes before, and a candidate bin or a miss is passed on.
+       writes before. The way that the write of cycle 3 filled counts with
+       the written entry (its node and bin), not with the row that was read.
+       Only a live entry counts as a hit, and a candidate bin or a miss is
+       passed on.
    * - 5
      - The candidate is confirmed (open and holding the same node), or a bin is
        taken from the free map for a miss or a closed candidate. The append
@@ -261,9 +265,11 @@ deadlock because of the following:
 
 Note that the last point needs ``AGE`` above 0. ``AGE`` = 0 turns age
 eviction off, so partial bins then drain only under pressure, and a unit that
-receives no more rays can keep rays indefinitely. It also needs the shader
-core to accept retirements, because a full retirement queue holds back all
-beats that can retire their ray.
+receives no more rays can keep rays indefinitely. With ``WATERMARK`` = 0 as
+well, a bin whose directory entry was replaced by another node keeps its rays
+indefinitely, even while rays of its node keep arriving. The last point also
+needs the shader core to accept retirements, because a full retirement queue
+holds back all beats that can retire their ray.
 
 Synthetic BVH and intersection function
 =======================================
