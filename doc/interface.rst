@@ -836,7 +836,8 @@ pin changes.
      - in
      - 1
      - synchronous core reset from the top, active low, registered once in
-       the slice
+       the slice. Hold it low for at least eight cycles, as the top's
+       synchronizer does after a core reset of the required length
      -
    * - ``scan_en``, ``test_mode``
      - in
