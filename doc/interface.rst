@@ -969,7 +969,8 @@ pin changes.
    * - ``bist_done``
      - out
      - 1
-     - 1 from the end of a run until the next start
+     - 1 from the end of a run until the next start, and rises 2,563 cycles
+       after the ``bist_start`` pulse
      - 0
    * - ``bist_fail``
      - out
