@@ -976,7 +976,7 @@ pin changes.
      - out
      - 9
      - fail bit per macro, in the order of the BIST fail bits
-     - 0
+     - 0 from the second cycle of the reset
 
 Rules at the slice boundary
 ---------------------------
