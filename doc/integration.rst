@@ -243,7 +243,11 @@ clock edge after assertion and ends on the fourth edge after release.
      - Clears everything, the drain counters and the AR handshake included,
        and ``nf_arvalid`` is 0. This is the power-up reset. Assert it
        together with the resets of the intersection unit, the L1 port and the
-       ring neighbors. Afterwards ``RING_STATUS.CORE_RESET`` reads 1.
+       ring neighbors. Afterwards ``RING_STATUS.CORE_RESET`` reads 1. Any
+       overlap of the two resets, however short, is a power-up reset and
+       needs the neighbors' reset, and the two must then stay low together
+       for at least eight cycles of ``clk``. Otherwise keep the end of one
+       reset at least one ring cycle away from the start of the other.
    * - ``rst_n`` alone
      - Clears the slices, the node cache and the core registers, and loses
        the rays in the block, which the shader core must send again. The ring

@@ -791,9 +791,13 @@ access that was open gets no response, and a write that was open may or may not
 have taken effect. Traversal and the core registers are not affected.
 
 When both resets are asserted, as at power-up, the unit clears everything,
-the drain counts and the AR handshake included, and ``nf_arvalid`` is 0.
-Afterwards ``RING_STATUS.CORE_RESET`` reads 1, and you must clear it before
-you can access the core registers.
+the drain counts and the AR handshake included, and ``nf_arvalid`` is 0. Any
+overlap of the two does so, a core reset that begins before a ring reset has
+ended included, because the power-on synchronizer is cleared while both are
+low. After an overlap shorter than the minimum clear pulse of its flops, the
+drain counts and the AR handshake may or may not be cleared. Afterwards
+``RING_STATUS.CORE_RESET`` reads 1, and you must clear it before you can
+access the core registers.
 
 The neighbors must do the following:
 
@@ -806,7 +810,8 @@ The neighbors must do the following:
   returns the R beat of each read that it has taken.
 * The ring master treats an access that was open at a ring reset as lost.
 * The intersection unit, the L1 and the ring neighbors are reset together with
-  the unit whenever both of its resets are asserted.
+  the unit whenever its two resets overlap, and resets that do not overlap
+  are kept apart, as given in *Integration notes*, section Resets.
 
 Ports of rtu_slice
 ==================
