@@ -79,6 +79,8 @@ Top
      - The ring node runs on ``ring_clk``. Accesses to core registers cross
        to ``clk`` by a request and acknowledge handshake through two-flop
        synchronizers, with address and data held while the request is open.
+       The core side refuses a request raised before its reset ended, and the
+       ring node then ends the access with ``err`` = 1.
    * - BIST controller
      - Starts the four slice engines and the top's engine for the three node
        cache macros, and collects the done and fail bits of all 39 macros. It
@@ -429,10 +431,10 @@ registers by ``scan_clk0``. The quarter-period offsets spread the shift current
 of the four slices over four instants.
 
 Only the ring node and ``RING_STATUS`` run on ``ring_clk``. The ring and core
-domains meet in three places: the request and acknowledge of a register
-access, each through a two-flop synchronizer (address and data are held
-stable while the request is open), the core-in-reset flag, which enters the
-ring domain through a reset synchronizer of its own, and the resets (see
+domains meet in three places: the request, acknowledge and refusal of a
+register access, each through a two-flop synchronizer (address and data are
+held stable while the request is open), the core-in-reset flag, which enters
+the ring domain through a reset synchronizer of its own, and the resets (see
 Resets).
 
 Clock trees
