@@ -388,7 +388,7 @@ does not require ``ray_valid`` to stay high until a ray is accepted.
 
 The dealer gives the slices their turn in order after the slice last taken:
 ``ray_id`` names the first slice after it, in the order 0 to 3 and back to 0,
-that offers a slot, leaving out for three picks a slice whose offer was just
+that offers a slot, leaving out for three cycles a slice whose offer was just
 taken (see Rules at the slice boundary). The turn moves on only when a ray is
 accepted. While no ray is taken, ``ray_id`` keeps naming the same slice and
 slot, unless a slice earlier in turn begins to offer one. The shader core must
@@ -491,7 +491,9 @@ the ring. All other packets, responses included, are forwarded to
   The node answers with ``err`` = 1 at once, in the slot that the request
   freed, for an unmapped address, for a request that arrives while the node is
   busy, and for an access to a core register while ``RING_STATUS.CORE_RESET``
-  is set.
+  is set. The node is busy from a core register access that it takes until
+  the access's response has left, and a request in the ring cycle in which
+  that response is on ``ring_out_`` may also be refused.
 * Any other response is put on ``ring_out_`` in the first cycle in which the
   node has nothing to forward.
 
@@ -500,8 +502,7 @@ handshake, and its response takes a few ring cycles. The ring node has no
 time-out, and the ring master should resend an access that failed.
 
 ``RING_STATUS.CORE_RESET`` reads 1 after power-on, and core registers can be
-accessed only after you have cleared it by writing 1 to it. A ring reset alone
-leaves it unchanged.
+accessed only after you have cleared it by writing 1 to it.
 
 Registers
 =========
@@ -631,11 +632,12 @@ node cache and the slices' directories are invalidated. Each engine sends a
 clear pulse to its wrappers when a run starts, and holds it during reset,
 which clears the fail bits.
 
-Write ``ROOT``, ``NODE_BASE`` and ``FLUSH`` only while the unit holds no ray. A
-ray reads ``ROOT`` when its arrival enters the rebin pipeline, which can be
-many cycles after it was accepted, and a node that was read before a flush can
-still be used by bundles in flight. ``AGE`` and ``WATERMARK`` may be written at
-any time and take effect within a few cycles.
+Write ``ROOT``, ``NODE_BASE`` and ``FLUSH`` only while the unit holds no ray.
+The node cache is tagged by node index, so write 1 to ``FLUSH`` after each
+change of ``NODE_BASE``. A ray reads ``ROOT`` when its arrival enters the
+rebin pipeline, which can be many cycles after it was accepted, and a node that
+was read before a flush can still be used by bundles in flight. ``AGE`` and
+``WATERMARK`` may be written at any time and take effect within a few cycles.
 
 Where requests meet
 ===================
@@ -714,6 +716,11 @@ Where requests meet
      - The ray in cycle 4 takes the bin that the ray in cycle 5 ends with,
        including a bin newly taken from the free map. If that bin closed, the
        ray in cycle 4 takes a new bin in its cycle 5.
+   * - A ray of a third node in a directory set whose two ways hold open
+       bins of other nodes
+     - The third node replaces one of them in the directory. The replaced
+       node's bin then takes no more rays and leaves by age or pressure, so
+       one node can have two open bins.
    * - A result, an unpark and an arrival in one slice cycle
      - The result enters the rebin pipeline. The parked ray stays parked and
        is tried again in a later cycle, and the arrival waits in the slice's
@@ -737,10 +744,12 @@ Where requests meet
    * - A ring request while the node is busy
      - Answered at once with ``err`` = 1. The access in progress goes on.
    * - A ring access to a core register during a core reset
-     - Answered at once with ``err`` = 1 once ``CORE_RESET`` is set, within
-       four ring cycles of the reset's assertion. An access that was
-       open when the reset asserted ends with ``err`` = 1. ``RING_STATUS``
-       can be read and written throughout.
+     - An access that the core has not served when its reset asserts ends
+       with ``err`` = 1 and has no effect. An access that arrives after the
+       assertion and before ``CORE_RESET`` is set is either served or ends
+       with ``err`` = 1. Once ``CORE_RESET`` is set, within four ring cycles
+       of the assertion, a new access is answered at once with ``err`` = 1.
+       ``RING_STATUS`` can be read and written throughout.
    * - A ring access just after a core reset
      - ``CORE_RESET`` stays set after the reset ends, so accesses to core
        registers still get ``err`` = 1. Clear it by writing 1 to
@@ -782,9 +791,13 @@ access that was open gets no response, and a write that was open may or may not
 have taken effect. Traversal and the core registers are not affected.
 
 When both resets are asserted, as at power-up, the unit clears everything,
-the drain counts and the AR handshake included, and ``nf_arvalid`` is 0.
-Afterwards ``RING_STATUS.CORE_RESET`` reads 1, and you must clear it before
-you can access the core registers.
+the drain counts and the AR handshake included, and ``nf_arvalid`` is 0. Any
+overlap of the two does so, a core reset that begins before a ring reset has
+ended included, because the power-on synchronizer is cleared while both are
+low. After an overlap shorter than the minimum clear pulse of its flops, the
+drain counts and the AR handshake may or may not be cleared. Afterwards
+``RING_STATUS.CORE_RESET`` reads 1, and you must clear it before you can
+access the core registers.
 
 The neighbors must do the following:
 
@@ -797,7 +810,8 @@ The neighbors must do the following:
   returns the R beat of each read that it has taken.
 * The ring master treats an access that was open at a ring reset as lost.
 * The intersection unit, the L1 and the ring neighbors are reset together with
-  the unit whenever both of its resets are asserted.
+  the unit whenever its two resets overlap, and resets that do not overlap
+  are kept apart, as given in *Integration notes*, section Resets.
 
 Ports of rtu_slice
 ==================
@@ -827,7 +841,8 @@ pin changes.
      - in
      - 1
      - synchronous core reset from the top, active low, registered once in
-       the slice
+       the slice. Hold it low for at least eight cycles, as the top's
+       synchronizer does after a core reset of the required length
      -
    * - ``scan_en``, ``test_mode``
      - in
@@ -959,13 +974,14 @@ pin changes.
    * - ``bist_done``
      - out
      - 1
-     - 1 from the end of a run until the next start
+     - 1 from the end of a run until the next start, and rises 2,563 cycles
+       after the ``bist_start`` pulse
      - 0
    * - ``bist_fail``
      - out
      - 9
      - fail bit per macro, in the order of the BIST fail bits
-     - 0
+     - 0 from the second cycle of the reset
 
 Rules at the slice boundary
 ---------------------------
@@ -973,7 +989,7 @@ Rules at the slice boundary
 * ``slot_valid`` and ``slot_id`` come from a register. After ``arr_valid`` in
   cycle t, ``slot_valid`` is 0 in cycle t+2, and the next offer appears in
   t+3 at the earliest. Otherwise they change only from invalid to valid. The
-  dealer therefore skips a slice for three picks after taking its offer. A
+  dealer therefore skips a slice for three cycles after taking its offer. A
   slot is offered only while the slice's arrival queue has room.
 * The top sends an arrival (``arr_valid``) in the cycle after the ray was
   accepted at its port, always for the offered slot. The slice captures it,
