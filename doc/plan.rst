@@ -203,8 +203,9 @@ Cycle 0 is the cycle in which a result is valid at the unit's ``res_`` port.
        read.
    * - 4
      - Both ways are compared with the ray's node and with the two directory
-       writes before. The way that the write of cycle 3 filled counts with
-       the written entry (its node and bin), not with the row that was read.
+       writes before. The way that the write made in the ray's cycle 3 filled
+       counts with the written entry (its node and bin), not with the row that
+       was read.
        Only a live entry counts as a hit, and a candidate bin or a miss is
        passed on.
    * - 5
