@@ -179,7 +179,7 @@ module rtu_slice #(
   logic [23:0]      last_node;
   logic [BIN_W-1:0] last_bin;
   logic [BINS-1:0]  bin_open;
-  logic [BINS-1:0][23:0] bin_node;
+  logic [BINS-1:0][6:0] bin_entry;
   logic             free_bins;
 
   // bin rows
@@ -411,7 +411,7 @@ module rtu_slice #(
     .dir_rdata       (dir_rdata),
     .dir_valid       (dir_valid),
     .bin_open        (bin_open),
-    .bin_node        (bin_node),
+    .bin_entry       (bin_entry),
     .last_write      (last_write),
     .last_set        (last_set),
     .last_way        (last_way),
@@ -478,7 +478,7 @@ module rtu_slice #(
     .last_node     (last_node),
     .last_bin      (last_bin),
     .bin_open      (bin_open),
-    .bin_node      (bin_node),
+    .bin_entry     (bin_entry),
     .row_wen_low   (row_wen_low),
     .row_wen_high  (row_wen_high),
     .row_waddr     (row_waddr),

@@ -38,7 +38,7 @@ module slice_bin_alloc #(
   output logic [23:0]     last_node,
   output logic [BIN_W-1:0] last_bin,
   output logic [BINS-1:0] bin_open,
-  output logic [BINS-1:0][23:0] bin_node,
+  output logic [BINS-1:0][6:0] bin_entry,
 
   // bin rows
   output logic            row_wen_low,
@@ -230,11 +230,13 @@ module slice_bin_alloc #(
     end
   end
 
-  // Stamp the node and round into the free head in every append cycle, to keep the late confirm off the enable. The head is neither open nor ready, so an unused stamp does no harm.
+  // Stamp the node, round and directory place into the free head in every append cycle, to keep the late confirm off
+  // the enable. The head is neither open nor ready, so an unused stamp does no harm.
   for (genvar b = 0; b < BINS; b++) begin : per_bin
     logic        stamp_clk;
     logic [23:0] node_stored;
     logic [7:0]  birth_stored;
+    logic [6:0]  entry_stored;
 
     rtu_clock_gate u_stamp_gate (
       .clk         (clk),
@@ -246,11 +248,12 @@ module slice_bin_alloc #(
     always_ff @(posedge stamp_clk) begin
       node_stored <= join_node;
       birth_stored <= round;
+      entry_stored <= {join_set, way};
     end
 
     assign node[b] = node_stored;
-    assign bin_node[b] = node_stored;
     assign birth[b] = birth_stored;
+    assign bin_entry[b] = entry_stored;
   end
 
   // sweep the open bins one a cycle

@@ -26,7 +26,7 @@ module slice_bin_lookup #(
   // allocator state
   input  logic [127:0]     dir_valid,
   input  logic [BINS-1:0]  bin_open,
-  input  logic [BINS-1:0][23:0] bin_node,
+  input  logic [BINS-1:0][6:0] bin_entry,
   input  logic             last_write,
   input  logic [5:0]       last_set,
   input  logic             last_way,
@@ -114,8 +114,8 @@ module slice_bin_lookup #(
     assign way_bin[w] = way_written[w] ? last_bin : dir_rdata[32*w+24 +: BIN_W];
     assign way_hit[w] = way_valid[w] & (way_node[w] == lookup_node);
 
-    // An entry is live only while its bin is open and still holds the entry's node.
-    assign way_busy[w] = way_valid[w] & bin_open[way_bin[w]] & (bin_node[way_bin[w]] == way_node[w]);
+    // An entry is live only while its bin is open and the entry is the one that the bin was last given.
+    assign way_busy[w] = way_valid[w] & bin_open[way_bin[w]] & (bin_entry[way_bin[w]] == {lookup_set, 1'(w)});
     assign live_hit[w] = way_hit[w] & way_busy[w];
   end
 
