@@ -110,17 +110,18 @@ Slice
      - One 64x64 two-port SRAM, 64 sets of two ways. A way holds a 24-bit node
        index and a 7-bit bin number, and bit 31 is unused. The set is a hash
        of the node index, and the 128 valid bits are registers. An entry is
-       live only while its bin is open and holds the entry's node, which the
-       slice compares with the node index that it keeps for each bin in
-       registers. An entry that is not live is stale and is overwritten first.
+       live only while its bin is open and the entry is the one that the bin
+       was last given, which the slice checks against the set and way that it
+       keeps for each bin in registers. An entry that is not live is stale and
+       is overwritten first.
        When both ways hold open bins of other nodes, the new node replaces one
        of them. The replaced node's bin then takes no more rays and leaves by
        age or pressure, so one node can have two open bins.
    * - Bins
      - Two 128x64 two-port SRAMs with bit masks. Row b holds the 16 slots of
        bin b, slots 0 to 7 in one SRAM and 8 to 15 in the other. With
-       ``BINS`` = 64, rows 0 to 63 are used. Count, open flag, age and node
-       index of each bin are registers.
+       ``BINS`` = 64, rows 0 to 63 are used. Count, open flag, age, node
+       index and directory set and way of each bin are registers.
    * - Allocator
      - Free-bin map, ready set, age sweeper and pressure eviction. The ready
        set has one bit per bin, so a close and an eviction can both mark
