@@ -60,6 +60,9 @@ module slice_bin_lookup #(
   logic [1:0]  way_valid;
   logic [23:0] way_node [2];
   logic [BIN_W-1:0] way_bin [2];
+  logic [BIN_W-1:0] read_bin [2];
+  logic [BINS-1:0] place_match [2];
+  logic [1:0]  read_live;
   logic [1:0]  way_hit;
   logic [1:0]  way_busy;
   logic [1:0]  live_hit;
@@ -103,6 +106,15 @@ module slice_bin_lookup #(
     lookup_ways <= dir_valid[2*set +: 2];
   end
 
+  // Mark the bins whose last directory entry lies in this set, one map a way, while the set is read.
+  for (genvar w = 0; w < 2; w++) begin : place
+    always_ff @(posedge lookup_clk) begin
+      for (int b = 0; b < BINS; b++) begin
+        place_match[w][b] <= bin_entry[b] == {set, 1'(w)};
+      end
+    end
+  end
+
   // The read missed the write made in the same cycle, so the way that write filled holds the written entry.
   assign last_here = last_write & (last_set == lookup_set);
 
@@ -111,11 +123,15 @@ module slice_bin_lookup #(
     assign way_written[w] = last_here & (last_way == 1'(w));
     assign way_valid[w] = way_written[w] | lookup_ways[w];
     assign way_node[w] = way_written[w] ? last_node : dir_rdata[32*w +: 24];
-    assign way_bin[w] = way_written[w] ? last_bin : dir_rdata[32*w+24 +: BIN_W];
+    assign read_bin[w] = dir_rdata[32*w+24 +: BIN_W];
+    assign way_bin[w] = way_written[w] ? last_bin : read_bin[w];
     assign way_hit[w] = way_valid[w] & (way_node[w] == lookup_node);
 
-    // An entry is live only while its bin is open and the entry is the one that the bin was last given.
-    assign way_busy[w] = way_valid[w] & bin_open[way_bin[w]] & (bin_entry[way_bin[w]] == {lookup_set, 1'(w)});
+    // An entry is live only while its bin is open and the entry is the one that the bin was last given. The map
+    // predates the last write, whose bin has just been given another place.
+    assign read_live[w] = lookup_ways[w] & bin_open[read_bin[w]] & place_match[w][read_bin[w]]
+                          & ~(last_write & (read_bin[w] == last_bin));
+    assign way_busy[w] = way_written[w] | read_live[w];
     assign live_hit[w] = way_hit[w] & way_busy[w];
   end
 
