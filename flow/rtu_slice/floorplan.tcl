@@ -37,6 +37,13 @@ set y_step 2.16
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set height [snap_up [expr {sqrt($core_area / $aspect)}] $y_step]
 set width [snap_up [expr {$core_area / $height}] $x_step]
+
+# Widen the outline until the last M5 strap pair ends at least 0.2 um inside the east edge
+# The pairs start 0.3 um from the west edge at a 1.08 um pitch and are 0.312 um wide. A pair that ended 0.036 um
+# from the east edge put its via pads next to the M4 port pins there and left 104 spacing violations.
+while {fmod($width - 0.3, 1.08) < 0.512} {
+    set width [expr {$width + $x_step}]
+}
 puts [format "floorplan: %d flops, cells %.0f um2, macros %.0f um2, outline %.3f x %.3f um" \
     $flops $cell_area $macro_area $width $height]
 
