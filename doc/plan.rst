@@ -46,7 +46,7 @@ Top
        that the next accepted ray takes. Slices take their turn in order after
        the slice last taken, and the turn moves on only when a ray is
        accepted. After taking a slice's offer, the dealer skips that slice for
-       three picks, because the slice withdraws the taken offer only two
+       three cycles, because the slice withdraws the taken offer only two
        cycles after the arrival.
    * - Node cache
      - 512 nodes, two ways of 256 sets. The data of each way is in one 256x256
@@ -79,6 +79,8 @@ Top
      - The ring node runs on ``ring_clk``. Accesses to core registers cross
        to ``clk`` by a request and acknowledge handshake through two-flop
        synchronizers, with address and data held while the request is open.
+       The core side refuses a request raised before its reset ended, and the
+       ring node then ends the access with ``err`` = 1.
    * - BIST controller
      - Starts the four slice engines and the top's engine for the three node
        cache macros, and collects the done and fail bits of all 39 macros. It
@@ -106,18 +108,20 @@ Slice
        cycle.
    * - Bin directory
      - One 64x64 two-port SRAM, 64 sets of two ways. A way holds a 24-bit node
-       index, a 7-bit bin number and, in the spare bit 31, the bin's
-       generation bit, which flips each time the bin is taken. The set is a
-       hash of the node index, and the 128 valid bits are registers. An entry
-       whose generation bit differs from its bin's belongs to an earlier use of
-       the bin. It counts as stale and is overwritten first, because otherwise
-       a third node of the set could overwrite a live entry and leave two open
-       bins for one node.
+       index and a 7-bit bin number, and bit 31 is unused. The set is a hash
+       of the node index, and the 128 valid bits are registers. An entry is
+       live only while its bin is open and the entry is the one that the bin
+       was last given, which the slice checks against the set and way that it
+       keeps for each bin in registers. An entry that is not live is stale and
+       is overwritten first.
+       When both ways hold open bins of other nodes, the new node replaces one
+       of them. The replaced node's bin then takes no more rays and leaves by
+       age or pressure, so one node can have two open bins.
    * - Bins
      - Two 128x64 two-port SRAMs with bit masks. Row b holds the 16 slots of
        bin b, slots 0 to 7 in one SRAM and 8 to 15 in the other. With
-       ``BINS`` = 64, rows 0 to 63 are used. Count, open flag, age and node
-       index of each bin are registers.
+       ``BINS`` = 64, rows 0 to 63 are used. Count, open flag, age, node
+       index and directory set and way of each bin are registers.
    * - Allocator
      - Free-bin map, ready set, age sweeper and pressure eviction. The ready
        set has one bit per bin, so a close and an eviction can both mark
@@ -200,7 +204,11 @@ Cycle 0 is the cycle in which a result is valid at the unit's ``res_`` port.
        read.
    * - 4
      - Both ways are compared with the ray's node and with the two directory
-       writes before, and a candidate bin or a miss is passed on.
+       writes before. The way that the write made in the ray's cycle 3 filled
+       counts with the written entry (its node and bin), not with the row that
+       was read.
+       Only a live entry counts as a hit, and a candidate bin or a miss is
+       passed on.
    * - 5
      - The candidate is confirmed (open and holding the same node), or a bin is
        taken from the free map for a miss or a closed candidate. The append
@@ -261,9 +269,11 @@ deadlock because of the following:
 
 Note that the last point needs ``AGE`` above 0. ``AGE`` = 0 turns age
 eviction off, so partial bins then drain only under pressure, and a unit that
-receives no more rays can keep rays indefinitely. It also needs the shader
-core to accept retirements, because a full retirement queue holds back all
-beats that can retire their ray.
+receives no more rays can keep rays indefinitely. With ``WATERMARK`` = 0 as
+well, a bin whose directory entry was replaced by another node keeps its rays
+indefinitely, even while rays of its node keep arriving. The last point also
+needs the shader core to accept retirements, because a full retirement queue
+holds back all beats that can retire their ray.
 
 Synthetic BVH and intersection function
 =======================================
@@ -423,10 +433,10 @@ registers by ``scan_clk0``. The quarter-period offsets spread the shift current
 of the four slices over four instants.
 
 Only the ring node and ``RING_STATUS`` run on ``ring_clk``. The ring and core
-domains meet in three places: the request and acknowledge of a register
-access, each through a two-flop synchronizer (address and data are held
-stable while the request is open), the core-in-reset flag, which enters the
-ring domain through a reset synchronizer of its own, and the resets (see
+domains meet in three places: the request, acknowledge and refusal of a
+register access, each through a two-flop synchronizer (address and data are
+held stable while the request is open), the core-in-reset flag, which enters
+the ring domain through a reset synchronizer of its own, and the resets (see
 Resets).
 
 Clock trees
