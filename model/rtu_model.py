@@ -423,13 +423,11 @@ def split_keys(stream, count):
 
 
 def build_split(stream):
-    """A write into the way of a failed hit in the cycle in which the hitting ray reads the directory.
+    """A write into the way of a failed hit, in the cycle in which the hitting ray reads the directory.
 
-    In the first phase 16 rays of the second key leave a directory entry for R in way 0 of its set, the set's
-    first. In the second, 16 rays of each key run until the first key's rays wait at X's parent and the second
-    key's at R's parent. The bench returns one result of each bundle two cycles apart, so the ray bound for X
-    writes the way in pipeline cycle 5 while the ray bound for R reads the old row in cycle 3, and returns the
-    rest later. X's later rays must join the ray already in X's bin.
+    The first phase leaves R's entry in way 0 of its set. In the second the bench holds the bundles before X and R
+    and returns one result of each two cycles apart, so that X's ray writes way 0 in pipeline cycle 5 while R's
+    ray reads the old row in cycle 3.
     """
     keys = split_keys(stream, SLICES)
     lay = Phase(age=0, watermark=0, flags=FLAG_POOLS | FLAG_ALL_FULL | FLAG_DRAIN)
@@ -449,14 +447,14 @@ def build_split(stream):
 
 
 GROUP_ROOT = 4
-GROUPS_PER_SLICE = 200
+GROUPS_PER_SLICE = 100
 
 
 def build_groups(stream):
     """Groups of 16 identical rays from a root whose directory set recurs at several depths below it.
 
     Every key passes at least one other node of the root's set. A key shares no node beyond their common
-    prefix with the three keys before it in its slice, which are the ones that can traverse beside it.
+    prefix with the three keys before it in its slice, the ones most likely to traverse beside it.
     """
     target = directory_set(GROUP_ROOT)
     phase = Phase(root=GROUP_ROOT, age=0, watermark=0, flags=FLAG_POOLS | FLAG_ALL_FULL | FLAG_DRAIN,
