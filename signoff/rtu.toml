@@ -326,3 +326,12 @@ fails = "bench:run/test=ring"
 [[fault]]
 patch = "tests/faults/reset_cache_kept_through_core_reset.patch"
 fails = "bench:run/test=core_reset"
+
+# Ring node at the edges of the resets
+[[fault]]
+patch = "tests/faults/ring_packet_taken_in_ring_reset.patch"
+fails = "bench:run/test=ring"
+
+[[fault]]
+patch = "tests/faults/core_access_ended_on_flag.patch"
+fails = "bench:run/test=ring"

@@ -109,3 +109,12 @@ fails = "bench:run/test=bins"
 [[fault]]
 patch = "tests/faults/dr5_close_lost_to_eviction.patch"
 fails = "bench:run/test=age"
+
+# Bin directory liveness and the write of the read cycle
+[[fault]]
+patch = "tests/faults/directory_live_by_open_bin.patch"
+fails = "bench:run/test=bins"
+
+[[fault]]
+patch = "tests/faults/directory_read_row_in_write_cycle.patch"
+fails = "bench:run/test=bins"
