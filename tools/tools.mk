@@ -31,9 +31,12 @@ CHECK_HOOK = tools/check_hook.tcl
 # Extra placement reports of the layout tool
 PLACE_REPORT_HOOK = tools/place_reports.tcl
 
-# Equivalence of the synthesized netlist with the RTL of level $(1)
+# Equivalence of the netlist of stage $(2) (1_synth if none is given) with the RTL of level $(1)
 # The checker refuses inputs behind a link or in its working folder, so the job runs in the real
 # folder and its inputs lie one folder below.
+# $(3) holds inputs at constants (such as scan_en: 0), and $(4) names outputs that the RTL ties off and the
+# netlist drives, such as stitched scan outputs. They are taken off the reference and off a copy of the netlist,
+# since the checker refuses a port that only one side has.
 EQUIV_LIBERTY = $(foreach flavor,$(VT_FLAVORS),\
     $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*)) \
     $(foreach master,$(SRAM_MASTERS),$(ASAP7)/lib/NLDM/$(master).lib)
@@ -42,15 +45,19 @@ define EQUIV_RUN
 	@rm -rf $(BUILD)/$(1)/equiv && mkdir -p $(BUILD)/$(1)/equiv/in
 	@$(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) \
 	    $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) $(foreach dir,$(INC_$(1)),-I $(dir)) \
-	    $(foreach parameter,$(PARAMETERS_$(1)),-G $(parameter)) --threads $(THREADS) \
+	    $(foreach parameter,$(PARAMETERS_$(1)),-G $(parameter)) $(foreach port,$(4),--remove-port $(port)) --threads $(THREADS) \
 	    --findings $(BUILD)/$(1)/equiv/in/ref.findings -o $(BUILD)/$(1)/equiv/in/ref.v $(RTL_$(1)) \
 	    > $(BUILD)/$(1)/logs/equiv_ref.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/equiv_ref.log; exit 1; }
-	@cp $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/equiv/in/net.v
+	@sed -z -E -e '' $(foreach port,$(4),-e 's/,\s*$(port)\b([^[_0-9A-Za-z])/\1/' \
+	    -e 's/\n(\s*)output(\s*\[[0-9]+:[0-9]+\])?\s+$(port);/\n\1wire\2 $(port);/') \
+	    $(BUILD)/$(1)/$(or $(2),1_synth).v > $(BUILD)/$(1)/equiv/in/net.v
 	@cp -r $(BUILD)/$(1)/stages $(BUILD)/$(1)/equiv/in/stages
 	@sed -e 's|@TOP@|$(1)|' -e 's|@THREADS@|$(THREADS)|' \
 	    -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(foreach lib,$(EQUIV_LIBERTY),'$(lib)')))|" \
 	    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(foreach clock,$(CLOCKS_$(1)),'$(clock)')))|" \
 	    tools/equiv.yaml.in > $(BUILD)/$(1)/equiv/job.yaml
+	@$(if $(3),echo 'constants: {$(3)}' >> $(BUILD)/$(1)/equiv/job.yaml,true)
+	@echo "equiv: $(1) $(or $(2),1_synth).v against the RTL$(if $(3), with $(3) held)"
 	@cd $$(realpath $(BUILD)/$(1)/equiv) && $(EQUIV) --config job.yaml > equiv.out 2>&1 \
 	    || { tail -n 30 equiv.out; echo "equiv: $(1) is not proved equal to its RTL"; exit 1; }
 	@tail -n 1 $(BUILD)/$(1)/equiv/equiv.out
