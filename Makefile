@@ -80,6 +80,13 @@ define run_stage
 	@grep -E '^(floorplan|scan|pins|pdn|place|abstract|check|picture): ' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
+# Netlist that the equivalence run proves against the RTL, 6_place or final, or 1_synth alone
+# Past synthesis the chains are stitched, so scan_en is held at 0 and the scan outputs, which the RTL ties low,
+# are left out, as in the sign-off command's own proof of the later netlists.
+EQUIV_STAGE ?= 6_place
+EQUIV_HOLD = $(if $(filter 1_synth,$(EQUIV_STAGE)),,scan_en: 0)
+EQUIV_REMOVED = $(if $(filter 1_synth,$(EQUIV_STAGE)),,scan_out)
+
 # Stage rules of one level
 define level_rules
 B_$(1) = $(BUILD)/$(1)
@@ -152,13 +159,14 @@ $$(B_$(1))/check.ok: $$(B_$(1))/check.stamp
 	done
 	@touch $$@
 
-$$(B_$(1))/equiv.stamp: $$(B_$(1))/1_synth.v FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $$(RTL_$(1)) tools/equiv.yaml.in tools/tools.mk,$$(CLOCKS_$(1)))
+$$(B_$(1))/equiv.stamp: $$(B_$(1))/$(EQUIV_STAGE).v FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $$(RTL_$(1)) tools/equiv.yaml.in tools/tools.mk,\
+	    $$(CLOCKS_$(1)) $(EQUIV_STAGE) $(EQUIV_HOLD) $(EQUIV_REMOVED))
 
 $$(B_$(1))/equiv.ok: $$(B_$(1))/equiv.stamp
 	@rm -f $$@
-	@echo "stage: $(1) equivalence"
-	$$(call EQUIV_RUN,$(1))
+	@echo "stage: $(1) equivalence of $(EQUIV_STAGE).v"
+	$$(call EQUIV_RUN,$(1),$(EQUIV_STAGE),$(EQUIV_HOLD),$(EQUIV_REMOVED))
 	@touch $$@
 endef
 
