@@ -80,7 +80,7 @@ define run_stage
 	@grep -E '^(floorplan|scan|pins|pdn|place|abstract|check|picture): ' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
-# Netlist that the equivalence run proves against the RTL, 6_place or final, or 1_synth alone
+# Netlist that the equivalence run proves against the RTL, 6_place or 1_synth
 # Past synthesis the chains are stitched, so scan_en is held at 0 and the scan outputs, which the RTL ties low,
 # are left out, as in the sign-off command's own proof of the later netlists.
 EQUIV_STAGE ?= 6_place

@@ -17,6 +17,8 @@ The Makefile drives every step. Each stage of the layout flow writes its databas
      - clock tree, global and detailed routing, final database, SPEF, GDS and picture
    * - ``make abstract LEVEL=...``
      - the level's LEF and its slow, typical and fast timing views, each written in a session of its own; for the slice also one view a mode
+   * - ``make equiv LEVEL=... [EQUIV_STAGE=...]``
+     - proves the placed netlist (``6_place.v``) equal to the RTL, with ``scan_en`` held at 0 and the scan outputs, which the RTL ties low, left out of both; ``EQUIV_STAGE=1_synth`` proves the synthesized netlist with every port instead
    * - ``make check LEVEL=...``
      - the layout tool's check of the placed level in each mode, the top against the slice's view of that mode
    * - ``make handoff RUN=Rnn``
@@ -39,6 +41,8 @@ The Makefile drives every step. Each stage of the layout flow writes its databas
      - the cells that layout added to each level, by class, step, end and net group, and the worst paths of each level's sign-off
    * - ``make estimate-check LEVEL=... STAGE=... WIRES=...``
      - every register's clock arrival and every end's hold slack of one stage on estimated or extracted wires, which ``scripts/estimate_compare.py`` compares
+   * - ``make ci``
+     - the test command of CI: the testbench of both levels through the sign-off command, the self-tests of the own checks, the slice through placement with its placement checks, views and scan shift simulation, the proof of the placed slice netlist against the RTL (``make equiv``), and the early sign-off of both levels; the top is synthesized but not placed, and no routed netlist is proved (``scripts/ci.sh``)
    * - ``make signoff [SIGNOFF_FLAGS=--release]``
      - rebuilds every level, runs the project's own checks above beside the slice's sign-off, then the top's sign-off and the cell-growth record; it passes only on SIGNOFF PASS at both levels (``scripts/signoff.sh``)
 

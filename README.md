@@ -91,8 +91,11 @@ The cell counts are standard cells without macros, taps and fillers.
 
 - `make ci` is the test command, which `.ci/run` calls on a clean checkout:
   the bench on both levels through the sign-off command, the project's own
-  checks, the slice through placement with its equivalence proof, and the
-  early sign-off of both levels. It took 11 minutes (678 s, 14 of 14 steps)
+  checks, the slice through placement, a proof that the placed slice netlist
+  (`6_place.v`, with `scan_en` held at 0 and the scan outputs left out) is
+  equal to the RTL, and the early sign-off of both levels. The routed
+  netlists and the top's netlists are proved only by the sign-off command in
+  `make signoff`. It took 11 minutes (678 s, 14 of 14 steps)
   on a clean checkout of `ab7c498`.
 - `make signoff [SIGNOFF_FLAGS=--release]` rebuilds both levels from the RTL
   to GDS, runs the own checks and the sign-off command at both levels.
