@@ -82,6 +82,25 @@ class Master:
         return "west" if middle < self.width / 2 else "east"
 
 
+class Technology:
+    def __init__(self):
+        self.directions = {}
+        self.vias = {}
+
+
+def read_technology(paths):
+    """Routing directions of the metal layers, and the layers of each fixed via."""
+    technology = Technology()
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+            if direction := re.search(r"DIRECTION\s+(\w+)", body):
+                technology.directions[name] = direction[1]
+        for name, body in re.findall(r"^\s*VIA\s+(\S+)[^\n]*$(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+            technology.vias[name] = set(re.findall(r"LAYER\s+(\S+)\s*;", body))
+    return technology
+
+
 def read_lefs(paths):
     masters = {}
     for path in paths:
@@ -114,6 +133,9 @@ class Design:
         self.nets = {}
         self.supply_layers = set()
         self.blockages = []
+        self.sections = set()
+        self.vias = {}
+        self.wire_layers = {}
 
 
 def statements(tokens, start, end_word):
@@ -139,11 +161,12 @@ def point(words, at):
     return float(words[at + 1]), float(words[at + 2])
 
 
-def read_def(path):
+def read_def(path, vias=None):
     text = Path(path).read_text(errors="replace")
     text = re.sub(r"#[^\n]*", "", text)
     tokens = re.sub(r";", " ; ", text).split()
     design = Design()
+    design.vias = dict(vias or {})
     at = 0
     while at < len(tokens):
         token = tokens[at]
@@ -167,9 +190,10 @@ def read_def(path):
             step_x = float(words[11]) if len(words) > 11 and words[10] == "STEP" else 0
             design.rows.append((x, y, x + count_x * step_x))
             at = end + 1
-        elif token in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES") and tokens[at + 2] == ";":
+        elif token in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS") and tokens[at + 2] == ";":
             body, at = statements(tokens, at + 3, token)
             getattr(sys.modules[__name__], f"_read_{token.lower()}")(design, body)
+            design.sections.add(token)
         else:
             at += 1
     if design.die is None:
@@ -195,15 +219,42 @@ def _read_components(design, body):
 def _read_pins(design, body):
     for words in body:
         name = unescape(words[1])
-        pin = {"layer": None, "place": None, "direction": None}
+        pin = {"layers": [], "place": None, "direction": None, "use": "SIGNAL"}
         for index, word in enumerate(words):
             if word == "LAYER":
-                pin["layer"] = words[index + 1]
+                pin["layers"].append(words[index + 1])
+            elif word == "USE":
+                pin["use"] = words[index + 1]
             elif word in ("PLACED", "FIXED", "FIRM", "COVER"):
                 pin["place"] = point(words, index + 1)
             elif word == "DIRECTION":
                 pin["direction"] = words[index + 1]
         design.pins[name] = pin
+
+
+def routing_layers(design, words):
+    """Layers of the wires and vias of one net's routing."""
+    layers = set()
+    routing = False
+    for index, word in enumerate(words):
+        if word in ("ROUTED", "FIXED", "COVER", "NEW"):
+            routing = True
+            if index + 1 < len(words):
+                layers.add(words[index + 1])
+        elif word in ("+", "SHAPE", "STYLE", "MASK", "TAPER", "TAPERRULE"):
+            routing = word != "+" and routing
+        elif routing and word in design.vias:
+            layers |= design.vias[word]
+    return layers
+
+
+def _read_vias(design, body):
+    for words in body:
+        layers = {words[index + 1] for index, word in enumerate(words) if word in ("RECT", "POLYGON") and index + 1 < len(words)}
+        if "LAYERS" in words:
+            at = words.index("LAYERS")
+            layers |= {words[at + 1], words[at + 3]}
+        design.vias[words[1]] = layers
 
 
 def _read_nets(design, body):
@@ -215,13 +266,20 @@ def _read_nets(design, body):
             members.append((unescape(words[index + 1]), unescape(words[index + 2])))
             index += 4
         design.nets[name] = members
+        layers = routing_layers(design, words[index:])
+        if layers:
+            design.wire_layers[name] = layers
 
 
 def _read_specialnets(design, body):
     for words in body:
-        for index, word in enumerate(words):
-            if word in ("ROUTED", "NEW", "FIXED") and index + 1 < len(words):
-                design.supply_layers.add(words[index + 1])
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        if use in ("POWER", "GROUND"):
+            for index, word in enumerate(words):
+                if word in ("ROUTED", "NEW", "FIXED") and index + 1 < len(words):
+                    design.supply_layers.add(words[index + 1])
+        elif layers := routing_layers(design, words):
+            design.wire_layers.setdefault(unescape(words[1]), set()).update(layers)
 
 
 def _read_blockages(design, body):
@@ -410,12 +468,16 @@ def read_order(path):
     return names
 
 
-def check_pins(report, level, design, masters, targets, order):
+def is_signal(pin):
+    return pin["use"] not in ("POWER", "GROUND")
+
+
+def check_pins(report, level, design, technology, targets, order):
     unplaced = [name for name, pin in design.pins.items() if pin["place"] is None]
     report.item("pins_placed", not unplaced, f"{len(unplaced)} of {len(design.pins)} pins without a place"
                 + (f": {', '.join(unplaced[:3])}" if unplaced else ""))
     sides = {name: edge_of(design, (pin["place"][0] / design.units, pin["place"][1] / design.units))
-             for name, pin in design.pins.items() if pin["place"] is not None}
+             for name, pin in design.pins.items() if pin["place"] is not None and is_signal(pin)}
     wrong = []
     for name, side in sides.items():
         if matches(targets["south_ports"], name):
@@ -424,52 +486,80 @@ def check_pins(report, level, design, masters, targets, order):
             wanted = "west"
         else:
             wanted = targets.get("port_edge")
-        if wanted and side != wanted:
+        if wanted is None:
+            wrong.append(f"{name} on {side}, on no planned edge")
+        elif side != wanted:
             wrong.append(f"{name} on {side}, not {wanted}")
     report.item("pin_sides", not wrong, f"{len(wrong)} pins on the wrong edge" + (f": {'; '.join(wrong[:3])}" if wrong else ""))
 
-    # layers of the pins
+    # layers of the pins: none above the level's top signal layer, and each on a layer that runs across its edge
     top = targets["top_signal_layer"]
-    high = [name for name, pin in design.pins.items() if pin["layer"] and (layer_number(pin["layer"]) or 0) > top]
-    report.item("pin_layers", not high, f"{len(high)} pins above M{top}" + (f": {', '.join(high[:3])}" if high else ""))
+    high = [name for name, pin in design.pins.items() if is_signal(pin) and any((layer_number(layer) or 0) > top for layer in pin["layers"])]
+    report.item("pin_layers", not high, f"{len(high)} signal pins above M{top}" + (f": {', '.join(high[:3])}" if high else ""))
+    across = {"south": "VERTICAL", "north": "VERTICAL", "west": "HORIZONTAL", "east": "HORIZONTAL"}
+    along = [f"{name} on {layer} at the {sides[name]} edge" for name, pin in design.pins.items() if name in sides
+             for layer in pin["layers"] if technology.directions.get(layer) != across[sides[name]]]
+    report.item("pin_directions", not along, f"{len(along)} pin shapes on a layer that does not run across their edge"
+                + (f": {'; '.join(along[:3])}" if along else ""))
 
     # order along the south edge
     if order is None:
         return
     names = read_order(order)
-    south = [name for name, side in sides.items() if side == "south"]
     rank = {}
     for index, entry in enumerate(names):
-        for name in south:
-            if name == entry or name.split("[")[0] == entry:
-                rank.setdefault(name, index)
-    missing = sorted(set(south) - rank.keys())
+        rank.setdefault(entry, index)
+    south = [name for name, side in sides.items() if side == "south"]
+    ranked = {}
+    for name in south:
+        if name in rank:
+            ranked[name] = rank[name]
+        elif name.split("[")[0] in rank:
+            ranked[name] = rank[name.split("[")[0]]
+    missing = sorted(set(south) - ranked.keys())
     report.item("order_complete", not missing, f"{len(missing)} south pins missing from the order file"
                 + (f": {', '.join(missing[:3])}" if missing else ""))
-    placed = sorted(rank, key=lambda name: design.pins[name]["place"][0])
+    listed = {entry for entry in names if entry not in sides or sides[entry] != "south"}
+    listed -= {name.split("[")[0] for name in south}
+    report.item("order_placed", not listed, f"{len(listed)} entries of the order file that are no pin on the south edge"
+                + (f": {', '.join(sorted(listed)[:3])}" if listed else ""))
 
     def bit(name):
         found = re.search(r"\[(\d+)\]$", name)
         return int(found[1]) if found else 0
 
+    placed = sorted(ranked, key=lambda name: (design.pins[name]["place"][0], ranked[name], bit(name)))
     backward = [f"{one} before {other}" for one, other in zip(placed, placed[1:])
-                if (rank[one], bit(one)) > (rank[other], bit(other))]
+                if (ranked[one], bit(one)) > (ranked[other], bit(other))]
     report.item("south_order", not backward, f"{len(backward)} south pins out of the order file's order, west to east"
                 + (f": {'; '.join(backward[:3])}" if backward else ""))
 
 
-def check_layers(report, level, design, targets):
+def check_layers(report, level, design, targets, routed):
     numbers = {layer_number(name) for name in design.supply_layers} - {None}
     if not numbers:
         report.item("supply_layers", False, "the DEF holds no supply wires")
-        return
-    supply = targets["supply_layers"]
-    if supply is None:
-        high = sorted(number for number in numbers if number > targets["top_signal_layer"])
-        report.item("supply_layers", not high, f"supply wires on M{min(numbers)} to M{max(numbers)}, at most M{targets['top_signal_layer']}")
     else:
-        missing = [number for number in supply if number not in numbers]
-        report.item("supply_layers", not missing, f"supply wires on M{min(numbers)} to M{max(numbers)}, M{supply[0]} and M{supply[1]} needed")
+        supply = targets["supply_layers"]
+        if supply is None:
+            high = sorted(number for number in numbers if number > targets["top_signal_layer"])
+            report.item("supply_layers", not high, f"supply wires on M{min(numbers)} to M{max(numbers)}, at most M{targets['top_signal_layer']}")
+        else:
+            missing = [number for number in supply if number not in numbers]
+            report.item("supply_layers", not missing, f"supply wires on M{min(numbers)} to M{max(numbers)}, M{supply[0]} and M{supply[1]} needed")
+
+    # signal wires and their vias
+    top = targets["top_signal_layer"]
+    if not design.wire_layers:
+        if routed:
+            report.item("signal_layers", False, "the routed DEF holds no signal wires")
+        else:
+            report.note("no signal wires yet, so their layers are not judged")
+        return
+    high = sorted(name for name, layers in design.wire_layers.items() if any((layer_number(layer) or 0) > top for layer in layers))
+    used = {layer_number(layer) for layers in design.wire_layers.values() for layer in layers} - {None}
+    report.item("signal_layers", not high, f"{len(design.wire_layers)} routed signal nets on M{min(used)} to M{max(used)}, "
+                f"{len(high)} above M{top}" + (f": {', '.join(high[:3])}" if high else ""))
 
 
 def check_settings(report, level, targets, flow):
@@ -546,6 +636,8 @@ def check_chains(report, level, design, masters, targets):
                     return ("port", pin)
                 if pin == "SI" and is_scan_flop(master_of(instance)):
                     return ("flop", instance)
+                if pin.startswith("scan_in") and master_of(instance) is not None and master_of(instance).is_block:
+                    return ("block", instance)
             for instance, pin in members:
                 master = master_of(instance)
                 if master is None or master.pins.get(pin) != "INPUT":
@@ -560,16 +652,17 @@ def check_chains(report, level, design, masters, targets):
     for port in sorted((name for name in design.pins if name.startswith("scan_in")), key=lambda name: int(re.sub(r"\D", "", name) or 0)):
         net = connected.get(("PIN", port))
         if net is None:
+            broken.append(f"{port} unconnected")
             continue
         seen, count = set(), 0
         step = onward(net, seen)
+        if step and step[0] == "block":
+            continue
         while step and step[0] == "flop":
             count += 1
             flop = step[1]
             output = next((connected[flop, pin] for pin in ("QN", "Q") if (flop, pin) in connected), None)
             step = onward(output, seen) if output else None
-        if count == 0 and step is None:
-            continue
         if step is None:
             broken.append(f"{port} after {count} flops")
         else:
@@ -594,75 +687,289 @@ def check_chains(report, level, design, masters, targets):
 def check_sources(report, sources, config):
     """The bump points of the sign-off configuration are those that the flow's power grid was built for."""
     import tomllib
-    built = tomllib.loads(Path(sources).read_text())["power"]["sources"]
+    built = tomllib.loads(Path(sources).read_text()).get("power", {}).get("sources", {})
     stated = tomllib.loads(Path(config).read_text()).get("power", {}).get("sources", {})
+    if not built or not stated:
+        report.item("sources", False, f"no feed points in {Path(sources).name if not built else Path(config).name}")
+        return
     for net in sorted(set(built) | set(stated)):
         apart = {tuple(point) for point in built.get(net, [])} ^ {tuple(point) for point in stated.get(net, [])}
         report.item(f"sources_{net}", not apart, f"{len(apart)} feed points of {net} differ between {Path(config).name} and the grid"
                     + (f", such as {sorted(apart)[0]}" if apart else ""))
 
 
-def run(level, def_path, lefs, order=None, flow=None, sources=None):
-    print(f"floorplan: checking {level} in {def_path}", flush=True)
-    targets = TARGETS[level]
+def load_views(lefs):
     kit = sorted(glob.glob(str(KIT_LEF / "*.lef")))
     technology = [path for path in kit if "tech" in Path(path).name]
     masters = read_lefs(technology + [path for path in kit if path not in technology] + list(lefs))
-    design = read_def(def_path)
+    return masters, read_technology(technology)
+
+
+def run(level, def_path, views, order=None, flow=None, sources=None, routed=False, config=None):
+    print(f"floorplan: checking {level} in {def_path}", flush=True)
+    targets = TARGETS[level]
+    masters, technology = views
+    design = read_def(def_path, technology.vias)
     report = Report()
+    missing = sorted({"COMPONENTS", "PINS", "NETS", "SPECIALNETS"} - design.sections)
+    report.item("sections", not missing, f"{len(missing)} sections missing from the DEF" + (f": {', '.join(missing)}" if missing else ""))
     unknown = sorted({component["master"] for component in design.components.values()} - masters.keys())
     report.item("views", not unknown, f"{len(unknown)} masters without a LEF view" + (f": {', '.join(unknown[:3])}" if unknown else ""))
-    if unknown:
+    if unknown or missing:
         return report
     check_outline(report, level, design, masters, targets)
     check_macros(report, level, design, masters, targets)
-    check_pins(report, level, design, masters, targets, order)
-    check_layers(report, level, design, targets)
+    check_pins(report, level, design, technology, targets, order)
+    check_layers(report, level, design, targets, routed)
     if flow:
         check_settings(report, level, targets, flow)
     if sources:
-        check_sources(report, sources, ROOT / "signoff" / f"{level}.toml")
+        check_sources(report, sources, config or ROOT / "signoff" / f"{level}.toml")
     check_chains(report, level, design, masters, targets)
     return report
 
 
-def self_test():
-    """The good case must pass and the bad one must fail on each fault that it holds."""
-    cases = ROOT / "tests/cases/floorplan"
+# Faults for the self-test, each made in a copy of a DEF or of the feed points
+
+def edit_statement(text, section, name, change):
+    """The DEF text with the statement of one object of a section changed."""
+    header = re.search(rf"^\s*{section}\s+\d+\s*;", text, re.M)
+    if header is None:
+        raise ValueError(f"the DEF has no {section} section")
+    end = text.index(f"END {section}", header.end())
+    body = text[header.end():end]
+    for found in re.finditer(r"-\s+(\S+)[^;]*;", body):
+        if unescape(found[1]) == name:
+            changed = change(found[0])
+            if changed == found[0]:
+                raise ValueError(f"the fault left {name} in {section} as it was")
+            return text[:header.end()] + body[:found.start()] + changed + body[found.end():] + text[end:]
+    raise ValueError(f"no {name} in the {section} section")
+
+
+def pin_place(statement):
+    found = re.search(r"(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement)
+    return found
+
+
+def move_pin(text, name, point, orient):
+    def change(statement):
+        found = pin_place(statement)
+        return statement[:found.start()] + f"{found[1]} ( {point[0]} {point[1]} ) {orient}" + statement[found.end():]
+    return edit_statement(text, "PINS", name, change)
+
+
+def fault_swapped_south_pins(text, design, context):
+    """Two neighbouring south pins of different order entries trade places."""
+    if context["order"] is None:
+        return None
+    rank = {entry: index for index, entry in reversed(list(enumerate(read_order(context["order"]))))}
+    south = sorted((name for name in design.pins if name in rank and design.pins[name]["place"]
+                    and edge_of(design, tuple(value / design.units for value in design.pins[name]["place"])) == "south"),
+                   key=lambda name: design.pins[name]["place"][0])
+    pairs = list(zip(south, south[1:]))
+    pairs = pairs[len(pairs) // 2:] + pairs[:len(pairs) // 2]
+    one, other = next(((one, other) for one, other in pairs if rank[one] != rank[other]), (None, None))
+    if one is None:
+        raise ValueError("no two south pins of different order entries")
+    first, second = design.pins[one]["place"], design.pins[other]["place"]
+    orient_one = pin_place(statement_of(text, "PINS", one))[4]
+    orient_other = pin_place(statement_of(text, "PINS", other))[4]
+    text = move_pin(text, one, (int(second[0]), int(second[1])), orient_other)
+    return move_pin(text, other, (int(first[0]), int(first[1])), orient_one), f"{one} and {other} swapped"
+
+
+def statement_of(text, section, name):
+    found = []
+    edit_statement(text, section, name, lambda statement: found.append(statement) or statement + " ")
+    return found[0]
+
+
+def fault_side_pin_north(text, design, context):
+    """A pin of the west edge, or of the slice's port edge, moved to the north edge."""
+    targets = TARGETS[context["level"]]
+    side = [name for name in sorted(design.pins) if design.pins[name]["place"] and is_signal(design.pins[name])
+            and (matches(targets["west_ports"], name) or not matches(targets["south_ports"], name) and targets.get("port_edge"))]
+    if not side:
+        raise ValueError("no pin on the west or port edge")
+    name = side[0]
+    x0, y0, x1, y1 = design.die
+    return move_pin(text, name, (int((x0 + x1) / 2), int(y1)), "S"), f"{name} moved to the north edge"
+
+
+def fault_signal_wire_high(text, design, context):
+    """A signal net with a wire one layer above the level's top signal layer."""
+    layer = f"M{TARGETS[context['level']]['top_signal_layer'] + 1}"
+    name = next(name for name, members in design.nets.items() if len(members) > 1)
+    x0, y0, x1, y1 = design.die
+    wire = f"{layer} ( {int(x0 + 1000)} {int(y0 + 1000)} ) ( {int(x0 + 3000)} * )"
+
+    def change(statement):
+        return statement[:-1] + (f" NEW {wire} ;" if re.search(r"\+\s*ROUTED\b", statement) else f" + ROUTED {wire} ;")
+    return edit_statement(text, "NETS", name, change), f"{name} with a wire on {layer}"
+
+
+def fault_pin_layer_high(text, design, context):
+    """A pin moved two layers above the level's top signal layer."""
+    layer = f"M{TARGETS[context['level']]['top_signal_layer'] + 2}"
+    name = next(name for name in sorted(design.pins) if design.pins[name]["layers"] and is_signal(design.pins[name]))
+    return edit_statement(text, "PINS", name, lambda statement: re.sub(r"LAYER\s+\S+", f"LAYER {layer}", statement, count=1)), \
+        f"{name} on {layer}"
+
+
+def fault_memory_turned(text, design, context):
+    """A memory turned a quarter, so that its pins face north or south."""
+    masters = context["masters"]
+    name = next(name for name, component in sorted(design.components.items())
+                if masters[component["master"]].is_block and not component["master"].startswith("rtu_"))
+
+    def change(statement):
+        found = re.search(r"(PLACED|FIXED|FIRM)(\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)(\w+)", statement)
+        return statement[:found.start(3)] + "E" + statement[found.end(3):]
+    return edit_statement(text, "COMPONENTS", name, change), f"{name} turned to E"
+
+
+def fault_chain_cut(text, design, context):
+    """The scan input of one stitched flop taken off the net from the flop before it."""
+    masters = context["masters"]
+
+    def is_scan_flop(instance):
+        component = design.components.get(instance)
+        return component is not None and {"SI", "SE"} <= masters[component["master"]].pins.keys()
+
+    for net, members in sorted(design.nets.items()):
+        if not any(pin in ("Q", "QN") and is_scan_flop(instance) for instance, pin in members):
+            continue
+        for instance, pin in members:
+            if pin == "SI" and is_scan_flop(instance):
+                def change(statement):
+                    return re.sub(r"\(\s*(\S+)\s+SI\s*\)", lambda found: "" if unescape(found[1]) == instance else found[0], statement)
+                return edit_statement(text, "NETS", net, change), f"SI of {instance} taken off {net}"
+    raise ValueError("no stitched scan flop")
+
+
+def fault_nets_dropped(text, design, context):
+    """The NETS section left out."""
+    start = re.search(r"^\s*NETS\s+\d+\s*;", text, re.M)
+    end = text.index("END NETS", start.end()) + len("END NETS")
+    return text[:start.start()] + text[end:], "the NETS section left out"
+
+
+FAULTS = [
+    ("swapped south pins", fault_swapped_south_pins, "south_order"),
+    ("side pin moved north", fault_side_pin_north, "pin_sides"),
+    ("signal wire above the top layer", fault_signal_wire_high, "signal_layers"),
+    ("pin above the top layer", fault_pin_layer_high, "pin_layers"),
+    ("memory turned", fault_memory_turned, "orientation"),
+    ("chain cut", fault_chain_cut, "chains_whole"),
+    ("nets left out", fault_nets_dropped, "sections"),
+]
+
+
+def write_sources(path, points):
+    lines = ["[power]"]
+    for net, entries in points.items():
+        listed = ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in entries)
+        lines.append(f"sources.{net} = [{listed}]")
+    Path(path).write_text("\n".join(lines) + "\n")
+    return Path(path)
+
+
+def moved_sources(sources, folder):
+    """A copy of the feed points with the first VDD point moved 1 um north."""
+    import tomllib
+    points = tomllib.loads(Path(sources).read_text())["power"]["sources"]
+    points["VDD"][0][2] = round(points["VDD"][0][2] + 1.0, 3)
+    return write_sources(Path(folder) / "moved_sources.toml", points)
+
+
+def self_test(level, def_path, lefs, order=None, flow=None, sources=None, routed=False, config=None):
+    """The clean input must pass, and each copy with one fault must fail on that fault."""
+    import tempfile
+    views = load_views(lefs)
     passed = failed = 0
-    lefs = [cases / "case_logic.lef"]
-    good = run("rtu_slice", cases / "slice_good.def", lefs)
-    if good.failed:
-        print(f"self-test: FAIL the good case failed {', '.join(good.failed)}")
+    clean = run(level, def_path, views, order, flow, sources, routed, config)
+    if clean.failed:
+        print(f"self-test: FAIL the clean {Path(def_path).name} fails {', '.join(clean.failed)}", flush=True)
         failed += 1
     else:
-        print("self-test: PASS the good case passes")
+        print(f"self-test: PASS the clean {Path(def_path).name} passes", flush=True)
         passed += 1
-    bad = run("rtu_slice", cases / "slice_bad.def", lefs)
+    text = Path(def_path).read_text(errors="replace")
+    design = read_def(def_path, views[1].vias)
+    context = {"level": level, "order": order, "masters": views[0]}
+    with tempfile.TemporaryDirectory(prefix="floorplan_") as folder:
+        faults = [(name, fault, item) for name, fault, item in FAULTS]
+        for name, fault, item in faults:
+            made = fault(text, design, context)
+            if made is None:
+                print(f"self-test: note {name} needs the pin order file", flush=True)
+                continue
+            faulty, what = made
+            path = Path(folder) / f"{name.replace(' ', '_')}.def"
+            path.write_text(faulty)
+            report = run(level, path, views, order, flow, sources, routed, config)
+            good = item in report.failed
+            print(f"self-test: {'PASS' if good else 'FAIL'} {name} ({what}) {'fails' if good else 'passes'} {item}", flush=True)
+            passed, failed = passed + good, failed + (not good)
+        if sources:
+            report = run(level, def_path, views, order, flow, moved_sources(sources, folder), routed, config)
+            good = "sources_VDD" in report.failed
+            print(f"self-test: {'PASS' if good else 'FAIL'} feed point moved {'fails' if good else 'passes'} sources_VDD", flush=True)
+            passed, failed = passed + good, failed + (not good)
+    return passed, failed
+
+
+def case_self_test():
+    """The stored cases: the good one passes, the bad one fails on each of its faults, and copies of the good one
+    fail on one fault each."""
+    import tempfile
+    cases = ROOT / "tests/cases/floorplan"
+    lefs = [cases / "case_logic.lef"]
+    views = load_views(lefs)
+    passed = failed = 0
+    bad = run("rtu_slice", cases / "slice_bad.def", views)
     expected = {"port_edge", "halo", "facing_pairs", "pin_sides", "pin_layers", "supply_layers", "chain_length"}
     missed = sorted(expected - set(bad.failed))
     if missed:
-        print(f"self-test: FAIL the bad case passed {', '.join(missed)}")
+        print(f"self-test: FAIL the bad case passed {', '.join(missed)}", flush=True)
         failed += 1
     else:
-        print(f"self-test: PASS the bad case fails {', '.join(sorted(expected))}")
+        print(f"self-test: PASS the bad case fails {', '.join(sorted(expected))}", flush=True)
         passed += 1
-    print(f"{passed} passed, {failed} failed")
-    return failed == 0
+
+    # Give the good case an order file of its own south pins and the top's feed points as its grid's
+    good = read_def(cases / "slice_good.def", views[1].vias)
+    with tempfile.TemporaryDirectory(prefix="floorplan_") as folder:
+        order = Path(folder) / "order.txt"
+        south = sorted((name for name, pin in good.pins.items()
+                        if edge_of(good, tuple(value / good.units for value in pin["place"])) == "south"),
+                       key=lambda name: good.pins[name]["place"][0])
+        order.write_text("\n".join(south) + "\n")
+        config = ROOT / "signoff" / "rtu.toml"
+        import tomllib
+        points = tomllib.loads(config.read_text())["power"]["sources"]
+        sources = write_sources(Path(folder) / "sources.toml", points)
+        more_passed, more_failed = self_test("rtu_slice", cases / "slice_good.def", lefs, order, None, sources, False, config)
+    return passed + more_passed, failed + more_failed
 
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed level to the floorplan and scan targets.")
     parser.add_argument("level", nargs="?", choices=sorted(TARGETS))
-    parser.add_argument("def_file", nargs="?", help="placed DEF of the level")
+    parser.add_argument("def_file", nargs="?", help="placed or routed DEF of the level")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block or other macro")
     parser.add_argument("--order", help="pin order file of the south edge")
     parser.add_argument("--flow", help="folder of the flow's scripts, whose settings are checked too")
     parser.add_argument("--sources", help="feed points that the flow's power grid was built for, as TOML")
-    parser.add_argument("--self-test", action="store_true", help="run the check on the cases in tests/cases/floorplan")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed, so it must hold signal wires")
+    parser.add_argument("--self-test", action="store_true",
+                        help="with a level and DEF, fail copies of them with one fault each; alone, do so on the cases in tests/cases/floorplan")
     arguments = parser.parse_args()
-    if arguments.self_test:
-        return 0 if self_test() else 1
+    if arguments.self_test and not arguments.level:
+        passed, failed = case_self_test()
+        print(f"{passed} passed, {failed} failed")
+        return 1 if failed or not passed else 0
     if not arguments.level or not arguments.def_file:
         parser.error("give a level and a DEF, or --self-test")
     for path in [arguments.def_file, *arguments.lef, *filter(None, [arguments.order, arguments.flow, arguments.sources])]:
@@ -670,9 +977,14 @@ def main():
             print(f"floorplan: FAIL input: {path} does not exist")
             print("0 passed, 1 failed")
             return 1
-    report = run(arguments.level, arguments.def_file, arguments.lef, arguments.order, arguments.flow, arguments.sources)
+    inputs = (arguments.order, arguments.flow, arguments.sources, arguments.routed)
+    if arguments.self_test:
+        passed, failed = self_test(arguments.level, arguments.def_file, arguments.lef, *inputs)
+        print(f"{passed} passed, {failed} failed")
+        return 1 if failed or not passed else 0
+    report = run(arguments.level, arguments.def_file, load_views(arguments.lef), *inputs)
     print(f"{len(report.passed)} passed, {len(report.failed)} failed")
-    return 1 if report.failed else 0
+    return 1 if report.failed or not report.passed else 0
 
 
 if __name__ == "__main__":
