@@ -358,6 +358,29 @@ targets-self-test: $(TARGETS_INPUTS)
 latency:
 	@$(TARGETS_RUN) --only latency
 
+# Floorplan and scan targets of each level on its placed and routed DEF, against the flow's settings, and at the top
+# against the south pin order and the feed points that the grid stage wrote
+# The DEFs are not prerequisites, so that the run never starts the layout stages. A missing input fails it.
+FLOORPLAN_LEVELS ?= $(LEVELS)
+FLOORPLAN_STAGES ?= 6_place final
+FLOORPLAN_INPUTS_rtu_slice = --flow flow
+FLOORPLAN_INPUTS_rtu = --flow flow --order flow/rtu/south_order.txt --sources $(BUILD)/rtu/power_sources.toml \
+    --lef $(BUILD)/rtu_slice/rtu_slice.lef
+floorplan_check = python3 scripts/check_floorplan.py $(1) $(BUILD)/$(1)/$(2).def $(FLOORPLAN_INPUTS_$(1)) \
+    $(if $(filter final,$(2)),--routed)
+
+floorplan-check:
+	@status=0; $(foreach level,$(FLOORPLAN_LEVELS),$(foreach stage,$(FLOORPLAN_STAGES),\
+	    $(call floorplan_check,$(level),$(stage)) || status=1;)) exit $$status
+
+# The stored cases, then copies of the same DEFs with one fault each, which must fail: two south pins swapped, a
+# west or port edge pin moved north, a signal wire above the level's top layer, a pin above it, a memory turned, a
+# chain cut, the nets left out and, at the top, a feed point moved
+floorplan-check-self-test:
+	@status=0; python3 scripts/check_floorplan.py --self-test || status=1; \
+	    $(foreach level,$(FLOORPLAN_LEVELS),$(foreach stage,$(FLOORPLAN_STAGES),\
+	    $(call floorplan_check,$(level),$(stage)) --self-test || status=1;)) exit $$status
+
 # Proofs that the directory wrapper's BIST read, stuck on in a copy, changes no port, each run with a variant
 # that must fail
 PROOF_SECONDS ?= 300
@@ -377,7 +400,7 @@ xcheck-self-test:
 # Stages of LEVEL
 ABSTRACT_rtu_slice = $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS) $(SLICE_MODE_VIEWS)
 ABSTRACT_rtu = $(TOP_VIEWS) $(TOP_CORNER_VIEWS)
-.PHONY: bist-sim bist-sim-self-test doc-images latency ir-drop ir-drop-self-test flat-timing flat-timing-self-test targets targets-self-test xcheck xcheck-self-test handoff handoff-self-test handoff-check handoff-check-self-test ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
+.PHONY: bist-sim bist-sim-self-test floorplan-check floorplan-check-self-test doc-images latency ir-drop ir-drop-self-test flat-timing flat-timing-self-test targets targets-self-test xcheck xcheck-self-test handoff handoff-self-test handoff-check handoff-check-self-test ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
 synth: $(BUILD)/$(LEVEL)/1_synth.v
 floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
 scan: $(BUILD)/$(LEVEL)/3_scan.odb
