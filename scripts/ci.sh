@@ -31,7 +31,6 @@ rm -f "$logs"/*.status
 # Check the sources and the project's own checks
 quick_checks() {
     step "design files" python3 scripts/check_design_files.py
-    step "floorplan check self-test" python3 scripts/check_floorplan.py --self-test
     step "reference model self-test" python3 model/test_rtu_model.py
     step "four-state run" make xcheck BUILD="$build"
     step "four-state self-test" make xcheck-self-test BUILD="$build"
@@ -51,7 +50,9 @@ top_function() {
 layout() {
     step "slice flow through placement" make ci-flow THREADS="$threads" || return 1
     step "scan shift self-test, slice" make scan-sim-self-test LEVEL=rtu_slice THREADS="$threads"
-    step "slice floorplan check" python3 scripts/check_floorplan.py rtu_slice "$build/rtu_slice/6_place.def" --flow flow
+    step "slice floorplan check" make floorplan-check FLOORPLAN_LEVELS=rtu_slice FLOORPLAN_STAGES=6_place BUILD="$build"
+    step "floorplan check self-test" make floorplan-check-self-test FLOORPLAN_LEVELS=rtu_slice FLOORPLAN_STAGES=6_place \
+        BUILD="$build"
     step "early sign-off, slice" signoff run signoff/rtu_slice.toml --early "$build/rtu_slice/6_place.def" \
         -j "$threads" --out "$build/signoff/ci_slice_early" &
     local slice_early=$!

@@ -52,7 +52,9 @@ if [ ${#failed[@]} -ne 0 ]; then
 fi
 
 # Run the project's own checks of the routed unit beside the slice's sign-off
-for check in xcheck proofs targets flat-timing flat-timing-self-test ir-drop bist-sim bist-sim-self-test; do
+# The floorplan check reads both levels' placed and routed DEFs, the top's with its pin order and feed points.
+for check in floorplan-check floorplan-check-self-test xcheck proofs targets flat-timing flat-timing-self-test \
+    ir-drop bist-sim bist-sim-self-test; do
     make "$check" BUILD="$build" > "$logs/$check.log" 2>&1
     status=$?
     tail -n 3 "$logs/$check.log"
