@@ -138,7 +138,8 @@ requires the first run of its row to fail with it.
      - medium
      - Slice macros stand in facing pairs with the south and port edges
        free, and the node SRAMs sit at the north end of the center column.
-     - floorplan check in CI, placed congestion map
+     - floorplan check (the placed slice in CI, both levels placed and
+       routed in ``make signoff``), placed congestion map
    * - DR-14
      - The requirements give a 96-bit retirement, the unit's has 76 data
        bits.

@@ -31,6 +31,8 @@ The Makefile drives every step. Each stage of the layout flow writes its databas
      - times the unit flat, the top with the four routed slices in place, in every mode at SS, TT and FF, with the shift skew of each phase
    * - ``make ir-drop``
      - static IR drop of both levels in the func and shift cases at 1.25 times peak power, their sums and the IR maps
+   * - ``make floorplan-check``
+     - holds the placed and routed DEFs of both levels to the floorplan and scan targets and the flow's settings, the top's also to the pin order file and the grid stage's feed points (``FLOORPLAN_LEVELS`` and ``FLOORPLAN_STAGES`` narrow it)
    * - ``make targets``
      - result-to-bin latency, SLVT share, utilization and scan chains of the routed design
    * - ``make xcheck``
@@ -42,7 +44,7 @@ The Makefile drives every step. Each stage of the layout flow writes its databas
    * - ``make estimate-check LEVEL=... STAGE=... WIRES=...``
      - every register's clock arrival and every end's hold slack of one stage on estimated or extracted wires, which ``scripts/estimate_compare.py`` compares
    * - ``make ci``
-     - the test command of CI: the testbench of both levels through the sign-off command, the self-tests of the own checks, the slice through placement with its placement checks, views and scan shift simulation, the proof of the placed slice netlist against the RTL (``make equiv``), and the early sign-off of both levels; the top is synthesized but not placed, and no routed netlist is proved (``scripts/ci.sh``)
+     - the test command of CI: the testbench of both levels through the sign-off command, the self-tests of the own checks, the slice through placement with its placement checks, views, scan shift simulation and floorplan check, the proof of the placed slice netlist against the RTL (``make equiv``), and the early sign-off of both levels; the top is synthesized but not placed, and no routed netlist is proved (``scripts/ci.sh``)
    * - ``make signoff [SIGNOFF_FLAGS=--release]``
      - rebuilds every level, runs the project's own checks above beside the slice's sign-off, then the top's sign-off and the cell-growth record; it passes only on SIGNOFF PASS at both levels (``scripts/signoff.sh``)
 

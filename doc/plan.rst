@@ -1252,8 +1252,11 @@ the synthetic BVH above. The slice is tested where it stands, through
    * - targets check
      - SLVT share, utilization, chain lengths and phases traced through the
        routed netlists
-   * - floorplan check in CI
-     - utilization, keep-outs, pin sides, macro orientation, chains,
-       routing layers
+   * - floorplan check
+     - utilization, keep-outs, pin sides and layers, macro orientation,
+       chains, routing layers and the flow's settings, at the top also the
+       aspect ratio, slice channels, south pin order and feed points; in CI
+       on the placed slice, in ``make signoff`` on the placed and routed DEFs
+       of both levels
    * - sign-off at each level
      - all checks of the sign-off command, the ``func`` IR case included

@@ -159,7 +159,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # Power over the full-bins window of the coherent workload, fed at the bumps
 # One 50 um bump array serves both rails, VDD and VSS alternating like a checkerboard. Each bump's pad feeds
 # the two M9 straps of its net under it along its height, so it stands here as ten points. The power grid
-# stage writes these points to build/rtu/power_sources.toml, and the floorplan check holds this list to it.
+# stage writes these points to build/rtu/power_sources.toml, and the floorplan check in make signoff holds this list
+# to it.
 [power]
 workload = "test=workload"
 from_ns = "full_bins_start_ns"

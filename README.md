@@ -98,7 +98,9 @@ The cell counts are standard cells without macros, taps and fillers.
   `make signoff`. It took 11 minutes (678 s, 14 of 14 steps)
   on a clean checkout of `ab7c498`.
 - `make signoff [SIGNOFF_FLAGS=--release]` rebuilds both levels from the RTL
-  to GDS, runs the own checks and the sign-off command at both levels.
+  to GDS, runs the own checks and the sign-off command at both levels. Only
+  here does the floorplan check see the top, on its placed and routed DEF
+  with the pin order file and the grid stage's feed points.
 - `make handoff RUN=Rnn` gathers the hand-off views (GDS, LEF, Liberty,
   netlists, SPEF, SDC, scan chains, IR maps), and `make handoff-check` reads
   them back.
