@@ -237,12 +237,12 @@ def routing_layers(design, words):
     layers = set()
     routing = False
     for index, word in enumerate(words):
-        if word in ("ROUTED", "FIXED", "COVER", "NEW"):
+        following = words[index + 1] if index + 1 < len(words) else None
+        if word in ("ROUTED", "FIXED", "COVER", "NEW") and following:
             routing = True
-            if index + 1 < len(words):
-                layers.add(words[index + 1])
-        elif word in ("+", "SHAPE", "STYLE", "MASK", "TAPER", "TAPERRULE"):
-            routing = word != "+" and routing
+            layers.add(following)
+        elif word == "+" and following not in ("ROUTED", "FIXED", "COVER", "SHAPE", "STYLE", "MASK"):
+            routing = False
         elif routing and word in design.vias:
             layers |= design.vias[word]
     return layers
@@ -731,31 +731,31 @@ def run(level, def_path, views, order=None, flow=None, sources=None, routed=Fals
 
 # Faults for the self-test, each made in a copy of a DEF or of the feed points
 
-def edit_statement(text, section, name, change):
-    """The DEF text with the statement of one object of a section changed."""
+def statement_span(text, section, name):
+    """Where the statement of one object of a DEF section begins and ends."""
     header = re.search(rf"^\s*{section}\s+\d+\s*;", text, re.M)
     if header is None:
         raise ValueError(f"the DEF has no {section} section")
     end = text.index(f"END {section}", header.end())
-    body = text[header.end():end]
-    for found in re.finditer(r"-\s+(\S+)[^;]*;", body):
+    for found in re.compile(r"-\s+(\S+)[^;]*;").finditer(text, header.end(), end):
         if unescape(found[1]) == name:
-            changed = change(found[0])
-            if changed == found[0]:
-                raise ValueError(f"the fault left {name} in {section} as it was")
-            return text[:header.end()] + body[:found.start()] + changed + body[found.end():] + text[end:]
+            return found.start(), found.end()
     raise ValueError(f"no {name} in the {section} section")
 
 
-def pin_place(statement):
-    found = re.search(r"(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement)
-    return found
+def edit_statement(text, section, name, change):
+    """The DEF text with the statement of one object of a section changed."""
+    start, end = statement_span(text, section, name)
+    changed = change(text[start:end])
+    if changed == text[start:end]:
+        raise ValueError(f"the fault left {name} in {section} as it was")
+    return text[:start] + changed + text[end:]
 
 
-def move_pin(text, name, point, orient):
+def move_pin(text, name, point, orient=None):
     def change(statement):
-        found = pin_place(statement)
-        return statement[:found.start()] + f"{found[1]} ( {point[0]} {point[1]} ) {orient}" + statement[found.end():]
+        found = re.search(r"(PLACED|FIXED|FIRM|COVER)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+(\w+)", statement)
+        return statement[:found.start()] + f"{found[1]} ( {point[0]} {point[1]} ) {orient or found[2]}" + statement[found.end():]
     return edit_statement(text, "PINS", name, change)
 
 
@@ -773,16 +773,8 @@ def fault_swapped_south_pins(text, design, context):
     if one is None:
         raise ValueError("no two south pins of different order entries")
     first, second = design.pins[one]["place"], design.pins[other]["place"]
-    orient_one = pin_place(statement_of(text, "PINS", one))[4]
-    orient_other = pin_place(statement_of(text, "PINS", other))[4]
-    text = move_pin(text, one, (int(second[0]), int(second[1])), orient_other)
-    return move_pin(text, other, (int(first[0]), int(first[1])), orient_one), f"{one} and {other} swapped"
-
-
-def statement_of(text, section, name):
-    found = []
-    edit_statement(text, section, name, lambda statement: found.append(statement) or statement + " ")
-    return found[0]
+    text = move_pin(text, one, (int(second[0]), int(second[1])))
+    return move_pin(text, other, (int(first[0]), int(first[1]))), f"{one} and {other} swapped"
 
 
 def fault_side_pin_north(text, design, context):
@@ -901,7 +893,12 @@ def self_test(level, def_path, lefs, order=None, flow=None, sources=None, routed
     with tempfile.TemporaryDirectory(prefix="floorplan_") as folder:
         faults = [(name, fault, item) for name, fault, item in FAULTS]
         for name, fault, item in faults:
-            made = fault(text, design, context)
+            try:
+                made = fault(text, design, context)
+            except (ValueError, StopIteration) as error:
+                print(f"self-test: FAIL {name} could not be made: {error or 'no object fits'}", flush=True)
+                failed += 1
+                continue
             if made is None:
                 print(f"self-test: note {name} needs the pin order file", flush=True)
                 continue
@@ -978,11 +975,16 @@ def main():
             print("0 passed, 1 failed")
             return 1
     inputs = (arguments.order, arguments.flow, arguments.sources, arguments.routed)
-    if arguments.self_test:
-        passed, failed = self_test(arguments.level, arguments.def_file, arguments.lef, *inputs)
-        print(f"{passed} passed, {failed} failed")
-        return 1 if failed or not passed else 0
-    report = run(arguments.level, arguments.def_file, load_views(arguments.lef), *inputs)
+    try:
+        if arguments.self_test:
+            passed, failed = self_test(arguments.level, arguments.def_file, arguments.lef, *inputs)
+            print(f"{passed} passed, {failed} failed")
+            return 1 if failed or not passed else 0
+        report = run(arguments.level, arguments.def_file, load_views(arguments.lef), *inputs)
+    except (ValueError, KeyError, IndexError, OSError) as error:
+        print(f"floorplan: FAIL input: {type(error).__name__} {error}")
+        print("0 passed, 1 failed")
+        return 1
     print(f"{len(report.passed)} passed, {len(report.failed)} failed")
     return 1 if report.failed or not report.passed else 0
 
