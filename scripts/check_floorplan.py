@@ -705,11 +705,11 @@ def load_views(lefs):
     return masters, read_technology(technology)
 
 
-def run(level, def_path, views, order=None, flow=None, sources=None, routed=False, config=None):
+def run(level, def_path, views, order=None, flow=None, sources=None, routed=False, config=None, design=None):
     print(f"floorplan: checking {level} in {def_path}", flush=True)
     targets = TARGETS[level]
     masters, technology = views
-    design = read_def(def_path, technology.vias)
+    design = design or read_def(def_path, technology.vias)
     report = Report()
     missing = sorted({"COMPONENTS", "PINS", "NETS", "SPECIALNETS"} - design.sections)
     report.item("sections", not missing, f"{len(missing)} sections missing from the DEF" + (f": {', '.join(missing)}" if missing else ""))
@@ -880,7 +880,8 @@ def self_test(level, def_path, lefs, order=None, flow=None, sources=None, routed
     import tempfile
     views = load_views(lefs)
     passed = failed = 0
-    clean = run(level, def_path, views, order, flow, sources, routed, config)
+    design = read_def(def_path, views[1].vias)
+    clean = run(level, def_path, views, order, flow, sources, routed, config, design)
     if clean.failed:
         print(f"self-test: FAIL the clean {Path(def_path).name} fails {', '.join(clean.failed)}", flush=True)
         failed += 1
@@ -888,7 +889,6 @@ def self_test(level, def_path, lefs, order=None, flow=None, sources=None, routed
         print(f"self-test: PASS the clean {Path(def_path).name} passes", flush=True)
         passed += 1
     text = Path(def_path).read_text(errors="replace")
-    design = read_def(def_path, views[1].vias)
     context = {"level": level, "order": order, "masters": views[0]}
     with tempfile.TemporaryDirectory(prefix="floorplan_") as folder:
         faults = [(name, fault, item) for name, fault, item in FAULTS]
@@ -910,7 +910,7 @@ def self_test(level, def_path, lefs, order=None, flow=None, sources=None, routed
             print(f"self-test: {'PASS' if good else 'FAIL'} {name} ({what}) {'fails' if good else 'passes'} {item}", flush=True)
             passed, failed = passed + good, failed + (not good)
         if sources:
-            report = run(level, def_path, views, order, flow, moved_sources(sources, folder), routed, config)
+            report = run(level, def_path, views, order, flow, moved_sources(sources, folder), routed, config, design)
             good = "sources_VDD" in report.failed
             print(f"self-test: {'PASS' if good else 'FAIL'} feed point moved {'fails' if good else 'passes'} sources_VDD", flush=True)
             passed, failed = passed + good, failed + (not good)
