@@ -373,12 +373,15 @@ floorplan-check:
 	@status=0; $(foreach level,$(FLOORPLAN_LEVELS),$(foreach stage,$(FLOORPLAN_STAGES),\
 	    $(call floorplan_check,$(level),$(stage)) || status=1;)) exit $$status
 
-# The stored cases, then copies of the same DEFs with one fault each, which must fail: two south pins swapped, a
-# west or port edge pin moved north, a signal wire above the level's top layer, a pin above it, a memory turned, a
-# chain cut, the nets left out and, at the top, a feed point moved
+# The stored cases, then copies of each level's routed DEF with one fault each, which must fail: two south pins
+# swapped, a west or port edge pin moved north, a signal wire above the level's top layer, a pin above it, a memory
+# turned, a chain cut, the nets left out and, at the top, a feed point moved
+# The top's routed DEF takes about four minutes, since each copy is read in full.
+FLOORPLAN_SELF_TEST_STAGES ?= final
+
 floorplan-check-self-test:
 	@status=0; python3 scripts/check_floorplan.py --self-test || status=1; \
-	    $(foreach level,$(FLOORPLAN_LEVELS),$(foreach stage,$(FLOORPLAN_STAGES),\
+	    $(foreach level,$(FLOORPLAN_LEVELS),$(foreach stage,$(FLOORPLAN_SELF_TEST_STAGES),\
 	    $(call floorplan_check,$(level),$(stage)) --self-test || status=1;)) exit $$status
 
 # Proofs that the directory wrapper's BIST read, stuck on in a copy, changes no port, each run with a variant

@@ -51,8 +51,8 @@ layout() {
     step "slice flow through placement" make ci-flow THREADS="$threads" || return 1
     step "scan shift self-test, slice" make scan-sim-self-test LEVEL=rtu_slice THREADS="$threads"
     step "slice floorplan check" make floorplan-check FLOORPLAN_LEVELS=rtu_slice FLOORPLAN_STAGES=6_place BUILD="$build"
-    step "floorplan check self-test" make floorplan-check-self-test FLOORPLAN_LEVELS=rtu_slice FLOORPLAN_STAGES=6_place \
-        BUILD="$build"
+    step "floorplan check self-test" make floorplan-check-self-test FLOORPLAN_LEVELS=rtu_slice \
+        FLOORPLAN_SELF_TEST_STAGES=6_place BUILD="$build"
     step "early sign-off, slice" signoff run signoff/rtu_slice.toml --early "$build/rtu_slice/6_place.def" \
         -j "$threads" --out "$build/signoff/ci_slice_early" &
     local slice_early=$!
