@@ -94,9 +94,10 @@ The cell counts are standard cells without macros, taps and fillers.
   checks, the slice through placement, a proof that the placed slice netlist
   (`6_place.v`, with `scan_en` held at 0 and the scan outputs left out) is
   equal to the RTL, and the early sign-off of both levels. The routed
-  netlists and the top's netlists are proved only by the sign-off command in
-  `make signoff`. It took 11 minutes (678 s, 14 of 14 steps)
-  on a clean checkout of `ab7c498`.
+  netlists of both levels are proved by the sign-off command in `make
+  signoff`, and the top's placed netlist is not proved. CI took 9 minutes
+  (561 s, 14 of 14 steps, 9 s of them for the proof) on a clean checkout of
+  `5236969`.
 - `make signoff [SIGNOFF_FLAGS=--release]` rebuilds both levels from the RTL
   to GDS, runs the own checks and the sign-off command at both levels. Only
   here does the floorplan check see the top, on its placed and routed DEF
