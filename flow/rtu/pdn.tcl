@@ -37,31 +37,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
-
-# Keep the M7 straps 0.5 um clear of the slices' port edges
-# A strap across a port edge with room for a via beside it drew the column's M6 straps up to the edge, where the
-# wires to the slice's M6 pins then met them (78 shorts and spacing errors). The pair's metal spans 0.272 um left of
-# the VSS strap's center to 1.36 um right of it.
-set port_edges {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "rtu_slice"} continue
-    set box [$inst getBBox]
-    set edge [expr {[$inst getOrient] eq "R0" ? [$box xMax] : [$box xMin]}]
-    lappend port_edges [expr {$edge / double($dbu)}]
-}
-set m7_offset 1.0
-while {1} {
-    set clear 1
-    foreach edge $port_edges {
-        set phase [expr {fmod($edge - $m7_offset + 5.4, 5.4)}]
-        if {$phase < 1.36 + 0.5 || $phase > 5.4 - 0.272 - 0.5} { set clear 0 }
-    }
-    if {$clear} break
-    set m7_offset [expr {$m7_offset + 0.054}]
-    if {$m7_offset > 6.4} { error "pdn: no M7 offset keeps the straps clear of the slices' port edges" }
-}
-puts [format "pdn: M7 straps at offset %.3f um" $m7_offset]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset $m7_offset
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x

@@ -28,24 +28,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# Size the outline from utilization
-# The outline is snapped to 8 sites by 8 rows, so that it lies on the M3 to M5 tracks of any parent.
-set utilization 0.54
-set aspect 1.18
-set x_step 0.432
-set y_step 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [snap_up [expr {sqrt($core_area / $aspect)}] $y_step]
-set width [snap_up [expr {$core_area / $height}] $x_step]
-
-# Widen the outline until the last M5 strap pair ends at least 0.2 um inside the east edge
-# The pairs start 0.3 um from the west edge at a 1.08 um pitch and are 0.312 um wide. A pair that ended 0.036 um
-# from the east edge put its via pads next to the M4 port pins there and left 104 spacing violations.
-while {fmod($width - 0.3, 1.08) < 0.512} {
-    set width [expr {$width + $x_step}]
-}
-puts [format "floorplan: %d flops, cells %.0f um2, macros %.0f um2, outline %.3f x %.3f um" \
-    $flops $cell_area $macro_area $width $height]
+# Keep the outline that 54% utilization fixed at RTL freeze
+# It lies on 8 sites by 8 rows, so on the M3 to M5 tracks of any parent, and the top's floorplan and grid were
+# laid out around it. The utilization of the current netlist is reported only.
+set width 149.04
+set height 129.6
+set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
+puts [format "floorplan: %d flops, cells %.0f um2, macros %.0f um2, outline %.3f x %.3f um, %.1f%% utilization" \
+    $flops $cell_area $macro_area $width $height [expr {100 * $utilization}]]
 
 # Leave the outermost row at the north and south edges empty
 # The rails of a row on the die edge and their vias would reach past the outline, into the top's wires to the
