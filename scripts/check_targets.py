@@ -23,7 +23,7 @@ LATENCY_CASES = ("new", "existing")
 LATENCY_TIMEOUT_S = 900
 SLVT_LIMIT = 35.0
 SLICE_UTILIZATION = 54.0
-SIZING_TOLERANCE = 1.0
+FROZEN_OUTLINE = (149.04, 129.60)
 CHAIN_LIMIT = 500
 CHAIN_PLANNED = 450
 
@@ -619,24 +619,27 @@ def check_utilization(arguments, out, report, netlists):
                      f"{with_taps:.1f}%", f"{without_taps:.1f}%", f"{outline_rule:.1f}%"))
         if level == "rtu_slice":
             outline = die_area
+            outline_size = ((x1 - x0) / scale, (y1 - y0) / scale)
     report.table("Utilization after routing",
                  ("level", "core um2", "macros um2", "cells um2", "taps um2", "cells and taps over core less macros",
                   "cells only", "cells, taps and macros over core"), rows)
 
-    # judge the slice's sizing step
+    # judge the slice's outline against the one fixed at RTL freeze
     cell_area, macro_area, flops = sizing_areas(arguments, masters)
     sized = 100.0 * (cell_area + macro_area) / outline
-    say(f"utilization: rtu_slice sizing step: {flops} flops at scan flop area, cells {cell_area:.0f} um2, "
-        f"macros {macro_area:.0f} um2 over the outline of {outline:.0f} um2: {sized:.1f}% "
-        f"(specification {SLICE_UTILIZATION:g}%)")
-    report.line(f"The slice outline was sized from the synthesized netlist, flops counted as scan flops: cells "
-                f"{cell_area:.0f} um2 and macros {macro_area:.0f} um2 over the outline of {outline:.0f} um2 give "
-                f"{sized:.1f}%, judged against the specification's {SLICE_UTILIZATION:g}% within "
-                f"{SIZING_TOLERANCE:g} point. The routed figures are reported and not judged, because the "
-                "specification sets no limit after layout. The top has no utilization target.")
-    if abs(sized - SLICE_UTILIZATION) > SIZING_TOLERANCE:
-        failures.append(f"the slice outline is sized at {sized:.1f}%, not {SLICE_UTILIZATION:g}%")
-    return failures, (f"slice sized at {sized:.1f}%, routed {figures['rtu_slice'][0]:.1f}% (top "
+    say(f"utilization: rtu_slice outline {outline_size[0]:.3f} x {outline_size[1]:.3f} um, frozen "
+        f"{FROZEN_OUTLINE[0]:.3f} x {FROZEN_OUTLINE[1]:.3f} um; sizing step: {flops} flops at scan flop area, "
+        f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2 over {outline:.0f} um2: {sized:.1f}%")
+    report.line(f"The slice outline, {outline_size[0]:.3f} x {outline_size[1]:.3f} um, is judged against the "
+                f"{FROZEN_OUTLINE[0]:.2f} x {FROZEN_OUTLINE[1]:.2f} um that {SLICE_UTILIZATION:g}% utilization "
+                f"fixed at RTL freeze. The synthesized netlist, flops counted as scan flops (cells "
+                f"{cell_area:.0f} um2, macros {macro_area:.0f} um2), fills {sized:.1f}% of it. The routed figures "
+                "are reported and not judged, because the specification sets no limit after layout. The top has "
+                "no utilization target.")
+    if any(abs(size - frozen) > 0.0005 for size, frozen in zip(outline_size, FROZEN_OUTLINE)):
+        failures.append(f"the slice outline is {outline_size[0]:.3f} x {outline_size[1]:.3f} um, not the frozen "
+                        f"{FROZEN_OUTLINE[0]:.2f} x {FROZEN_OUTLINE[1]:.2f} um")
+    return failures, (f"slice outline frozen, netlist at {sized:.1f}%, routed {figures['rtu_slice'][0]:.1f}% (top "
                       f"{figures['rtu'][0]:.1f}%)")
 
 
@@ -1179,7 +1182,7 @@ def self_test(arguments, out):
         (work / "build" / "rtu" / "final.def").symlink_to((Path(arguments.build) / "rtu" / "final.def").resolve())
         say(f"self-test: slice outline 25% wider in {doctored / 'final.def'}")
         wide = argparse.Namespace(**{**vars(arguments), "build": str(work / "build")})
-        expect_fail("utilization with a wider slice outline", "utilization", wide, real, "sized at")
+        expect_fail("utilization with a wider slice outline", "utilization", wide, real, "not the frozen")
         bare = argparse.Namespace(**{**vars(arguments), "build": str(empty)})
         expect_fail("utilization without layouts", "utilization", bare, real, "cannot run")
 
