@@ -17,6 +17,7 @@ TARGETS = {
     "rtu_slice": {
         "utilization": 54.0,
         "utilization_growth": 12.0,
+        "frozen_outline_um": (149.04, 129.6),
         "halo_um": 2.0,
         "south_band_um": 15.0,
         "port_edge_um": 20.0,
@@ -569,11 +570,14 @@ def check_settings(report, level, targets, flow):
         report.item("settings", False, f"no flow scripts under {flow}")
         return
     own = {path: text for path, text in texts.items() if path.parent.name == level}
-    if "utilization" in targets:
-        found = [float(value) for text in own.values() for value in re.findall(r"set\s+utilization\s+([\d.]+)", text)]
-        found = [value * 100 if value <= 1 else value for value in found]
-        report.item("setting_utilization", found == [targets["utilization"]] * len(found) and bool(found),
-                    f"outline sized at {', '.join(f'{value:g}%' for value in found) or 'no stated utilization'} ({targets['utilization']:g}% planned)")
+    if "frozen_outline_um" in targets:
+        widths = [float(value) for text in own.values() for value in re.findall(r"set\s+width\s+([\d.]+)\s*$", text, re.M)]
+        heights = [float(value) for text in own.values() for value in re.findall(r"set\s+height\s+([\d.]+)\s*$", text, re.M)]
+        frozen = targets["frozen_outline_um"]
+        report.item("setting_outline", widths == [frozen[0]] and heights == [frozen[1]],
+                    f"outline set to {', '.join(f'{value:g}' for value in widths) or 'no width'} x "
+                    f"{', '.join(f'{value:g}' for value in heights) or 'no height'} um "
+                    f"({frozen[0]:g} x {frozen[1]:g} um fixed at RTL freeze by {targets['utilization']:g}% utilization)")
     halos = [float(value) for text in own.values() for value in re.findall(r"set\s+halo\s+([\d.]+)", text)]
     report.item("setting_halo", bool(halos) and min(halos) >= targets["halo_um"],
                 f"halo {', '.join(f'{value:g} um' for value in halos) or 'not set'} (at least {targets['halo_um']:g})")
@@ -875,6 +879,19 @@ def moved_sources(sources, folder):
     return write_sources(Path(folder) / "moved_sources.toml", points)
 
 
+def widened_flow(flow, level, folder):
+    """A copy of the flow scripts in which the level's outline is set 0.432 um wider."""
+    import shutil
+    copy = Path(folder) / "flow"
+    shutil.copytree(flow, copy)
+    for path in (copy / level).glob("*.tcl"):
+        text = path.read_text()
+        widened = re.sub(r"^(set\s+width\s+)([\d.]+)\s*$", lambda match: f"{match.group(1)}{float(match.group(2)) + 0.432:g}",
+                         text, flags=re.M)
+        path.write_text(widened)
+    return copy
+
+
 def self_test(level, def_path, lefs, order=None, flow=None, sources=None, routed=False, config=None):
     """The clean input must pass, and each copy with one fault must fail on that fault."""
     import tempfile
@@ -908,6 +925,11 @@ def self_test(level, def_path, lefs, order=None, flow=None, sources=None, routed
             report = run(level, path, views, order, flow, sources, routed, config)
             good = item in report.failed
             print(f"self-test: {'PASS' if good else 'FAIL'} {name} ({what}) {'fails' if good else 'passes'} {item}", flush=True)
+            passed, failed = passed + good, failed + (not good)
+        if flow and "frozen_outline_um" in TARGETS.get(level, {}):
+            report = run(level, def_path, views, order, widened_flow(flow, level, folder), sources, routed, config, design)
+            good = "setting_outline" in report.failed
+            print(f"self-test: {'PASS' if good else 'FAIL'} outline setting widened {'fails' if good else 'passes'} setting_outline", flush=True)
             passed, failed = passed + good, failed + (not good)
         if sources:
             report = run(level, def_path, views, order, flow, moved_sources(sources, folder), routed, config, design)
