@@ -80,6 +80,13 @@ define run_stage
 	@grep -E '^(floorplan|scan|pins|pdn|place|abstract|check|picture): ' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
+# Netlist that the equivalence run proves against the RTL, 6_place or 1_synth
+# Past synthesis the chains are stitched, so scan_en is held at 0 and the scan outputs, which the RTL ties low,
+# are left out, as in the sign-off command's own proof of the later netlists.
+EQUIV_STAGE ?= 6_place
+EQUIV_HOLD = $(if $(filter 1_synth,$(EQUIV_STAGE)),,scan_en: 0)
+EQUIV_REMOVED = $(if $(filter 1_synth,$(EQUIV_STAGE)),,scan_out)
+
 # Stage rules of one level
 define level_rules
 B_$(1) = $(BUILD)/$(1)
@@ -152,13 +159,14 @@ $$(B_$(1))/check.ok: $$(B_$(1))/check.stamp
 	done
 	@touch $$@
 
-$$(B_$(1))/equiv.stamp: $$(B_$(1))/1_synth.v FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $$(RTL_$(1)) tools/equiv.yaml.in tools/tools.mk,$$(CLOCKS_$(1)))
+$$(B_$(1))/equiv.stamp: $$(B_$(1))/$(EQUIV_STAGE).v FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $$(RTL_$(1)) tools/equiv.yaml.in tools/tools.mk,\
+	    $$(CLOCKS_$(1)) $(EQUIV_STAGE) $(EQUIV_HOLD) $(EQUIV_REMOVED))
 
 $$(B_$(1))/equiv.ok: $$(B_$(1))/equiv.stamp
 	@rm -f $$@
-	@echo "stage: $(1) equivalence"
-	$$(call EQUIV_RUN,$(1))
+	@echo "stage: $(1) equivalence of $(EQUIV_STAGE).v"
+	$$(call EQUIV_RUN,$(1),$(EQUIV_STAGE),$(EQUIV_HOLD),$(EQUIV_REMOVED))
 	@touch $$@
 endef
 
@@ -350,6 +358,32 @@ targets-self-test: $(TARGETS_INPUTS)
 latency:
 	@$(TARGETS_RUN) --only latency
 
+# Floorplan and scan targets of each level on its placed and routed DEF, against the flow's settings, and at the top
+# against the south pin order and the feed points that the grid stage wrote
+# The DEFs are not prerequisites, so that the run never starts the layout stages. A missing input fails it.
+FLOORPLAN_LEVELS ?= $(LEVELS)
+FLOORPLAN_STAGES ?= 6_place final
+FLOORPLAN_INPUTS_rtu_slice = --flow flow
+FLOORPLAN_INPUTS_rtu = --flow flow --order flow/rtu/south_order.txt --sources $(BUILD)/rtu/power_sources.toml \
+    --lef $(BUILD)/rtu_slice/rtu_slice.lef
+floorplan_check = python3 scripts/check_floorplan.py $(1) $(BUILD)/$(1)/$(2).def $(FLOORPLAN_INPUTS_$(1)) \
+    $(if $(filter final,$(2)),--routed)
+
+floorplan-check:
+	@status=0; $(foreach level,$(FLOORPLAN_LEVELS),$(foreach stage,$(FLOORPLAN_STAGES),\
+	    $(call floorplan_check,$(level),$(stage)) || status=1;)) exit $$status
+
+# The stored cases, then copies of each level's routed DEF with one fault each, which must fail: two south pins
+# swapped, a west or port edge pin moved north, a signal wire above the level's top layer, a pin above it, a memory
+# turned, a chain cut, the nets left out and, at the top, a feed point moved
+# The top's routed DEF takes about four minutes, since each copy is read in full.
+FLOORPLAN_SELF_TEST_STAGES ?= final
+
+floorplan-check-self-test:
+	@status=0; python3 scripts/check_floorplan.py --self-test || status=1; \
+	    $(foreach level,$(FLOORPLAN_LEVELS),$(foreach stage,$(FLOORPLAN_SELF_TEST_STAGES),\
+	    $(call floorplan_check,$(level),$(stage)) --self-test || status=1;)) exit $$status
+
 # Proofs that the directory wrapper's BIST read, stuck on in a copy, changes no port, each run with a variant
 # that must fail
 PROOF_SECONDS ?= 300
@@ -369,7 +403,7 @@ xcheck-self-test:
 # Stages of LEVEL
 ABSTRACT_rtu_slice = $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS) $(SLICE_MODE_VIEWS)
 ABSTRACT_rtu = $(TOP_VIEWS) $(TOP_CORNER_VIEWS)
-.PHONY: bist-sim bist-sim-self-test doc-images latency ir-drop ir-drop-self-test flat-timing flat-timing-self-test targets targets-self-test xcheck xcheck-self-test handoff handoff-self-test handoff-check handoff-check-self-test ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
+.PHONY: bist-sim bist-sim-self-test floorplan-check floorplan-check-self-test doc-images latency ir-drop ir-drop-self-test flat-timing flat-timing-self-test targets targets-self-test xcheck xcheck-self-test handoff handoff-self-test handoff-check handoff-check-self-test ci tools-check synth floorplan scan pins pdn place picture abstract check equiv scan-sim scan-sim-self-test ci-flow model signoff clean FORCE
 synth: $(BUILD)/$(LEVEL)/1_synth.v
 floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
 scan: $(BUILD)/$(LEVEL)/3_scan.odb

@@ -91,11 +91,17 @@ The cell counts are standard cells without macros, taps and fillers.
 
 - `make ci` is the test command, which `.ci/run` calls on a clean checkout:
   the bench on both levels through the sign-off command, the project's own
-  checks, the slice through placement with its equivalence proof, and the
-  early sign-off of both levels. It took 11 minutes (678 s, 14 of 14 steps)
-  on a clean checkout of `ab7c498`.
+  checks, the slice through placement, a proof that the placed slice netlist
+  (`6_place.v`, with `scan_en` held at 0 and the scan outputs left out) is
+  equal to the RTL, and the early sign-off of both levels. The routed
+  netlists of both levels are proved by the sign-off command in `make
+  signoff`, and the top's placed netlist is not proved. CI took 9 minutes
+  (561 s, 14 of 14 steps, 9 s of them for the proof) on a clean checkout of
+  `5236969`.
 - `make signoff [SIGNOFF_FLAGS=--release]` rebuilds both levels from the RTL
-  to GDS, runs the own checks and the sign-off command at both levels.
+  to GDS, runs the own checks and the sign-off command at both levels. Only
+  here does the floorplan check see the top, on its placed and routed DEF
+  with the pin order file and the grid stage's feed points.
 - `make handoff RUN=Rnn` gathers the hand-off views (GDS, LEF, Liberty,
   netlists, SPEF, SDC, scan chains, IR maps), and `make handoff-check` reads
   them back.
