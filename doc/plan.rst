@@ -710,6 +710,10 @@ to 126,435 cells at synthesis (4 x 28,274 + 13,339). After routing the slice
 holds 35,804 cells and the top 33,040, most of the difference in hold
 buffers, clock trees and the repeaters on the long lane nets.
 
+The outline stays frozen when the RTL is mended. The current slice
+synthesizes to 5,669 um2 of standard cells counted as scan flops, with 9,863
+flops, and fills 55.3% of the frozen outline with its macros.
+
 From now on a change to the function is made as an ECO on the frozen
 design's database, with its RTL and test changes as patches that the build
 applies to a copy.
