@@ -358,6 +358,6 @@ The records, one a run:
 
 ``signoff.csv`` holds the main figures of both levels as the sign-off command
 wrote them with ``--record``, and later runs compare their figures with it.
-They come from the layout of run R21, which R22 repeated: the slice's from its
-whole sign-off run, the top's from ``--only
-size,placement,routing,slack,constrained,exceptions,levels,power``.
+They come from the layout of release 1.4 (trial 4 of R25, which the release
+run repeated): the slice's from its whole sign-off run, the top's from
+``--only size,placement,routing,slack,constrained,exceptions,levels,power``.
