@@ -11,7 +11,7 @@ behavior at each port, and *Frauenfeld-RTU specification* gives the budgets
 behind the figures below.
 
 Figures that a layout run measured are collected in one table, under Figures
-of run R24. All other numbers are properties of the design and its
+of run R25. All other numbers are properties of the design and its
 constraints.
 
 Placement and pins
@@ -222,7 +222,7 @@ still reaches the slices' multiplexers.
 Register banks of eight or more bits are gated by ``ICGx1_ASAP7_75t_R`` clock
 gates whose test enable is ``scan_en``, so every gate is open in shift. The
 clock insertion delay of the block is carried in its Liberty view. The shift
-clocks' arrivals at the scan flops are in Figures of run R24.
+clocks' arrivals at the scan flops are in Figures of run R25.
 
 Resets
 ======
@@ -350,10 +350,10 @@ package and the bumps are outside that 3% and the chip must budget them
 separately. The peak is the coherent workload's window in which the bins are
 full. The IR maps of both cases, functional operation (``func``) and shift,
 come with the hand-off for each level and rail, and the drops and the power
-are in Figures of run R24.
+are in Figures of run R25.
 
 The maps below show the worse rail of each case at 1.25 times peak power,
-written by ``make ir-drop`` on run R23 (top on the left, slice on the right).
+written by ``make ir-drop`` on run R25 (top on the left, slice on the right).
 
 .. image:: images/ir_rtu_func_VSS.png
    :width: 45%
@@ -484,7 +484,7 @@ The block has 141 scan chains, each running from one ``scan_in`` bit to the
 
 Every register of the block is on a chain, except the eight asynchronous flops
 of the four reset synchronizers, which the patterns cannot load. The chain
-lengths are in Figures of run R24. The scan flops have only an inverting
+lengths are in Figures of run R25. The scan flops have only an inverting
 output, so a chain inverts its data at some flops. The chain file of each
 level in the hand-off gives the order and polarity of every chain, one line a
 chain position (chain, position, instance, and whether the bit there is the
@@ -643,18 +643,14 @@ handoff-check-self-test`` feeds it damaged copies, each of which must fail,
 and ``make handoff-self-test`` does the same for ``make handoff`` with a stale
 or missing view and a run without a name.
 
-Figures of run R24
+Figures of run R25
 ==================
 
-The figures below come from run R24, ``make signoff THREADS=8
-SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``ab7c498`` (release
-1.3): its layout, the sign-off command's runs of both levels, the project's
+The figures below come from run R25, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``b82b19a`` (release
+1.4): its layout, the sign-off command's runs of both levels, the project's
 own checks on the same layout and the read-back of the hand-off that ``make
-handoff RUN=R24`` gathered from its build. Release 1.3 changed tests only, and
-its layout repeats release 1.2's (run R23) byte for byte in every netlist, DEF
-and SPEF, so the views equal release 1.2's but for the GDS files' date
-stamps. The flat timing check counts the port budgets from the top's own
-registers since release 1.3, which changed its figures.
+handoff RUN=R25`` gathered from its build.
 
 .. list-table::
    :header-rows: 1
@@ -665,68 +661,68 @@ registers since release 1.3, which changed its figures.
      - Top or unit
      - Source
    * - setup / hold slack, all modes at SS, TT and FF
-     - +90.0 / +8.3 ps
-     - top +23.7 / +11.6 ps
+     - +93.0 / +7.5 ps
+     - top +32.5 / +5.2 ps
      - sign-off
    * - setup at SS / hold at FF, unit flat, all modes
      -
-     - +13.4 / +10.1 ps
+     - +31.6 / +3.7 ps
      - ``make flat-timing``
    * - clock insertion, mean register arrival, SS / FF
-     - ``clk`` 258.3 / 151.1 ps, ``scan_clk`` 257.3 / 150.0 ps
-     - top ``clk`` 468.7 / 290.9 ps, ``scan_clk0`` 420.2 / 264.7 ps
+     - ``clk`` 293.1 / 167.0 ps, ``scan_clk`` 292.1 / 165.9 ps
+     - top ``clk`` 479.7 / 307.1 ps, ``scan_clk0`` 441.5 / 278.9 ps
      - sign-off
    * - setup / hold at SS, worst mode, hand-off views
-     - +81.1 / +35.0 ps
-     - top +13.6 / +38.5 ps
+     - +81.8 / +23.8 ps
+     - top +31.8 / +48.2 ps
      - ``make handoff-check``
    * - unconstrained endpoints, ``func`` / ``shift``, hand-off views
-     - 0 / 12,226
+     - 0 / 13,186
      - top 0 / 6,184
      - ``make handoff-check``
    * - shift clock arrival at the scan flops, SS
-     - phases 1 to 3 between 338 and 400 ps, 35.1 ps spread each
-     - phase 0 (top and slice 0) 394 to 447 ps, 53.3 ps spread
+     - phases 1 to 3 between 372 and 441 ps, 47.8 ps spread each
+     - phase 0 (top and slice 0) 389 to 479 ps, 89.7 ps spread
      - ``make flat-timing``
    * - shift clock spread with the 5% derates on each arrival, SS
-     - phases 1 to 3 89.0 to 92.6 ps
-     - phase 0 109.2 ps
+     - phases 1 to 3 105.0 to 108.4 ps
+     - phase 0 150.4 ps
      - ``make flat-timing``
    * - shift clock spread at FF, nominal / derated
-     - phases 1 to 3 17.1 ps / 46.5 to 49.5 ps
-     - phase 0 37.6 / 70.6 ps
+     - phases 1 to 3 29.2 ps / 60.0 to 62.8 ps
+     - phase 0 75.0 / 109.2 ps
      - ``make flat-timing``
    * - scan chains
-     - 32 of 292 to 293 flops, 9,351 flops
-     - top core 12 of 321 to 322, ring 1 of 99, 3,960 flops
+     - 32 of 308 to 309 flops, 9,863 flops
+     - top core 12 of 321 to 322, ring 1 of 101, 3,963 flops
      - ``scan_chains.tsv``
    * - standard cells after routing
-     - 32,709
-     - top 23,678, unit 154,514
+     - 34,058
+     - top 24,069, unit 160,301
      - ``make targets``
    * - routed wire length
-     - 378,986 um
-     - top 833,921 um
+     - 346,186 um
+     - top 834,546 um
      - sign-off
    * - power over the full-bins window
-     - 45.2 mW, 37.9 mW of it in the SRAMs
-     - unit 203.2 mW
+     - 45.1 mW, 37.9 mW of it in the SRAMs
+     - unit 203.0 mW
      - sign-off
    * - power of the IR run at 1.25 times peak, ``func`` / ``shift``
-     - 20.7 / 10.2 mW
-     - top 101.7 / 49.0 mW
+     - 20.6 / 10.8 mW
+     - top 101.3 / 51.3 mW
      - ``make ir-drop``
    * - IR drop at 1.25 times peak, ``func``, VDD / VSS
-     - 0.161% / 0.157% (share 0.5%)
-     - top 0.439% / 0.455%, sum 0.601% / 0.612%
+     - 0.186% / 0.167% (share 0.5%)
+     - top 0.427% / 0.449%, sum 0.613% / 0.616%
      - ``make ir-drop``
    * - IR drop at 1.25 times peak, ``shift``, VDD / VSS
-     - 0.058% / 0.056%
-     - top 0.169% / 0.187%, sum 0.226% / 0.243%
+     - 0.063% / 0.060%
+     - top 0.180% / 0.174%, sum 0.243% / 0.234%
      - ``make ir-drop``
    * - IR drop at measured power, VDD / VSS
      - 0.264% / 0.248% (limit 0.4%)
-     - top 0.734% / 0.806% (limit 2.0%)
+     - top 0.733% / 0.805% (limit 2.0%)
      - sign-off
    * - DRC, LVS
      - pass
@@ -739,8 +735,8 @@ run adds the specification's 9.1 mW per slice and 7.5 mW in the top to the
 cells' own power. Both are estimates, and sign-off's is the larger, so budget
 the chip's supply with it.
 
-The top's shift registers stand about 50 ps ahead of its functional ones at
-SS (``scan_clk0`` at 420.2 ps against ``clk`` at 468.7 ps), because the core clock passes its root buffer
+The top's shift registers stand about 40 ps ahead of its functional ones at
+SS (``scan_clk0`` at 441.5 ps against ``clk`` at 479.7 ps), because the core clock passes its root buffer
 before the clock multiplexer and the shift clock does not, and a buffer at
 slice 0's ``scan_clk`` pin keeps that slice's shift registers within phase
 0's spread. The block's Liberty views carry both latencies, so a chip that
@@ -753,7 +749,7 @@ Hold at the functional inputs (``res_``, ``nf_``, ``ray_valid``,
 slices' outputs for hold with their delays 8% earlier, as sign-off times the
 top's long nets out of them, and its repairs keep 20% of each slew limit in
 hand. Sign-off reads the constraints without these allowances (plan, Hold
-margins); the flow's own extracted timing of run R23 ends at +8.4 ps of hold
+margins); the flow's own extracted timing of run R25 ends at +12.0 ps of hold
 at FF with them.
 
 Known limits
@@ -781,8 +777,8 @@ Known limits
   they drive untimed. The sign-off command and the layout tool time them.
 - The read-back times with the kit's Liberty files as they are, so its SS
   slacks differ from sign-off's by some picoseconds (compare the two rows in
-  Figures of run R24).
+  Figures of run R25).
 - The flat timing judges the nominal spread of each shift clock's arrival
   against the 100 ps that the specification allows. With the 5% derates on
-  each arrival added, phase 0 spreads past it (109.2 ps at SS in run R23), and the
-  other phases stay within it.
+  each arrival added, every phase spreads past it at SS (phase 0 150.4 ps,
+  phases 1 to 3 up to 108.4 ps in run R25).

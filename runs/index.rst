@@ -355,6 +355,8 @@ The records, one a run:
 * R24: release run of release 1.3 from a clean checkout of ``ab7c498``,
   SIGNOFF PASS at both levels with the release bars, the layout equal to
   R23's; release 1.3
+* R25: four layout trials of the mended RTL and the release run of release
+  1.4 from a clean checkout of ``b82b19a``; release 1.4
 
 ``signoff.csv`` holds the main figures of both levels as the sign-off command
 wrote them with ``--record``, and later runs compare their figures with it.

@@ -15,6 +15,14 @@ figures against the release before.
      - commit
      - run
      - what changed
+   * - 1.4
+     - ``b82b19a``
+     - R25
+     - The bin directory judges an entry live by its bin's place, the ring
+       node drops packets in its reset and ends an access with an error only
+       on the core's refusal; the slice keeps its frozen outline; the
+       floorplan check runs on the top and CI proves the placed slice netlist
+       (``r25_release.rst``).
    * - 1.3
      - ``ab7c498``
      - R24
